@@ -125,7 +125,8 @@ The behaviour of each reset alone is as follows.
   arrives during a core reset is held, and is carried out after the core
   leaves reset. A request that the core acknowledged before its reset
   completes normally, and returns the read data that the core captured,
-  because the held read data is not reset.
+  because the held read data is not reset. The held request on the clk_cfg
+  side is not reset either, so a reset edge can never split it.
 - **rst_cfg_n alone.** The clk_cfg half of the handshake returns to idle and
   cfg_ack and cfg_rdata go to 0. The core side is not reset. After the reset
   the clk_cfg side starts a new request only when the synchronized
@@ -515,7 +516,7 @@ side of a top-to-tile path has half the period.
    test_mode   in   1      Test mode
    scan_in     in   2      Scan chain inputs
    scan_out    out  2      Scan chain outputs
-   fd_enable   in   1      The tile's clock may run in the next cycle
+   fd_enable   in   1      Opens the tile's clock for the edge that takes this cycle's inputs
    fd_valid    in   1      A pass cycle
    fd_first    in   1      First cycle of a pass, or with fd_valid = 0 a priming read
    fd_last     in   1      Last cycle of a pass

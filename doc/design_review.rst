@@ -1,0 +1,146 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst: findings of the plan's review and their fixes
+.. ---------------------------------------------------------------------------
+
+=============================
+Komarno-RCP design review
+=============================
+
+1 Result
+========
+
+The plan of Komarno-RCP was reviewed against the statement of work by
+reviewers with no part in it. Concrete cases were worked through the plan step
+by step, and only faults that a failing case could show were reported. The
+plan was then fixed. A second review of the fixed plan worked four more cases
+(S1 to S4), and the plan holds for all of them. The sections cited are those
+of the Komarno-RCP interface specification and the Komarno-RCP block
+specification. Run names in the last column are those of the top-level
+testbench.
+
+The findings are listed below with their fix and the run or check that
+covers them.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 44 9 30 12
+
+   * - Id
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Passes back to back. The last pass of a period unloads after the next
+       period's first pass has latched its phase into the tile's only phase
+       register, so the last four bins of every period are rotated by the
+       wrong phase.
+     - high
+     - The phase is latched on a pass's first cycle and copied to a second
+       register as the pass's last cycle leaves the tile's edge register. The
+       rotator uses the copy.
+     - ``workload``
+   * - R2
+     - CH_EN changes at a period boundary. An added channel's tile was gated
+       off and never kept the period's first word, so its first bins use a
+       stale word. A removed channel's root gate closes with its last pass
+       inside, and out_last never comes.
+     - high
+     - The enable mask travels with each pass, a tile's root gate stays open
+       while any valid of its pipeline is set, and an added channel gets one
+       priming read.
+     - ``control``, ``partial``
+   * - R3
+     - RUN cleared while the input is the limit (one chip every 24 cycles at
+       L = 128). Ingest stops, the next pass waits for a word that never
+       comes, and BUSY never clears.
+     - high
+     - RUN falling stops new passes at once. Passes already started drain,
+       their last beat carries out_last, and BUSY clears.
+     - ``control``
+   * - R4
+     - Four-state start. Registers behind a gate whose enable resets to 0 or
+       is unknown get no edge during reset and stay unknown.
+     - high
+     - The synchronized reset is ORed into every clock gate's enable, and the
+       gate's latency counts in the minimum reset length.
+     - ``resets``, four-state simulation
+   * - R5
+     - PHASE_STEP = 0. The cosine needs 2048 at index 0, which a 64-entry
+       quarter-wave table lacks, so every bin is scaled wrongly or zeroed.
+     - medium
+     - Index 0 of the cosine gives 2048 as a special case, and the interface
+       specification tabulates every entry.
+     - ``arith``
+   * - R6
+     - Short codes. At L = 16 a pass of 12 cycles yields 16 beats, more than
+       one beat a cycle carries. The room check also ignored passes in
+       flight, so bins could arrive with no room.
+     - medium
+     - Passes start every max(3L/4, E x LAGS/2) cycles, and each channel's
+       credit for a pass is reserved when the pass starts.
+     - ``shortcodes``, ``backpressure``
+   * - R7
+     - The bus along the spine. M7 is vertical, so M6 is the only free
+       horizontal layer, and the wires at a spine cut outnumber its usable
+       tracks. Global route overflows.
+     - high
+     - The bus runs on M6 over the north tile row with repeaters in the
+       channels. The broadcast's shared fields cross each cut once. The block
+       specification, section 6.4, counts every cut.
+     - Top global route, congestion by cut
+   * - R8
+     - Shift mode. clk_cfg at 5 ns with the register port's 5 ns budget
+       leaves a required time of -0.15 ns on cfg_ack.
+     - medium
+     - In shift the functional ports get half the shift period as their
+       delay, with the reason in the constraints.
+     - Sign-off timing, shift mode
+   * - R9
+     - Tile outline. Sized at 58% from the first synthesis, the tile passes
+       58% once the scan swap adds 0.073 um2 a flip-flop and the tree and
+       repair buffers come on top.
+     - medium
+     - The outline is derived from the scan-mapped area with a written
+       allowance of 16% (block specification, section 6.1).
+     - Utilization of the routed tile, floorplan check
+   * - R10
+     - Output budget. The trunk and tile insertion delay, about 290 ps, was
+       counted against the time that the 510 ps budget leaves.
+     - not a fault
+     - Port budgets count from the mean arrival at the port registers, so
+       latency does not enter them. The integration notes give that mean
+       latency at each corner.
+     - Sign-off port budgets and clocks
+   * - S1
+     - RUN cleared between two passes of a period, after the earlier pass's
+       last beat has left. No beat follows, so the stream ends without
+       out_last.
+     - high
+     - The last beat of every pass that is not the last of its period is held
+       until the next pass starts or the run stops (interface specification,
+       section 10.2).
+     - ``control``
+   * - S2
+     - rst_core_n during pass-through traffic. Stages with a reset drop the
+       neighbours' beats in flight.
+     - high
+     - The pass-through stages have no reset (interface specification,
+       section 11).
+     - ``passthrough``, ``resets``
+   * - S3
+     - Core reset asserted in the middle of a register request. Its
+       asynchronous edge reaches the flip-flops of one request in different
+       cycles and splits it.
+     - medium
+     - Two plain stages after each synchronizer make both reset edges
+       synchronous. The held request and the held read data have no reset
+       (interface specification, section 3.2).
+     - ``resets``, ``registers``
+   * - S4
+     - RUN set again before BUSY clears. The new start clears the ring and
+       counters under the draining pass and corrupts its bins.
+     - high
+     - The start waits until BUSY clears, shown by START_PEND (interface
+       specification, section 10.1).
+     - ``control``

@@ -1,0 +1,614 @@
+.. ---------------------------------------------------------------------------
+.. spec.rst: block specification with floorplan and clocking
+.. ---------------------------------------------------------------------------
+
+=================================
+Komarno-RCP block specification
+=================================
+
+1 Design
+========
+
+Komarno-RCP is the range processor of an automotive PMCW radar SoC. It
+correlates eight receive channels against a mismatch filter three code periods
+long, rotates each range bin by the Doppler phase of its output period, and
+streams the bins to the Doppler processor. It also carries the SoC's 256-bit
+data-cube bus from west to east through exactly two register stages. The block
+is built on ASAP7 for ``clk_core`` at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
+
+The block is hardened in two levels. The correlator tile ``rcp_tile`` serves
+one channel and is placed eight times (``u_tile0`` to ``u_tile7``, tile n for
+channel n). The top level ``komarno_rcp`` holds the ten SRAMs, the logic that
+the channels share, and the tiles. What is seen at the ports and registers,
+and the outcome wherever requests meet, is given in the Komarno-RCP interface
+specification and is not repeated here. Its sections 5 to 10 define the ring,
+the arithmetic, the phase, the output order and the run control, and section
+13 the tile's ports.
+
+The sizing parameter ``LAGS`` sets the range lags of each tile. LAGS = 4 is
+the implemented value. The parameter scales the array (products, accumulators
+and bins per pass), but the sample window and the read order are specified
+for LAGS = 4 only, and no other value is built or verified. At LAGS = 4 a pass
+computes four bins of every enabled channel in 3L/4 cycles, so a 128-chip
+period takes 32 passes of 96 cycles, or 3,072 cycles.
+
+2 Units and pipeline
+====================
+
+The units are listed below in data-flow order.
+
+.. table:: Units
+
+   ============  =====  ===================================  ==================================================================
+   Unit          Level  Modules                              Function
+   ============  =====  ===================================  ==================================================================
+   Ingest        top    rcp_ingest                           Skid buffer of two beats, chip and period counters, masked ring writes
+   Tap store     top    rcp_tap_store, rcp_tap_ram           Two tap banks, one read by the feeder, one open to the register port
+   Feeder        top    rcp_feeder, rcp_oscillator,          Pass issue under the ring rules and output credits, ring and tap
+                        rcp_quarter_wave                     reads, Doppler phase, per-tile broadcast registers
+   Correlator    tile   rcp_correlator                       Sample window, 16 complex-by-real products, adder tree, 26-bit accumulators
+   Scaler        tile   rcp_bin_scaler, rcp_round_saturate   Shift by 0 to 10, round half to even, saturate to 16 bits
+   Rotator       tile   rcp_rotator                          Product with the conjugate phase, round at bit 11, saturate
+   Collector     top    rcp_collector, rcp_bin_fifo          Bin FIFO per channel, credits, merge into the output stream
+   Registers     top    rcp_cfg_port, rcp_registers,         Register handshake on clk_cfg, register file and run state on clk_core
+                        rcp_run_control
+   Pass-through  top    rcp_passthrough                      Two stages of the 256-bit bus, gated by their valid, no reset
+   ============  =====  ===================================  ==================================================================
+
+A beat waits in the skid buffer and is then written to lane (chip mod 4) of
+the same word in all eight rings. The feeder starts a pass when rule 1 of the
+ring holds and every enabled channel has the collector's credit for four bins.
+In each pass cycle it reads one word of every enabled channel's ring and one
+tap word, at one address for all. The SRAMs register their read data. The
+registers of the pipeline then follow in the order below.
+
+.. table:: Register stages from the ring read to the output port
+
+   =====  =====  ==================  ===============================================================
+   Order  Level  Stage               Holds
+   =====  =====  ==================  ===============================================================
+   1      top    Ring read           Read address and enables (a copy for each tile column)
+   2      top    SRAM output         Sample word of each channel, tap word
+   3      top    Broadcast           Each tile's sample, taps, phase, shift and flags, behind its enable
+   4      tile   Edge                fd_* inputs, the pass's phase and shift, and their copy
+   5      tile   Operands            Window of the kept and current words, taps
+   6      tile   Products            16 products of a 16-bit complex sample by an 8-bit tap
+   7      tile   Adder tree          Sum of four products for each lag, I and Q
+   8      tile   Accumulators        One 26-bit add and load select in a single-cycle loop
+   9      tile   Unload              The four sums, leaving lag 0 first
+   10     tile   Scaler              Shifted, rounded and saturated bin
+   11     tile   Rotator and output  Rotated bin on bin_valid and bin_data
+   12     top    Collector           Bin FIFO of the channel, then the output register
+   =====  =====  ==================  ===============================================================
+
+The accumulator loop cannot be pipelined, because each cycle adds to the
+previous cycle's sum. Nothing is placed between the adder tree register and
+that loop, including operand isolation (section 9).
+
+3 Memories
+==========
+
+All ten SRAMs stand at the top behind wrapper modules, which add a clock gate
+for each port that is opened only for an access. The macros are listed below.
+
+.. table:: SRAMs
+
+   ==========  =====  ======================  ============  =====================================  ===========================
+   Use         Count  Macro                   Size (um)     Ports                                  Wrapper, instances
+   ==========  =====  ======================  ============  =====================================  ===========================
+   Ring        8      fakeregfile_128x64      8.36 x 33.6   One write with a bit mask, one read    rcp_ingest_ram, u_ingest_ram0 to 7
+   Tap bank    2      fakeram7_256x32         8.36 x 42.0   One read or write                      rcp_tap_ram, u_tap_ram0 and 1
+   ==========  =====  ======================  ============  =====================================  ===========================
+
+Each macro has its signal pins on its west edge in R0, on M4, and blocks M1
+to M4 over its whole area. Its VDD and VSS pins are M4 stripes across its
+width. Ring SRAM n holds channel n, as four slots of 32 words.
+
+The kit gives these macros a typical Liberty view only. They are timed at
+every corner from that view with a 10% derate on their instances, so every
+figure that depends on their timing or power (read data arrival, hold at
+their inputs, macro power) is an estimate and is marked so where it is
+given.
+
+4 Clocks, resets and modes
+==========================
+
+4.1 Clocks
+----------
+
+The two clocks are asynchronous to each other. Their constraints by mode are
+listed below.
+
+.. table:: Clocks
+
+   =========  ===========  ============  ===================  =====  ========================================
+   Clock      func period  shift period  Setup uncertainty    Hold   Domain
+   =========  ===========  ============  ===================  =====  ========================================
+   clk_core   943 ps       5 ns          3%, 28.3 ps in func  8 ps   Everything except the register handshake
+   clk_cfg    10 ns        5 ns          3%, 300 ps in func   8 ps   clk_cfg half of the register handshake
+   =========  ===========  ============  ===================  =====  ========================================
+
+In shift the setup uncertainty is 3% of 5 ns, 150 ps, for both clocks. The
+only crossings are the handshake's request and acknowledge levels (one
+synchronizer each), the held request and held read data, which are stable
+while the synchronized level is high, and the two resets. No multicycle path
+is used.
+
+4.2 Resets
+----------
+
+Each reset pin is asserted asynchronously into a two-stage synchronizer
+(``rcp_reset_sync``). Two plain flip-flops follow the synchronizer, so both
+edges of the internal reset are synchronous to the clock. The logic enters
+reset two cycles after the pin falls and leaves it four cycles after the pin
+rises. All other flip-flops with a reset use it synchronously, because no
+ASAP7 scan flip-flop has an asynchronous reset. The reset is ORed into every clock
+gate's enable, so a flip-flop behind a closed gate is reset as well. Each tile
+takes the core reset on ``rst_n`` and registers it once more inside.
+
+The minimum low time of each reset, and what each reset clears on its own,
+are given in the Komarno-RCP interface specification, section 3.2. They cover
+the synchronizer, the two plain stages, the tile's registered copy and the
+latency of the clock gates. The pass-through stages, the held request and
+the held read data have no reset. In test_mode the synchronizers are
+bypassed, so the reset pins reach the two plain stages directly and the reset
+is controlled from the pin during capture.
+
+4.3 Modes
+---------
+
+Two modes are constrained and signed off. In ``func`` scan_en and test_mode
+are 0. In ``shift`` both are 1, both clocks run at 5 ns, and scan_en holds
+every clock gate open through its test enable.
+
+In ``shift`` every functional port gets half the shift period, 2.5 ns, as its
+input and output delay. The functional budgets cannot be kept there, because
+the register port's 5 ns would leave no time at all in a 5 ns period. Half
+the period divides each port path evenly between the block and its
+neighbour, and the reason is written beside these delays in the shift
+constraints.
+
+5 Port budgets
+==============
+
+Every port budget counts from the mean clock arrival at the port registers, so
+the latency of the clock tree does not enter it. The mean latency of the port
+registers at each corner is given in the Komarno-RCP integration notes,
+section 3, because the neighbours balance their trees to it. The top's
+budgets are those of the specification's limits. The time left inside the
+block is the period less the budget and the setup uncertainty, as listed
+below.
+
+.. table:: Top-level port budgets
+
+   ==================  =====  ========  ========  =================================
+   Ports               Edge   Clock     Budget    Left inside (period, budget, 3%)
+   ==================  =====  ========  ========  =================================
+   in_*                west   clk_core  380 ps    943 - 380 - 28.3 = 534.7 ps
+   pt_in_*             west   clk_core  420 ps    943 - 420 - 28.3 = 494.7 ps
+   pt_out_*            east   clk_core  420 ps    943 - 420 - 28.3 = 494.7 ps
+   out_*               east   clk_core  510 ps    943 - 510 - 28.3 = 404.7 ps
+   cfg_*               north  clk_cfg   5 ns      10,000 - 5,000 - 300 = 4,700 ps
+   ==================  =====  ========  ========  =================================
+
+Every input is captured by a flip-flop with at most one gate ahead of it, and
+every output except scan_out is driven from a flip-flop.
+
+The tile's budgets are derived from the top-to-tile path. The top launches
+each fd_* input from a broadcast register and captures each bin_* output in
+a flip-flop, and the tile registers both at its edge. Each side of the path
+gets half the period, 943 / 2 = 471.5 ps, as the tile's input delay on fd_*
+and rst_n and its output delay on bin_*. The tile keeps 943 - 471.5 - 28.3 =
+442.9 ps for its side. Flat timing of the routed top with the routed tiles
+confirms the sum at the slow and fast corners.
+
+6 Floorplan
+===========
+
+All sizes below are estimates derived from the statement of work's cell
+counts. The first synthesis of each level at LAGS = 4, whose record is kept
+in runs/, sets them again from its measured scan-mapped area.
+
+6.1 Tile outline
+----------------
+
+The tile outline holds the scan-mapped cells, an allowance for the cells that
+layout adds, and the well taps at 58% utilization after routing. The scan
+flip-flops are swapped in after the floorplan, and an SDFHx1 is 0.073 um2
+larger than a DFFHQNx1 (0.3645 against 0.2916 um2). The allowance of 16% of
+the scan-mapped area covers the clock tree and its buffers, hold buffers, and
+the buffers and upsizing of timing repair. The derivation is shown below.
+
+.. table:: Tile area budget
+
+   ==============================================  =========================================  ============
+   Item                                            Arithmetic                                 Area (um2)
+   ==============================================  =========================================  ============
+   Netlist estimate                                23,000 cells at about 0.080 um2            1,833
+   Scan swap                                       about 1,700 flip-flops x 0.073             124
+   Scan-mapped area                                1,833 + 124                                1,957
+   Routed cells                                    1,957 x 1.16                               2,270
+   Free area at 58%                                2,270 / 0.58                               3,914
+   Well taps                                       about 640 taps of 0.029 um2                19
+   Outline                                         3,914 + 19                                 3,933
+   ==============================================  =========================================  ============
+
+The flip-flop count is about 100 at the edge, 60 for the phase and shift and
+their copy, 210 in the window and operands, 510 in the products, 140 in the
+adder tree, 420 in the accumulators and the unload stage, and 250 in the
+scaler, rotator and output, about 1,700 in all. The tile height is 182 rows of
+0.27 um, 49.14 um, chosen so that two rows of tiles and the spine of section
+6.2 give the top its height of about 140 um. The width is 3,933 / 49.14 =
+80.03 um, or 1,482 sites of 0.054 um. The tile is therefore 80.03 x 49.14 um,
+with no margin between core and outline.
+
+The tile's pins all lie on the edge that faces the spine, in its middle
+63.3 um (80.03 - 2 x 8.36), over the column logic between the two ring SRAMs
+below or above it. The tile has 171 pins. At one pin every sixth M5 track
+(0.288 um) they take 49.3 um. clk_core enters at the middle of the edge.
+
+6.2 Top outline
+---------------
+
+The top has two rows of four tiles with a spine between them, as listed below
+from south to north.
+
+.. table:: Top outline, south to north
+
+   ==============  =====  ==========  ====================================================================
+   Band            Rows   Height      Content
+   ==============  =====  ==========  ====================================================================
+   South margin    7      1.89 um     Buffers of the south edge's ports
+   South row       182    49.14 um    Tiles 4 to 7, placed MX
+   Spine           141    38.07 um    Top logic and the eight ring SRAMs
+   North row       182    49.14 um    Tiles 0 to 3, placed R0
+   North margin    7      1.89 um     Buffers of the north edge's ports
+   Total           519    140.13 um
+   ==============  =====  ==========  ====================================================================
+
+Tile n and tile n+4 share column n, counted from the west, and every tile's
+pin edge faces the spine. The spine holds the 33.6 um ring SRAMs upright
+with at least eight rows (2.16 um) above and below them, 33.6 + 2 x 2.16 =
+37.92 um, which rounds up to 141 rows. Its height is set by the SRAMs and by
+the tracks of section 6.4, not by area. The top's own logic (16,000 cells at
+the same 0.080 um2, about 1,300 um2) fills about 12% of the spine's free
+area, 354.5 x 38.07 - 8 x 8.36 x 33.6 = 11,249 um2.
+
+The widths from west to east are listed below.
+
+.. table:: Top outline, west to east
+
+   ==============  ========  ================  ================================================
+   Band            Width     x (um)            Content
+   ==============  ========  ================  ================================================
+   West margin     4.0 um    0 to 4.0          First bus stage in the north row, port buffers
+   Column 0        80.03 um  4.0 to 84.03      Tiles 0 and 4, ring SRAMs 0 and 4, ingest
+   Plain channel   5.0 um    84.03 to 89.03    Bus repeaters, taps
+   Column 1        80.03 um  89.03 to 169.06   Tiles 1 and 5, ring SRAMs 1 and 5
+   Middle channel  16.4 um   169.06 to 185.46  Tap SRAMs, feeder and register file in the spine
+   Column 2        80.03 um  185.46 to 265.49  Tiles 2 and 6, ring SRAMs 2 and 6
+   Plain channel   5.0 um    265.49 to 270.49  Bus repeaters, taps
+   Column 3        80.03 um  270.49 to 350.52  Tiles 3 and 7, ring SRAMs 3 and 7, collector
+   East margin     4.0 um    350.52 to 354.52  Second bus stage in the north row, port buffers
+   ==============  ========  ================  ================================================
+
+The outline is 354.5 x 140.1 um, an aspect ratio of 2.53 with the long side
+west to east. The widths follow from what each band must hold.
+
+- **Margins** of 4.0 um hold a bus stage of 257 scan flip-flops (94 um2) and
+  the buffers of its 257 ports (19 um2) in 4.0 x 49.14 = 197 um2, at 57%.
+- **Plain channels** of 5.0 um keep 1 um from each tile and leave 3 um of
+  rows. In the north row these hold the bus's 257 repeaters (BUFx4, 26 um2)
+  at 18% of the rows. The rows are narrower than 14 um, so the floorplan
+  script places their well taps itself. No plain channel is wider than the
+  specification's 12 um.
+- **The middle channel** holds in each row a tap SRAM (8.36 um), a 6 um
+  strip at its pin edge for the tap store's logic, its hold buffers and the
+  bus repeaters, and 1 um of clearance from each tile. That is
+  8.36 + 6 + 2 = 16.36 um, rounded to 16.4 um.
+
+6.3 Macros
+----------
+
+In each column the two ring SRAMs stand upright in the spine at the two ends
+of the column, centred in the spine's height. The west one is mirrored (MY)
+and serves the north tile, the east one is R0 and serves the south tile, so
+both pin edges face the 63.3 um of column logic between them. That logic
+holds the column's copies of the ring addresses, the write fan-out, the two
+tiles' broadcast registers and the SRAMs' hold buffers. The ingest stands in
+column 0 next to the west edge, and the collector in column 3 next to the
+east edge.
+
+The two tap SRAMs stand in the middle channel against the spine, at the
+channel's east side, the north one R0 and the south one MX. Both pin edges
+face the 6 um strip on their west. The feeder, the oscillator, the register
+file and the reset synchronizers sit in the spine at the middle channel,
+which is the root of the broadcast.
+
+6.4 Spine tracks
+----------------
+
+M5 and M7 run north to south, and the SRAMs block M1 to M4 over 33.6 um of
+the spine's 38.07 um. A wire that crosses a column of the spine from west to
+east therefore uses M6. The table below counts the wires that cross each
+cut between tile columns. Cut A lies in the west plain channel, cut B on
+either side of the feeder in the middle channel, and cut C in the east plain
+channel. The counts assume the layout rules of this section.
+
+- Each tile's broadcast registers stand in its column. Their sample word comes
+  from the SRAM below or above the tile and never crosses a cut. The shared
+  fields (32 taps, 26 bits of phase, 4 of shift and 4 stage flags, 66 wires)
+  cross each cut once, and each tile adds one enable.
+- The ring write data is one 16-bit sample per channel repeated in four
+  lanes, and the mask is one lane in four. The write pins of a pair,
+  2 x (64 data + 64 mask + 7 address + 1 enable) = 272, are therefore
+  fan-out made in the column from 32 sample wires and one shared set of
+  4 lane, 7 address and 1 enable wires.
+- The read address (7 wires) is shared, with one read enable for each SRAM.
+
+.. table:: Wires across the spine cuts
+
+   ============================================  =====  ===========  ===========  =====
+   Group                                         Cut A  Cut B, west  Cut B, east  Cut C
+   ============================================  =====  ===========  ===========  =====
+   Pass-through bus, 256 data and valid          257    257          257          257
+   Broadcast, shared fields                      66     66           66           66
+   Broadcast, tile enables beyond the cut        2      4            4            2
+   Bins going east, 33 a tile                    66     132          132          198
+   Ring writes, 32 a pair beyond the cut and 12  108    76           76           44
+   Ring read address and enables                 9      11           11           9
+   Ingest to run control and feeder              18     18           0            0
+   Feeder and collector                          0      0            20           20
+   Tile resets, scan_en, test_mode               4      6            6            4
+   Total with the bus                            530    570          572          600
+   Total without the bus                         273    313          315          343
+   ============================================  =====  ===========  ===========  =====
+
+The ingest group is the ring's progress each way (6 and 1 wires), the code
+length (8), start, running and the frame error. The feeder and collector
+exchange the pass start, its channel mask and last-of-period mark, the stop,
+eight credits and the drained flag.
+
+The M6 pitch in the kit's technology LEF is 0.064 um, so the spine has
+38.07 / 0.064 = 594 M6 tracks. A routing allowance of 25% is kept for the via
+stacks of the power grid that cross M6, the clock trunk and the router's
+margin, which leaves 445 usable tracks. With the bus the cuts need 530 to 600 wires, up to
+155 over. Without it they need at most 343, 77% of the usable tracks. If
+each tile's whole bundle of 130 wires (samples included) were registered at
+the feeder instead, cut B would carry four bundles, 520 wires, for the
+broadcast alone.
+
+The bus therefore runs on M6 over the north tile row, which the tiles leave
+free above M5. That row has 49.14 / 0.064 = 767 M6 tracks, 575 after the same
+allowance, and the bus takes 257 of them (45%). Its pins lie on the west and
+east edges within the north row's height. The first stage stands in the west
+margin and the second in the east margin. Repeaters stand in both plain
+channels and in the middle channel's strip, so no unrepeated segment is
+longer than a tile and a channel, 80.03 + 16.4 = 96.4 um.
+
+6.5 Pins
+--------
+
+The pins are placed by side as listed below.
+
+.. table:: Top-level pin sides
+
+   =====================  =====  ===================================  ======  =====================================
+   Interface              Edge   Span                                 Pins    Layer
+   =====================  =====  ===================================  ======  =====================================
+   Ingest                 west   spine, y 51.03 to 89.10              131     M4
+   Pass-through in        west   north row, y 89.10 to 138.24         257     M4
+   Output stream          east   spine, y 51.03 to 89.10              67      M4
+   Pass-through out       east   north row, y 89.10 to 138.24         257     M4
+   Register port          north  middle channel, x 169.06 to 185.46   75      M5
+   Clocks and resets      north  middle channel, at its centre        4       M5
+   Test                   south  under the tiles' columns             42      M5
+   =====================  =====  ===================================  ======  =====================================
+
+The 79 north pins at one every fourth M5 track (0.192 um) take 15.2 um of
+the middle channel's 16.4 um. The 257 bus pins at one every third M4 track
+(0.144 um) take 37.0 um of the north row's 49.14 um. Each tile's four scan
+chain pins lie under its column, and the top's own chains, scan_en and
+test_mode under the middle channel.
+
+7 Power grid
+============
+
+The supply nets are VDD and VSS. The grid is built by level as listed below.
+
+.. table:: Power grid
+
+   ======  ==========  ============  =====================================================================
+   Layer   Direction   Level         Use
+   ======  ==========  ============  =====================================================================
+   M1, M2  horizontal  tile and top  Rails along the rows
+   M4      horizontal  SRAM          Supply pins of every macro, stripes across its width
+   M5      vertical    tile          VDD and VSS straps over the whole tile height, the tile's supply pins
+   M5      vertical    top           Straps in the spine and channels, macro grids over the SRAMs
+   M6      horizontal  top           Via stacks only, from M8 down to the M5 straps
+   M7      vertical    top           Via stacks only, from M8 down to the M5 straps
+   M8      horizontal  top           Mesh
+   M9      vertical    top           Mesh and the modelled bump sites
+   ======  ==========  ============  =====================================================================
+
+Tiles route signals on M1 to M5 and bring VDD and VSS out as M5 straps. The
+top routes signals up to M7 and uses M8 and M9 for supply only. It reaches
+the tiles' straps and its own straps with via stacks from M8, and each SRAM's
+M4 supply stripes through a macro grid of M5 straps.
+
+The specification's 3% static IR-drop limit is shared between the levels,
+because their drops add. The tile is held to 1%, fed at its M5 straps. The
+top is held to 2%, fed at modelled bump sites on M9 rather than over whole
+straps. Each net's sites lie on a 40 um grid in
+three rows at y = 30, 70 and 110 um. VDD sites start at x = 17.3 um, which
+centres nine of them on the outline (17.3 + 4 x 40 = 177.3 um), and VSS sites
+lie midway between, giving 27 VDD and 24 VSS sites. Sign-off adds 4 mW to
+each ring SRAM and 2 mW to each tap SRAM, 36 mW in all, for the drop. These
+macro figures are estimates.
+
+8 Clock structure
+=================
+
+clk_core enters at the centre of the north edge and runs south through the
+middle channel to the spine's centre. A scripted trunk then runs west and
+east along the spine with a non-default rule of double width and spacing. It
+has a tap at the middle of each column, which drives the column's local tree
+and the clock pins of the column's two tiles, and ends at the port registers
+of the west and east ends, the bus stages among them. The trunk is symmetric
+about the centre, so the port registers at both ends see the same latency.
+
+Each tile's clock pin is driven earlier than the spine's flip-flops by the
+tile's own insertion delay, which is read from the tile's timing model. The
+tile's flip-flops are then clocked with the spine's, and the top-to-tile
+paths keep the half-period budgets of section 5. The top is balanced only to
+views written from the routed tile, one corner in each session.
+
+The SRAM clocks come from their per-access clock gates, which hang on the
+register tree like any other gate. The SRAMs are kept off the tree builder's
+macro tree, so that their clock arrives with the flip-flops that drive their
+inputs.
+
+The port registers of every interface are held within 5% of the period,
+47 ps, of their mean arrival. clk_cfg enters beside clk_core and has a small
+tree of its own in the register file.
+
+9 Power plan
+============
+
+Power is measured at TT, 0.7 V, 25 C on the routed netlists with extracted
+parasitics and the activity of the testbench's runs. The pass-through stages
+are left out, because their power is the neighbour's. The three loads are
+defined below.
+
+.. table:: Power loads
+
+   ============  ===========  ================================================================================
+   Load          Bench run    Definition
+   ============  ===========  ================================================================================
+   Full load     workload     Eight channels, L = 128, input and output sustained so that passes run back to back
+   Partial load  partial      As full load with only channels 0 and 5 enabled
+   Idle          idle         RUN set, all channels enabled, no input after the pipeline has drained
+   ============  ===========  ================================================================================
+
+Idle standard-cell power must be at most 15% of full load. Partial load must
+be at most 40% of full load, both in standard-cell power and in total power.
+The gating below serves those two ratios.
+
+- Each tile has a root clock gate that is open while fd_enable or any valid
+  flag of its pipeline is set, so a disabled tile still drains its last pass.
+  Every stage (window, operands, products, tree, accumulators, unload, scaler,
+  rotator and output) has its own gate, enabled by the stage's valid.
+- Operand isolation comes from the gated operand registers, which hold still
+  when their stage is idle. Nothing is added between the adder tree and the
+  accumulator loop.
+- The broadcast registers of each tile are gated by that tile's enable. The
+  bus stages are gated by their valid.
+- Every SRAM port's clock is gated for each access.
+- At least 90% of all flip-flops sit behind a clock gate. The reset
+  synchronizers and the handshake synchronizers are among the few that are
+  not.
+
+Total power adds each SRAM's 4 mW or 2 mW, scaled by the access rate that the
+run records. Full rate is one read and one write a cycle for a ring SRAM and
+one access a cycle for a tap SRAM. The rates expected from the pass schedule
+are as follows, and are estimates like the macro figures. At full load each
+ring is read every cycle and written 128 times in 3,072 cycles (0.042), so it
+draws 4 x (1 + 0.042) / 2 = 2.08 mW, and the active tap bank draws 2 mW, 8 x
+2.08 + 2 = 18.7 mW in all. At partial load two rings are read, all eight are
+still written, and the taps are read every cycle, 2 x 2.08 + 6 x 4 x 0.042 /
+2 + 2 = 6.7 mW, or 36% of full load. When idle, no SRAM is accessed.
+
+SLVT cells are at most 32% of the cells of each partition, the tile and the
+top counted apart.
+
+10 Test and verification
+========================
+
+10.1 Scan
+---------
+
+The design has full scan. DFFHQNx1 flip-flops are swapped for SDFHx1 after
+the floorplan, and the chains are stitched by location after global
+placement. The chains are those of the Komarno-RCP interface specification,
+section 14, listed below.
+
+.. table:: Scan chains
+
+   =================  ========  ================================================
+   Chains             Clock     Flip-flops
+   =================  ========  ================================================
+   2 in each tile     clk_core  The tile's own, balanced within one flip-flop
+   3 in the top       clk_core  The top's clk_core flip-flops, balanced
+   1 in the top       clk_cfg   The clk_cfg half of the register handshake
+   =================  ========  ================================================
+
+Each chain holds flip-flops of one clock only. The eight flip-flops of the
+two reset synchronizers (two synchronizer and two plain stages each) are not
+scanned and are listed in the scan configuration. No chain ends on the first
+stage of a synchronizer. An SDFHx1 has only an inverted output, so a chain
+inverts where one flip-flop's QN feeds the next, and the shift simulation
+takes the polarity from the stitched netlist. At the estimate of section 6.1
+each tile chain holds about 850 flip-flops. The lengths are set from the
+stitched netlists.
+
+10.2 Testbench and reference model
+----------------------------------
+
+The interface specification and a SystemVerilog reference model come before
+the RTL. The top-level testbench is self-checking and is written from the
+specification, independently of the RTL. It uses the model as its
+scoreboard, tests the tiles where they stand in the top, and runs most cases
+at L = 16 to stay short. Its ``workload`` run sustains eight channels at
+L = 128, prints ``FIGURE cycles_per_period N`` (at most 3,072), and gives the
+activity for power. The other runs are named in the Komarno-RCP design
+review for the cases they cover.
+
+10.3 Own measurements
+---------------------
+
+The sign-off command covers function, equivalence, crossings, timing in both
+modes at the slow and fast corners, the port budgets and port-register skew,
+the electrical limits, the layout, the grid and static IR drop, DRC and LVS.
+The project's own scripts measure the rest, as listed below.
+
+.. table:: Measurements outside sign-off
+
+   ========================================  ===========================================
+   Measurement                               Limit
+   ========================================  ===========================================
+   Scan shift simulation through each chain  Every chain returns its pattern
+   Four-state simulation from reset          No control output unknown after reset
+   Flat timing of the top with its tiles     Setup and hold met at slow and fast
+   Utilization of the routed tile            58% or less
+   Gated flip-flops                          At least 90%
+   SLVT share, each partition                At most 32%
+   Idle and partial-load power ratios        15% and 40% of full load
+   Floorplan and scan check after placement  Utilization, keep-outs, pin sides,
+                                             macro orientation, chains, layers
+   Spine congestion at global route          Each cut within section 6.4's tracks
+   ========================================  ===========================================
+
+11 Risks
+========
+
+The risks below are known from the plan and are watched from the first
+placement.
+
+- **Long top paths.** The shared broadcast fields travel up to about 170 um
+  from the feeder to the column registers, and the bins of column 0 about
+  300 um to the collector. Both are one-cycle paths on repeated M6. If the
+  first placement of the top shows them short of time, the bin FIFO's write
+  stage moves into each column, which adds one wire a tile at the cuts.
+- **Accumulator loop.** The 26-bit add and select is a single-cycle loop that
+  pipelining cannot remove. Its margin is measured at the tile's first
+  placement and guarded through closure.
+- **M6 along the spine.** Cut C needs 343 of 445 usable tracks. Congestion is
+  judged cut by cut at the top's global route against section 6.4.
+- **Hold at the SRAMs.** The typical views ask for hold time at every corner,
+  so hold buffers are expected at every SRAM input. The column logic and the
+  middle channel's strip leave room for them beside each pin edge. The need
+  rests on the typical-only views and is an estimate.
+- **Tile clock model.** The top is balanced to the tile's insertion delay
+  from its timing model. A model written before the tile's final route would
+  differ, so the top uses only views of the routed tile, and flat timing
+  checks the result.
