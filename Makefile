@@ -1,0 +1,188 @@
+# ---------------------------------------------------------------------------
+# Makefile: synthesis, floorplan and placement of tile and top
+# ---------------------------------------------------------------------------
+
+include tools/tools.mk
+
+SHELL   := /bin/bash
+BUILD   ?= build
+PYTHON  ?= python3
+LAGS    ?= 4
+LEVELS  := rcp_tile komarno_rcp
+
+THREADS_rcp_tile    ?= 4
+THREADS_komarno_rcp ?= 8
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+.PHONY: all synth floorplan place views ci ci-flow equiv check-floorplan check-floorplan-gpl check-floorplan-test early clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# ---------------------------------------------------------------------------
+# Sources
+# ---------------------------------------------------------------------------
+# The file lists come from the design descriptions; both may be given on the command line instead.
+json_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+FILES_rcp_tile    ?= $(call json_files,designs/rcp_tile.json)
+FILES_komarno_rcp ?= $(call json_files,design.json)
+
+PARAMS_rcp_tile    := LAGS=$(LAGS)
+PARAMS_komarno_rcp :=
+BLACKBOX_rcp_tile    :=
+BLACKBOX_komarno_rcp := rcp_tile
+
+PLATFORM  := $(FLOW_HOME)/platforms/asap7
+SRAM_LIBS := $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM)/lib/NLDM/fakeram7_256x32.lib
+SRAM_LEFS := $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeram7_256x32.lef
+
+TILE_VIEWS := $(BUILD)/rcp_tile/views
+TILE_LEF   := $(TILE_VIEWS)/rcp_tile.lef
+TILE_LIBS  := $(TILE_VIEWS)/rcp_tile_slow.lib $(TILE_VIEWS)/rcp_tile_typical.lib $(TILE_VIEWS)/rcp_tile_fast.lib
+
+MACRO_LIBS_rcp_tile    :=
+MACRO_LIBS_komarno_rcp := $(SRAM_LIBS) $(TILE_VIEWS)/rcp_tile_slow.lib
+MACRO_FILES_rcp_tile    :=
+MACRO_FILES_komarno_rcp := $(SRAM_LEFS) $(SRAM_LIBS) $(TILE_LEF) $(TILE_LIBS)
+
+# ---------------------------------------------------------------------------
+# Input hashes
+# ---------------------------------------------------------------------------
+# Each step keeps a hash of everything it reads. The hash file is rewritten only when that content changes,
+# so a step runs again exactly when one of its inputs changed, and every later step follows.
+# $(call input_hash,hash file,files,words)
+define input_hash
+	@mkdir -p $(dir $(1))
+	@{ echo "$(3)"; echo "$(TOOL_VERSIONS)"; sha256sum $(2); } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+FLOW_COMMON := flow/common.tcl tools/tools.mk tools/stage_checks.tcl tools/estimates.tcl
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+define synth_rules
+$(BUILD)/$(1)/synth/inputs.sha: $(MACRO_FILES_$(1)) FORCE
+	$$(call input_hash,$$@,$(FILES_$(1)) tools/synth.tcl constraints/$(1).func.sdc $(MACRO_FILES_$(1)),$(PARAMS_$(1)) $(BLACKBOX_$(1)))
+
+$(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/synth/inputs.sha
+	@echo "synthesis of $(1)"
+	@rm -rf $(BUILD)/$(1)/synth/stages
+	@printf '%s\n' $(abspath $(FILES_$(1))) > $(BUILD)/$(1)/synth/files.txt
+	@$$(call synthesize,top=$(1) out=$(BUILD)/$(1)/synth sdc=constraints/$(1).func.sdc \
+	    files=$(BUILD)/$(1)/synth/files.txt params="$(PARAMS_$(1))" blackbox="$(BLACKBOX_$(1))" \
+	    macro_libs="$(MACRO_LIBS_$(1))" threads=$(THREADS_$(1))) > $(BUILD)/$(1)/synth/synth.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst)' $(BUILD)/$(1)/synth/results.txt
+
+synth-$(1): $(BUILD)/$(1)/synth/netlist.v
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+# ---------------------------------------------------------------------------
+# Layout stages
+# ---------------------------------------------------------------------------
+# $(call stage_rules,level,stage,script,input database,output database,extra inputs)
+define stage_rules
+$(BUILD)/$(1)/$(2).sha: $(4) $(MACRO_FILES_$(1)) FORCE
+	$$(call input_hash,$$@,$(4) flow/$(3) $(FLOW_COMMON) flow/$(1)/config.tcl constraints/$(1).func.sdc $(6),$$(CHECKS_$(1)_$(2)))
+
+$(5): $(BUILD)/$(1)/$(2).sha
+	@echo "$(2) of $(1)"
+	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
+	@FLOW_LEVEL=$(1) FLOW_THREADS=$(THREADS_$(1)) FLOW_NETLIST=$(BUILD)/$(1)/synth/netlist.v \
+	    FLOW_SDC=constraints/$(1).func.sdc FLOW_IN=$(4) FLOW_OUT=$$@ FLOW_REPORTS=$(BUILD)/$(1)/reports \
+	    FLOW_TILE_VIEWS=$(TILE_VIEWS) FLOW_HOOK=$(LAYOUT_HOOK) FLOW_SETUP_HOOK=$(LAYOUT_SETUP_HOOK) FLOW_CHECKS="$$(CHECKS_$(1)_$(2))" \
+	    $$(call layout,flow/$(3),$(BUILD)/$(1)/logs/$(2).record.json,$(THREADS_$(1)),$(1)) \
+	    > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+
+$(2)-$(1): $(5)
+
+CHECKS_$(1)_$(2) := $(filter-out $(CHECKS_SKIPPED_$(1)),$(CHECKS_$(2)))
+endef
+
+define level_rules
+$(call stage_rules,$(1),floorplan,floorplan.tcl,$(BUILD)/$(1)/synth/netlist.v,$(BUILD)/$(1)/1_floorplan.odb,$(wildcard flow/$(1)/macros.tcl))
+$(call stage_rules,$(1),pdn,pdn.tcl,$(BUILD)/$(1)/1_floorplan.odb,$(BUILD)/$(1)/2_pdn.odb,flow/$(1)/grid.tcl)
+$(call stage_rules,$(1),pins,pins.tcl,$(BUILD)/$(1)/2_pdn.odb,$(BUILD)/$(1)/3_pins.odb,)
+$(call stage_rules,$(1),scan,scan_swap.tcl,$(BUILD)/$(1)/3_pins.odb,$(BUILD)/$(1)/4_scan.odb,)
+$(call stage_rules,$(1),gpl,global_place.tcl,$(BUILD)/$(1)/4_scan.odb,$(BUILD)/$(1)/5_gpl.odb,$(wildcard flow/$(1)/regions.tcl))
+$(call stage_rules,$(1),dpl,detail_place.tcl,$(BUILD)/$(1)/5_gpl.odb,$(BUILD)/$(1)/6_dpl.odb,)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+synth:     synth-rcp_tile synth-komarno_rcp
+floorplan: floorplan-rcp_tile floorplan-komarno_rcp
+place:     dpl-rcp_tile dpl-komarno_rcp
+
+# ---------------------------------------------------------------------------
+# Tile views for the top
+# ---------------------------------------------------------------------------
+# Abstract and timing model of the placed tile, one corner in each session.
+$(BUILD)/rcp_tile/views.sha: $(BUILD)/rcp_tile/6_dpl.odb FORCE
+	$(call input_hash,$@,$< flow/views.tcl $(FLOW_COMMON) flow/rcp_tile/config.tcl constraints/rcp_tile.func.sdc,views)
+
+$(TILE_LEF) $(TILE_LIBS) &: $(BUILD)/rcp_tile/views.sha
+	@echo "views of rcp_tile"
+	@mkdir -p $(TILE_VIEWS) $(BUILD)/rcp_tile/logs
+	@for corner in slow typical fast; do \
+	    FLOW_LEVEL=rcp_tile FLOW_THREADS=$(THREADS_rcp_tile) FLOW_CORNER=$$corner \
+	    FLOW_SDC=constraints/rcp_tile.func.sdc FLOW_IN=$(BUILD)/rcp_tile/6_dpl.odb FLOW_OUT=$(TILE_VIEWS) \
+	    FLOW_REPORTS=$(BUILD)/rcp_tile/reports FLOW_SETUP_HOOK=$(LAYOUT_SETUP_HOOK) \
+	    $(call layout_plain,flow/views.tcl,$(THREADS_rcp_tile)) > $(BUILD)/rcp_tile/logs/views_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/rcp_tile/logs/views_$$corner.log; exit 1; }; \
+	done
+
+views: $(TILE_LEF) $(TILE_LIBS)
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+# The tile through global placement, then the placed netlist against the RTL with scan held off.
+ci-flow: gpl-rcp_tile equiv check-floorplan-gpl
+
+equiv: $(BUILD)/rcp_tile/5_gpl.odb
+	@echo "equivalence of the placed rcp_tile"
+	@bash tools/equiv.sh rcp_tile $(BUILD)/rcp_tile/5_gpl.v $(BUILD)/rcp_tile/equiv "$(FILES_rcp_tile)" "$(PARAMS_rcp_tile)" \
+	    $(BUILD)/rcp_tile/synth/stages rst_n=0
+
+ci: ci-flow
+
+# Constraint checks before routing: the tile on its placed DEF, the top on its synthesized netlist.
+early: $(BUILD)/rcp_tile/5_gpl.odb $(BUILD)/komarno_rcp/synth/netlist.v
+	signoff run signoff/rcp_tile.toml --early $(BUILD)/rcp_tile/5_gpl.def
+	signoff run signoff/komarno_rcp.toml --early $(BUILD)/komarno_rcp/synth/netlist.v
+
+# ---------------------------------------------------------------------------
+# Floorplan and scan targets
+# ---------------------------------------------------------------------------
+# check_floorplan.tcl fails on a miss. check-floorplan-test runs it on a tile database whose pins were moved
+# to the north edge and whose outline was shrunk, and passes only if the script then fails.
+check-floorplan: $(BUILD)/rcp_tile/6_dpl.odb $(BUILD)/komarno_rcp/6_dpl.odb
+	@for level in $(LEVELS); do \
+	    FLOW_LEVEL=$$level FLOW_THREADS=$(THREADS_rcp_tile) FLOW_IN=$(BUILD)/$$level/6_dpl.odb \
+	    FLOW_REPORTS=$(BUILD)/$$level/reports FLOW_TILE_VIEWS=$(TILE_VIEWS) FLOW_SCAN_IN=$(BUILD)/$$level/reports/scan_swap.txt \
+	    $(call layout_plain,scripts/check_floorplan.tcl,$(THREADS_rcp_tile)) || exit 1; \
+	done
+
+check-floorplan-gpl: $(BUILD)/rcp_tile/5_gpl.odb
+	@FLOW_LEVEL=rcp_tile FLOW_THREADS=$(THREADS_rcp_tile) FLOW_IN=$< FLOW_REPORTS=$(BUILD)/rcp_tile/reports \
+	    FLOW_PLACED=global $(call layout_plain,scripts/check_floorplan.tcl,$(THREADS_rcp_tile))
+
+check-floorplan-test: $(BUILD)/rcp_tile/5_gpl.odb
+	@mkdir -p $(BUILD)/rcp_tile/check_test
+	@FLOW_LEVEL=rcp_tile FLOW_THREADS=$(THREADS_rcp_tile) FLOW_IN=$< FLOW_OUT=$(BUILD)/rcp_tile/check_test/bad.odb \
+	    $(call layout_plain,scripts/spoil_floorplan.tcl,$(THREADS_rcp_tile)) > $(BUILD)/rcp_tile/check_test/spoil.log 2>&1
+	@if FLOW_LEVEL=rcp_tile FLOW_THREADS=$(THREADS_rcp_tile) FLOW_IN=$(BUILD)/rcp_tile/check_test/bad.odb \
+	    FLOW_REPORTS=$(BUILD)/rcp_tile/check_test FLOW_PLACED=global \
+	    $(call layout_plain,scripts/check_floorplan.tcl,$(THREADS_rcp_tile)) > $(BUILD)/rcp_tile/check_test/check.log 2>&1; \
+	then echo "check_floorplan passed a spoiled floorplan"; exit 1; \
+	else grep '^MISS' $(BUILD)/rcp_tile/check_test/check.log; echo "check_floorplan failed on the spoiled floorplan, as it must"; fi
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+FORCE:

@@ -1,0 +1,30 @@
+# ---------------------------------------------------------------------------
+# global_place.tcl: timing-driven global placement
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+read_stage
+
+# Regions of the level
+if {[file exists $flow_dir/$level/regions.tcl]} {
+    source $flow_dir/$level/regions.tcl
+}
+
+set_placement_padding -global -left $place_pad -right $place_pad
+global_placement -timing_driven -routability_driven -density $place_density \
+    -pad_left $place_pad -pad_right $place_pad
+
+# Placed timing
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded > [report_path global_place_paths.txt]
+report_worst_slack -max > [report_path global_place_slack.txt]
+report_tns >> [report_path global_place_slack.txt]
+report_design_area >> [report_path global_place_slack.txt]
+
+# Netlist for the equivalence check, without the well taps
+write_verilog -remove_cells [list $tap_master] [file rootname $::env(FLOW_OUT)].v
+
+# Exchange copy for sign-off and pictures
+write_def [file rootname $::env(FLOW_OUT)].def
+
+write_stage

@@ -1,0 +1,86 @@
+# ---------------------------------------------------------------------------
+# config.tcl: range processor top level settings by stage
+# ---------------------------------------------------------------------------
+
+set macro_lefs [list \
+    $platform/lef/fakeregfile_128x64.lef \
+    $platform/lef/fakeram7_256x32.lef \
+    $::env(FLOW_TILE_VIEWS)/rcp_tile.lef]
+set macro_libs [list \
+    $platform/lib/NLDM/fakeregfile_128x64.lib \
+    $platform/lib/NLDM/fakeram7_256x32.lib \
+    $::env(FLOW_TILE_VIEWS)/rcp_tile_$corner.lib]
+
+# Floorplan, in sites of 0.054 um and rows of 0.27 um
+# West to east: west end, four tile columns with a plain channel, the middle channel and a plain channel
+# between them, east end. South to north: the MX tile row, the spine, the R0 tile row.
+set site asap7sc7p5t
+set tile_sites 1298
+set tile_rows 174
+set west_end_sites 150
+set plain_channel_sites 150
+set middle_channel_sites 300
+set east_end_sites 150
+set spine_rows 140
+set core_sites [expr {$west_end_sites + 4 * $tile_sites + 2 * $plain_channel_sites + $middle_channel_sites + $east_end_sites}]
+set core_rows [expr {2 * $tile_rows + $spine_rows}]
+set core_margin {0 0 0 0}
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+set macro_halo 1.08
+
+# Macro orientations by master and index
+# North tiles R0 and south tiles MX face the spine. The ingest SRAM of a north channel stands at the west end
+# of its column, mirrored so that its pins face east; that of the south channel at the east end faces west.
+set macro_orient {
+    rcp_tile           {0 R0 1 R0 2 R0 3 R0 4 MX 5 MX 6 MX 7 MX}
+    fakeregfile_128x64 {0 MY 1 MY 2 MY 3 MY 4 R0 5 R0 6 R0 7 R0}
+    fakeram7_256x32    {0 R0 1 R0}
+}
+set plain_channel_max 12.0
+
+# Area budget
+# The top's own logic fills part of the spine and the channels, which are sized by the tiles and SRAMs.
+set scan_area_per_flop 0.073
+set growth_allowance 0.16
+set util_window {0.0 70.0}
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_supply_layer M9
+
+# Pins
+# Ingest enters on the west edge beside the spine and the output stream leaves on the east edge beside it.
+# The bus enters and leaves beside the north tile row, over which it runs on M6. The register port, clocks
+# and resets enter at the middle of the north edge, and scan is on the south edge.
+set die_width [expr {$core_sites * 0.054}]
+set die_height [expr {$core_rows * 0.27}]
+set middle_x [expr {($west_end_sites + 2 * $tile_sites + $plain_channel_sites + $middle_channel_sites / 2) * 0.054}]
+set pin_fixed [list \
+    clk_core  [expr {$middle_x - 1.0}] $die_height M7 \
+    clk_cfg   [expr {$middle_x + 1.0}] $die_height M7 \
+    rst_core_n [expr {$middle_x - 2.0}] $die_height M7 \
+    rst_cfg_n [expr {$middle_x + 2.0}] $die_height M7]
+set spine_y0 [expr {$tile_rows * 0.27}]
+set spine_y1 [expr {($tile_rows + $spine_rows) * 0.27}]
+set pin_regions [list \
+    left:$spine_y0-$spine_y1 {in_valid in_ready in_last in_data*} \
+    left:$spine_y1-$die_height {pt_in_*} \
+    right:$spine_y1-$die_height {pt_out_*} \
+    right:$spine_y0-$spine_y1 {out_valid out_ready out_last out_data*} \
+    top:[expr {$middle_x - 30.0}]-[expr {$middle_x + 30.0}] {cfg_*} \
+    bottom:* {scan_* test_mode}]
+set pin_groups {}
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M5 M7}
+set pin_corner_keepout 5.0
+
+# Scan
+# The reset synchronizers keep their plain flip-flops.
+set scan_enable_port scan_en
+set scan_exclude {}
+
+# Placement
+set place_density 0.55
+set place_pad 1

@@ -1,0 +1,59 @@
+# ---------------------------------------------------------------------------
+# config.tcl: correlator tile settings by stage
+# ---------------------------------------------------------------------------
+
+set macro_lefs {}
+set macro_libs {}
+
+# Floorplan
+# 1298 sites by 174 rows, 70.09 x 46.98 um: the scan-mapped area of the first synthesis at LAGS = 4
+# (1,645 um2) with the growth allowance below, at 58%, in the shape that gives the top about 2.5:1.
+set site asap7sc7p5t
+set core_sites 1298
+set core_rows 174
+set util_final 58.0
+set tap_master TAPCELL_ASAP7_75t_R
+set core_margin {0 0 0 0}
+set tap_distance 25.0
+set macro_halo 0
+
+# Area budget
+# An SDFHx1 is 0.073 um2 larger than a DFFHQNx1. The clock tree, hold buffers and repair add about 16%
+# to the scan-mapped cell area, which the outline leaves room for.
+set scan_area_per_flop 0.073
+set growth_allowance 0.16
+set util_window {54.0 60.0}
+set macro_orient {}
+set plain_channel_max 0
+
+# Routing layers
+set signal_layers M2-M5
+set clock_layers M4-M5
+
+# Power grid
+set rail_width 0.018
+set strap_layer M5
+set strap_width 0.216
+set strap_pitch 10.8
+set strap_offset 2.7
+set top_supply_layer M5
+
+# Pins
+# Every port sits on the south edge, which faces the spine in the R0 tiles and, mirrored, in the MX tiles.
+# The clock enters at the middle of that edge.
+set pin_fixed [list clk_core [expr {$core_sites * 0.054 / 2}] 0 M5]
+set pin_regions {
+    bottom:* *
+}
+set pin_groups {}
+set pin_hor_layers M4
+set pin_ver_layers M5
+set pin_corner_keepout 2.0
+
+# Placement
+set place_density 0.62
+set place_pad 1
+# Scan
+set scan_enable_port scan_en
+set scan_exclude {}
+

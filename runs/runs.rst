@@ -1,0 +1,33 @@
+.. ---------------------------------------------------------------------------
+.. runs.rst: table of the runs that decided something
+.. ---------------------------------------------------------------------------
+
+====
+Runs
+====
+
+Each row below is a run that decided a setting or showed a fault, and each has a record beside this file.
+Slacks are setup and hold at the slow corner (SS, 0.63 V, 100 C) with 5% OCV derates and 3% setup
+uncertainty, on placement estimates with ideal clocks. Hold before the clock tree is shown for
+information only. The top's figures rest on the SRAMs' typical-only Liberty and on the placed tile's
+timing model, so they are estimates. Cells count standard cells without well taps, and area is their area.
+
+.. table:: Decisive runs
+
+   ===  =========================  ================  ========  =======  =======  ========  =====  ======  ==========
+   Run  What                       Stage reached     WNS ps    TNS ps   Hold ps  Overflow  DRC    Cells   Area um2
+   ===  =========================  ================  ========  =======  =======  ========  =====  ======  ==========
+   R1   tile synthesis, LAGS 2     synthesis         \-        \-       \-       \-        \-     6,900   1,024
+   R1   tile synthesis, LAGS 4     synthesis         \-        \-       \-       \-        \-     10,118  1,517
+   R1   tile synthesis, LAGS 6     synthesis         \-        \-       \-       \-        \-     13,718  2,083
+   R2   tile, 70.09 x 46.98 um     detailed place    +1.55     0.00     -7.04    0.099     n/a    10,648  1,683
+   R3   top, no stage regions      global place      -22.37    -33.22   \-       n/a       n/a    20,547  3,880
+   R3   top, stage regions         detailed place    +54.20    0.00     -6.82    0.093     n/a    20,957  3,911
+   R4   CI flow, clean build       global place, EC  +2.15     0.00     \-       \-        \-     10,648  1,683
+   R5   constraints, early check   sign-off early    \-        \-       \-       \-        \-     \-      \-
+   R6   floorplan check self-test  check             \-        \-       \-       \-        \-     \-      \-
+   ===  =========================  ================  ========  =======  =======  ========  =====  ======  ==========
+
+Overflow is the global placer's final density overflow. No run reached global routing or detailed
+routing, so routing overflow and DRC counts are not available yet ("n/a"). A dash means the column does
+not apply to that run.
