@@ -62,7 +62,7 @@ and the resets is synchronous to ``clk_core``.
    cfg_addr            in     8      clk_cfg     Register address
    cfg_wdata           in     32     clk_cfg     Write data
    cfg_ack             out    1      clk_cfg     Register acknowledge
-   cfg_rdata           out    32     clk_cfg     Read data, valid while cfg_ack is high
+   cfg_rdata           out    32     clk_cfg     Read data while cfg_ack is high, else 0
    scan_en             in     1      static      Scan shift enable
    test_mode           in     1      static      Test mode, bypasses the reset synchronizers
    scan_in             in     20     clk_*       Scan chain inputs
@@ -97,9 +97,11 @@ held read data, and the two resets.
 Each reset is asserted asynchronously and released synchronously. Inside the
 block the reset passes through a two-stage synchronizer and then through two
 further plain flip-flops before any logic uses it, so both of its internal
-edges are synchronous to the clock. The logic therefore enters reset two
-cycles after the reset pin falls and leaves it four cycles after the pin
-rises. Every flip-flop that has a reset uses it synchronously, and the reset is
+edges are synchronous to the clock. Flip-flops therefore take their reset
+values at the third rising clock edge after the reset pin falls, and the
+fifth rising edge after the pin rises is the first that finds them out of
+reset. Each tile's registered copy of the core reset adds one more cycle
+inside the tile. Every flip-flop that has a reset uses it synchronously, and the reset is
 ORed into every clock gate's enable so that gated flip-flops are reset too.
 
 The minimum reset lengths below cover the synchronizer, the reset pipeline,
@@ -119,22 +121,27 @@ The behaviour of each reset alone is as follows.
 
 - **rst_core_n alone.** Every register returns to its reset value, including
   RUN, so ingest, the feeder, the tiles and the output stream stop and their
-  contents are lost. in_ready and out_valid are 0 from two cycles after
-  rst_core_n falls until a run is started again. The pass-through stages are
+  contents are lost. in_ready and out_valid are 0 from the third rising edge
+  of clk_core after rst_core_n falls until a run is started again. The pass-through stages are
   not reset and keep passing beats (section 11). A register request that
   arrives during a core reset is held, and is carried out after the core
   leaves reset. A request that the core acknowledged before its reset
   completes normally, and returns the read data that the core captured,
-  because the held read data is not reset. The held request on the clk_cfg
+  because the held read data is not reset. To avoid carrying such a request
+  out a second time, the core takes no register request for 63 clk_core
+  cycles after it leaves reset, so the first request after a core reset is
+  acknowledged about 70 clk_core cycles after the release at the earliest. The held request on the clk_cfg
   side is not reset either, so a reset edge can never split it.
 - **rst_cfg_n alone.** The clk_cfg half of the handshake returns to idle and
   cfg_ack and cfg_rdata go to 0. The core side is not reset. After the reset
   the clk_cfg side starts a new request only when the synchronized
   acknowledge from the core is low, so a request that the core was carrying
   out when rst_cfg_n fell is completed inside the core (a write takes effect)
-  and its acknowledge is dropped without reaching cfg_ack. Whether a request
-  interrupted by rst_cfg_n takes effect depends on whether the core had seen
-  it, and the order is free. Software must repeat such a request.
+  and its acknowledge is dropped without reaching cfg_ack. A TAP_DATA access
+  that is still waiting for a swap when rst_cfg_n falls is completed by the
+  core when the swap takes effect, and is never acknowledged. Whether a
+  request interrupted by rst_cfg_n takes effect depends on whether the core
+  had seen it, and the order is free. Software must repeat such a request.
 - **Both together.** The outcome is the union of the two.
 
 No port accepts a transfer while the logic behind it is in reset. in_ready is
@@ -207,8 +214,8 @@ The fields are given below.
    STATUS      2       SWAP_PEND   A tap bank swap has been requested and not yet taken effect
    STATUS      3       BANK        The active tap bank, 0 or 1
    STATUS      4       START_PEND  RUN was set while BUSY was set; the start waits (section 10.1)
-   CODE_LEN    7:0     LEN         L; a write of a value that is not a multiple of 4 from 16 to 128 is ignored
-   SHIFT       3:0     SHIFT       Right shift S from 0 to 10; a write of 11 to 15 is ignored
+   CODE_LEN    7:0     LEN         L; a write whose field is not a multiple of 4 from 16 to 128 is ignored
+   SHIFT       3:0     SHIFT       Right shift S from 0 to 10; a write whose field is 11 to 15 is ignored
    PHASE_INIT  15:0    INIT        Phase of output period 0, in units of 2*pi/65536
    PHASE_STEP  15:0    STEP        Phase added for each following output period
    CH_EN       7:0     EN          Bit c enables channel c
@@ -218,8 +225,8 @@ The fields are given below.
 
 Writes of STATUS affect only FRAME_ERR. CODE_LEN, SHIFT, PHASE_INIT and
 PHASE_STEP may be written at any time; a run samples them when it starts and
-ignores later writes until the next start. CH_EN is sampled at the start of
-each output period. A read of any register returns its current value, not the
+ignores later writes until the next start. CH_EN is sampled when the feeder
+decides the first pass of each output period (section 10.3). A read of any register returns its current value, not the
 value that a running run has sampled.
 
 5 Ingest stream
@@ -250,7 +257,8 @@ the next beat is chip 0 of the next period. A mismatch sets the sticky
 FRAME_ERR and the block realigns as follows.
 
 - in_last = 1 on chip c < L-1: the period ends after chip c. Chips c+1 to
-  L-1 of that period are not written and hold stale samples.
+  L-1 of that period are not written and hold stale samples, which can come
+  from an earlier run because a start does not clear the SRAMs.
 - in_last = 0 on chip L-1: the period ends after chip L-1 all the same, and
   the block keeps counting. A later in_last on a chip other than L-1 then
   realigns as in the first case.
@@ -410,8 +418,8 @@ and software must load the inactive bank and swap it in before a run.
 
 A run starts when RUN is 1 and BUSY is 0: in the cycle after a write sets RUN
 while BUSY is 0, or in the cycle after BUSY clears while a RUN write is
-pending (START_PEND). The start clears the ring, the chip and period counters
-and the pass counter, sets the phase to PHASE_INIT, samples CODE_LEN, SHIFT,
+pending (START_PEND). The start clears the ring's counters (not the SRAM contents), the chip and
+period counters and the pass counter, sets the phase to PHASE_INIT, samples CODE_LEN, SHIFT,
 PHASE_INIT and PHASE_STEP, and sets BUSY. Writing RUN = 1 while a run is
 already in progress has no effect. Writing RUN = 0 while START_PEND is set
 cancels the pending start.
@@ -434,8 +442,9 @@ stopped, so a stop between passes still ends the stream with out_last.
 10.3 Channel enables
 --------------------
 
-CH_EN is sampled when the first pass of each output period starts, and the
-set of enabled channels then travels with each pass, so the bins of a pass
+CH_EN is sampled when the feeder decides the first pass of each output
+period, three cycles before that pass's first read, and the set of enabled
+channels then travels with each pass, so the bins of a pass
 are those of the channels that were enabled when the pass started. A channel
 that is enabled at a period boundary after being disabled is primed with one
 extra read before the first pass of that period, which costs one cycle. A
@@ -444,8 +453,8 @@ channel that is disabled at a boundary finishes its last pass normally.
 10.4 Tap swap
 -------------
 
-Writing SWAP = 1 sets SWAP_PEND. The swap takes effect when the first pass of
-the next output period starts, or at once while no pass is reading taps (no
+Writing SWAP = 1 sets SWAP_PEND. The swap takes effect when the feeder decides
+the first pass of the next output period, two cycles before its first read, or at once while no pass is reading taps (no
 run in progress, or after a stop once the last started pass has made its last
 read). It then toggles BANK and clears SWAP_PEND. A second SWAP request while
 SWAP_PEND is set has no further effect.
@@ -479,8 +488,8 @@ listed below with their outcome.
    Ring read and ingest write             Never on one word in one cycle (rules 1 and 2, section 5.3)
    Tap read and register tap access       Never on one bank: the register port uses the inactive bank
    TAP_DATA access and pending swap       Held until the swap takes effect, then on the new inactive bank
-   SWAP request in the cycle a period's   Takes effect at the following period's first pass
-   first pass starts
+   SWAP request in the two cycles before  Takes effect at the following period's first pass
+   a period's first read
    SWAP request while SWAP_PEND is set    No further effect, one swap
    FRAME_ERR clear and a new frame error  The error wins, FRAME_ERR stays 1
    in the same cycle
