@@ -143,11 +143,11 @@ the workload, idle and partial runs use L = 128 as the power figures need.
      -
    * - ``registers``
      - Reset values, unmapped addresses, reserved bits, CODE_LEN and SHIFT
-       ` write rules, TAP_ADDR increment and wrap, every word of both tap
+       write rules, TAP_ADDR increment and wrap, every word of both tap
        banks, FRAME_ERR sticky and write-1-to-clear, RUN = 1 during a run,
        and writes during a run that read back at once while the run keeps
        its values.
-     - `cfg_request_to_ack_ns``, ``cfg_request_to_idle_ns``
+     - ``cfg_request_to_ack_ns``, ``cfg_request_to_idle_ns``
    * - ``taps``
      - Bank loaded during a run, swap at a boundary with the last pass of
        the previous period in flight, two swap requests while pending,
@@ -167,16 +167,26 @@ the workload, idle and partial runs use L = 128 as the power figures need.
        reset, and an ingest beat offered from the release of rst_core_n. A
        request raised during a core reset. A sweep that asserts the resets
        0 to 79 clk_core cycles after cfg_req rises, for a write and a read
-       of PHASE_STEP and, with a core reset, a TAP_DATA write. A run after
-       the sweep.
+       of PHASE_STEP and, with a core reset, a TAP_DATA write. A core reset
+       at its minimum length asserted 0 to 47 cycles after the beat that
+       releases a lone pass (L = 16, pass 0 of output period 1), which
+       covers the pass, its bins and its beats. Each of these resets is
+       followed by a new run whose output period 0 is checked in full (the
+       last by the run after the sweep).
      -
    * - ``control``
      - RUN cleared at pass 10 of a period with the source at one chip per
        24 cycles (L = 128), with CH_EN written mid-period before it. RUN
        cleared while waiting for input with no pass in flight. RUN set
        again while a stopped run drains, and the same cancelled by RUN = 0.
-       CH_EN changed at nine period boundaries (channels removed and added,
-       all channels off, all on).
+       A lone pass at L = 16 with the input held one word into input
+       period 3, and again one word into period 4 after the output went
+       idle. All but its held last beat must leave within 3L + 200 cycles
+       of the beat that releases it, a bound of the bench because the
+       specification gives no latency. RUN is then cleared, and the held
+       beat must leave with out_last before BUSY clears. CH_EN changed at
+       nine period boundaries (channels removed and added, all channels
+       off, all on).
      - ``stop_to_idle_ns``
    * - ``passthrough``
      - Pass-through traffic dense, sparse and random, through two core
@@ -231,9 +241,9 @@ follows.
                                           ``backpressure``, ``control``)
    Tap read and register tap access       Bank loaded during a run while the other bank is read (``taps``)
    TAP_DATA access and pending swap       Write and read held, then on the new inactive bank (``taps``)
-   SWAP in the cycle of a first pass      Not covered, see section 9
+   SWAP in the cycle of a first pass      Not covered, see section 10
    SWAP while SWAP_PEND is set            One swap (``taps``)
-   FRAME_ERR clear and a new error        Not covered, see section 9
+   FRAME_ERR clear and a new error        Not covered, see section 10
    RUN set while BUSY is set              START_PEND, then a clean start (``control``)
    RUN cleared while START_PEND is set    Cancelled (``control``)
    CODE_LEN, SHIFT or PHASE_* in a run    Read back at once, run unchanged (``registers``)
@@ -260,28 +270,33 @@ give two output periods. It ends with ``BENCH PASS`` or ``BENCH FAIL``.
 =========
 
 The runs were made on the RTL with Verilator 5.046 at +period_ns=0.943. They
-also pass with seeds 2 to 8 and at periods of 0.5 and 2.0 ns. The time is the
-wall-clock time of each run on the build machine; the build takes about 25 s
-on four threads.
+also pass with seeds 2 to 8 and at periods of 0.5 and 2.0 ns. After the
+additions of section 9 only ``resets`` and ``control`` were repeated with
+these seeds and periods, because the other runs did not change. The time is
+the wall-clock time of each run, one after the other, on the build machine
+while other jobs loaded it (load average about 30 on 15 cores). Under the same
+load the bench before the additions took 10.1 s in total, against 7.1 s on an
+idle machine. The ``resets`` run now simulates 427 us instead of 332 us. The
+build takes about 25 s on four threads.
 
 .. table:: Results on the RTL
 
    ================  ======  ========  ======================================================
    Run               Result  Time (s)  Figures
    ================  ======  ========  ======================================================
-   ``workload``      pass    0.26      cycles_per_period 3072
-   ``idle``          pass    0.18      idle window 2.83 us (3000 cycles)
-   ``partial``       pass    0.21      partial_cycles_per_period 3072
-   ``backpressure``  pass    0.20      cycles_per_period_l16 64, cycles_per_period_l24 108
-   ``shortcodes``    pass    0.25
-   ``arith``         pass    0.53
-   ``registers``     pass    0.81      cfg_request_to_ack_ns 50, cfg_request_to_idle_ns 70
-   ``taps``          pass    0.22
-   ``framing``       pass    0.07
-   ``resets``        pass    3.91
-   ``control``       pass    0.20      stop_to_idle_ns 80
-   ``passthrough``   pass    0.03
-   Total                     7.1
+   ``workload``      pass    0.44      cycles_per_period 3072
+   ``idle``          pass    0.26      idle window 2.83 us (3000 cycles)
+   ``partial``       pass    0.22      partial_cycles_per_period 3072
+   ``backpressure``  pass    0.25      cycles_per_period_l16 64, cycles_per_period_l24 108
+   ``shortcodes``    pass    0.41
+   ``arith``         pass    0.83
+   ``registers``     pass    1.32      cfg_request_to_ack_ns 50, cfg_request_to_idle_ns 70
+   ``taps``          pass    0.31
+   ``framing``       pass    0.08
+   ``resets``        pass    6.61
+   ``control``       pass    0.26      stop_to_idle_ns 80
+   ``passthrough``   pass    0.04
+   Total                     11.0
    ================  ======  ========  ======================================================
 
 The four-state run passes in the simulator in about 0.1 s.
@@ -310,16 +325,85 @@ listed below.
    Last beat of a pass not held back                             ``taps``, ``control``
    No register hold-off after a core reset                       ``resets``
    in_ready reset one cycle late (four-state run)                four-state run
+   Tile 0's reset input tied high (mutant 18)                    ``resets``
+   Merge loads a pass record only at a pass start or a beat      ``control``
+   (mutant 97)
    ============================================================  ==============================================
 
-One change was not caught. Without the guard that delays a new request while
+Two changes were not caught. Without the guard that delays a new request while
 the synchronized acknowledge is high after rst_cfg_n, the first request
 starts one clk_cfg edge earlier. At the minimum cfg reset length, that
 acknowledge has already fallen when the request could complete, so the
-outcome at the ports does not change.
+outcome at the ports does not change. The feeder's stage_pass register with a
+reset value of 1 (mutant 109) changes no port at all, as section 9.2 shows.
 
-9 Not covered
-=============
+9 Mutants
+=========
+
+9.1 Results
+-----------
+
+The sign-off command's mutant check changes one bit of an operator,
+condition, constant or register of the RTL, or removes a reset, and counts the
+mutant as caught when a run of the bench fails or hangs. It draws 30 mutants
+over all modules and 20 more in control logic, and replaces a drawn mutant
+that it proves to change no output. The check was run with lock, design,
+bench, coverage and mutants before and after the additions to the ``resets``
+and ``control`` runs. The draw depends on the text of each expression, so the
+mutant numbers are the same in both.
+
+.. table:: Mutant check
+
+   =======  ====================================  ====================================
+   Draw     Before                                After
+   =======  ====================================  ====================================
+   all      29 of 30 caught (96.7 %)              30 of 30 caught (100 %)
+   control  18 of 20 caught (90 %), one more      19 of 20 caught (95 %), one more
+            replaced as proved equivalent         replaced as proved equivalent
+   =======  ====================================  ====================================
+
+The three mutants that survived before are listed below with the run that
+now catches each.
+
+.. table:: Former survivors
+
+   ======  ====================================  ===========  =============================================
+   Mutant  Change                                Run          How the run fails
+   ======  ====================================  ===========  =============================================
+   18      tile_rst_n[0] stuck at 1, so tile 0   ``resets``   A core reset 14 to 17 cycles after the beat
+           is never reset                                     that releases the lone pass leaves one to
+                                                              four of tile 0's bins in channel 0's bin
+                                                              FIFO. The channel 0 beats of the next run's
+                                                              output period 0 then differ from the model.
+   97      The term (pending && !current_valid)  ``control``  A pass record pushed while the merge is idle
+           of the enable of the collector's                   is loaded only when another pass starts. The
+           control clock gate stuck at 0                      lone pass's beats are still missing after
+                                                              3L + 200 cycles, and after RUN = 0 its held
+                                                              beat never leaves and BUSY stays set.
+   109     Reset value of the feeder's           none         Equivalent, see section 9.2. It remains a
+           stage_pass stuck at 1                              survivor in the report, because the sign-off
+                                                              command could not prove it within its time
+                                                              limit.
+   ======  ====================================  ===========  =============================================
+
+9.2 Equivalent mutant
+---------------------
+
+Mutant 109 gives the feeder's stage_pass register a reset value of 1 instead
+of 0. stage_pass and sample_load are assigned in the same always block on the
+same gated clock, so every edge of that clock either resets both or loads
+both. sample_load can therefore be nonzero only after an edge without reset,
+and that edge also loaded stage_pass from pass_valid. The only reader
+of stage_pass is each tile's broadcast valid register, which takes
+sample_load[c] & stage_pass. While stage_pass holds its reset value,
+sample_load is 0 and the register takes 0 whatever that value is. The mutant
+thus changes no other register and no port in any cycle, with scan_en high
+as well, because the test enable opens the gate for both registers together.
+Before the first reset the two designs are identical. The mutant is recorded
+as equivalent, and no test can catch it.
+
+10 Not covered
+==============
 
 The following are not checked by the testbench:
 
