@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 set def [input_file MEASURE_DEF]
 set limit [setting MEASURE_UTIL_MAX_PCT]
+set floor [setting MEASURE_UTIL_MIN_PCT]
 set level [setting MEASURE_LEVEL]
 set macro_lefs {}
 if {[info exists ::env(MEASURE_MACRO_LEFS)]} { set macro_lefs $::env(MEASURE_MACRO_LEFS) }
@@ -72,6 +73,7 @@ figure ${level}_cell_area_um2 [format %.1f $cell_area]
 figure ${level}_core_area_um2 [format %.1f $core]
 figure ${level}_utilization_pct [format %.2f $utilization]
 figure ${level}_utilization_with_taps_pct [format %.2f $with_taps]
-verdict [expr {$utilization <= $limit}] ${level}_utilization \
-    [format "%.2f%% of the core less macros and taps, limit %.1f%%" $utilization $limit]
+# The target is a density, so a tile that is too large misses as well
+verdict [expr {$utilization >= $floor && $utilization <= $limit}] ${level}_utilization \
+    [format "%.2f%% of the core less macros and taps, band %.1f%% to %.1f%%" $utilization $floor $limit]
 finish
