@@ -13,12 +13,20 @@ synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1)
 # Layout: $(call layout,script,record,threads,level)
 # The run record fails the step on an unconstrained endpoint, a broken supply or an illegal placement, and
 # --no-guess stops it at a constraint that matches nothing.
-layout = $(LAYOUT_TOOL) -exit -no_splash -threads $(3) --run-record $(2) --no-guess $(LAYOUT_ALLOW_$(4)) $(1)
+layout = $(LAYOUT_TOOL) -exit -no_splash -threads $(3) --run-record $(2) --no-guess $(LAYOUT_ALLOW) $(LAYOUT_ALLOW_$(4)) $(1)
 
-# The tile's scan outputs have no timing arc in its model until the chains are stitched, so the top's scan
-# outputs from the tiles are unconstrained until then, and the top skips the check for untimed ends.
-LAYOUT_ALLOW_komarno_rcp := --allow STA-9716:scan_out,STA-9764:scan_out
-CHECKS_SKIPPED_komarno_rcp := timed
+# With the slow and fast libraries in one session, the fast XNOR2 and XOR2 cells lack an arc group of the
+# slow ones, which the timer reports and passes by at that corner alone. The run checks at the end of such a
+# stage name no corner and are made at the first, the slow one.
+LAYOUT_ALLOW := --allow STA-1122 --allow STA-1556
+# The tile's core fills its die, so the rails of its first and last rows stand half a rail width outside it.
+# The global router leaves those halves out of its blockages, which changes nothing inside.
+LAYOUT_ALLOW += --allow GRT-0041
+# The SRAMs have a typical view only, which every corner of a session reads again.
+LAYOUT_ALLOW += --allow STA-1140
+# The technology file's density rules for M5 pads are checked by no routing step; the KLayout deck judges them.
+LAYOUT_ALLOW += --allow DRT-9890
+
 LAYOUT_HOOK := tools/stage_checks.tcl
 LAYOUT_SETUP_HOOK := tools/estimates.tcl
 
@@ -28,7 +36,13 @@ CHECKS_pdn       := power_grid clocked timed
 CHECKS_pins      := power_grid clocked timed
 CHECKS_scan      := power_grid clocked timed
 CHECKS_gpl       := clocked timed
+CHECKS_stitch    := clocked timed
 CHECKS_dpl       := placement power_grid clocked timed
+CHECKS_cts       := placement power_grid clocked timed
+CHECKS_grt       := placement power_grid clocked timed
+CHECKS_drt       := placement power_grid routed clocked timed
+CHECKS_eco       := placement power_grid routed clocked timed
+CHECKS_final     := placement power_grid routed route_violations clocked timed
 CHECKS_views     := clocked timed
 
 # Layout without checks, for views and pictures
