@@ -16,7 +16,7 @@ THREADS_komarno_rcp ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all synth floorplan place views ci ci-flow equiv check-floorplan check-floorplan-gpl check-floorplan-test early clean FORCE
+.PHONY: all synth floorplan place route eco gds views signoff handoff ci ci-flow equiv check-floorplan check-floorplan-gpl check-floorplan-test early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -92,7 +92,7 @@ $(BUILD)/$(1)/$(2).sha: $(4) $(MACRO_FILES_$(1)) FORCE
 
 $(5): $(BUILD)/$(1)/$(2).sha
 	@echo "$(2) of $(1)"
-	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
+	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs $(dir $(5))
 	@FLOW_LEVEL=$(1) FLOW_THREADS=$(THREADS_$(1)) FLOW_NETLIST=$(BUILD)/$(1)/synth/netlist.v \
 	    FLOW_SDC=constraints/$(1).func.sdc FLOW_IN=$(4) FLOW_OUT=$$@ FLOW_REPORTS=$(BUILD)/$(1)/reports \
 	    FLOW_TILE_VIEWS=$(TILE_VIEWS) FLOW_HOOK=$(LAYOUT_HOOK) FLOW_SETUP_HOOK=$(LAYOUT_SETUP_HOOK) FLOW_CHECKS="$$(CHECKS_$(1)_$(2))" \
@@ -110,33 +110,75 @@ $(call stage_rules,$(1),pdn,pdn.tcl,$(BUILD)/$(1)/1_floorplan.odb,$(BUILD)/$(1)/
 $(call stage_rules,$(1),pins,pins.tcl,$(BUILD)/$(1)/2_pdn.odb,$(BUILD)/$(1)/3_pins.odb,)
 $(call stage_rules,$(1),scan,scan_swap.tcl,$(BUILD)/$(1)/3_pins.odb,$(BUILD)/$(1)/4_scan.odb,)
 $(call stage_rules,$(1),gpl,global_place.tcl,$(BUILD)/$(1)/4_scan.odb,$(BUILD)/$(1)/5_gpl.odb,$(wildcard flow/$(1)/regions.tcl))
-$(call stage_rules,$(1),dpl,detail_place.tcl,$(BUILD)/$(1)/5_gpl.odb,$(BUILD)/$(1)/6_dpl.odb,)
+$(call stage_rules,$(1),stitch,scan_stitch.tcl,$(BUILD)/$(1)/5_gpl.odb,$(BUILD)/$(1)/5_1_stitch.odb,)
+$(call stage_rules,$(1),dpl,detail_place.tcl,$(BUILD)/$(1)/5_1_stitch.odb,$(BUILD)/$(1)/6_dpl.odb,)
+$(call stage_rules,$(1),cts,clock_tree.tcl,$(BUILD)/$(1)/6_dpl.odb,$(BUILD)/$(1)/7_cts.odb,$(wildcard flow/$(1)/clock.tcl))
+$(call stage_rules,$(1),grt,global_route.tcl,$(BUILD)/$(1)/7_cts.odb,$(BUILD)/$(1)/8_grt.odb,)
+$(call stage_rules,$(1),drt,detail_route.tcl,$(BUILD)/$(1)/8_grt.odb,$(BUILD)/$(1)/9_route.odb,)
+$(call stage_rules,$(1),eco,eco.tcl,$(BUILD)/$(1)/9_route.odb,$(BUILD)/$(1)/10_eco.odb,)
+$(call stage_rules,$(1),final,final.tcl,$(BUILD)/$(1)/10_eco.odb,$(BUILD)/$(1)/final/final.odb,)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 synth:     synth-rcp_tile synth-komarno_rcp
 floorplan: floorplan-rcp_tile floorplan-komarno_rcp
 place:     dpl-rcp_tile dpl-komarno_rcp
+route:     drt-rcp_tile drt-komarno_rcp
+eco:       eco-rcp_tile eco-komarno_rcp
 
 # ---------------------------------------------------------------------------
-# Tile views for the top
+# GDS
 # ---------------------------------------------------------------------------
-# Abstract and timing model of the placed tile, one corner in each session.
-$(BUILD)/rcp_tile/views.sha: $(BUILD)/rcp_tile/6_dpl.odb FORCE
-	$(call input_hash,$@,$< flow/views.tcl $(FLOW_COMMON) flow/rcp_tile/config.tcl constraints/rcp_tile.func.sdc,views)
+# The routed DEF streamed with the kit's layer map, each cell kept as an instance of its own layout. The
+# SRAMs have no layout and stay empty; the top takes the tile's routed GDS.
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS  := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS_rcp_tile    := $(CELL_LEFS)
+GDS_LEFS_komarno_rcp := $(CELL_LEFS) $(SRAM_LEFS) $(TILE_LEF)
+GDS_CELLS_rcp_tile    := $(CELL_GDS)
+GDS_CELLS_komarno_rcp := $(BUILD)/rcp_tile/final/final.gds $(CELL_GDS)
 
-$(TILE_LEF) $(TILE_LIBS) &: $(BUILD)/rcp_tile/views.sha
-	@echo "views of rcp_tile"
-	@mkdir -p $(TILE_VIEWS) $(BUILD)/rcp_tile/logs
+define gds_rules
+$(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/final/final.odb scripts/merge_gds.py $(GDS_CELLS_$(1))
+	@echo "GDS of $(1)"
+	@$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(BUILD)/$(1)/final/final.def --lyt $(PLATFORM)/KLayout/asap7.lyt \
+	    --lef $(GDS_LEFS_$(1)) --gds $(GDS_CELLS_$(1)) --allow-empty 'fake(ram|regfile).*' --out $$@ \
+	    > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+
+gds-$(1): $(BUILD)/$(1)/final/final.gds
+endef
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
+
+gds: gds-rcp_tile gds-komarno_rcp
+
+# ---------------------------------------------------------------------------
+# Views of the routed levels
+# ---------------------------------------------------------------------------
+# Abstract and timing model of each routed level, one corner in each session. The top reads the tile's; the
+# top's own go to the hand-off.
+TILE_FINAL := $(BUILD)/rcp_tile/final/final.odb
+
+define views_rules
+$(BUILD)/$(1)/views.sha: $(BUILD)/$(1)/final/final.odb FORCE
+	$$(call input_hash,$$@,$$< flow/views.tcl $(FLOW_COMMON) flow/$(1)/config.tcl constraints/$(1).func.sdc,views)
+
+$(BUILD)/$(1)/views/$(1).lef $(foreach corner,slow typical fast,$(BUILD)/$(1)/views/$(1)_$(corner).lib) &: $(BUILD)/$(1)/views.sha
+	@echo "views of $(1)"
+	@mkdir -p $(BUILD)/$(1)/views $(BUILD)/$(1)/logs
 	@for corner in slow typical fast; do \
-	    FLOW_LEVEL=rcp_tile FLOW_THREADS=$(THREADS_rcp_tile) FLOW_CORNER=$$corner \
-	    FLOW_SDC=constraints/rcp_tile.func.sdc FLOW_IN=$(BUILD)/rcp_tile/6_dpl.odb FLOW_OUT=$(TILE_VIEWS) \
-	    FLOW_REPORTS=$(BUILD)/rcp_tile/reports FLOW_SETUP_HOOK=$(LAYOUT_SETUP_HOOK) \
-	    $(call layout_plain,flow/views.tcl,$(THREADS_rcp_tile)) > $(BUILD)/rcp_tile/logs/views_$$corner.log 2>&1 \
-	    || { tail -20 $(BUILD)/rcp_tile/logs/views_$$corner.log; exit 1; }; \
+	    FLOW_LEVEL=$(1) FLOW_THREADS=$(THREADS_$(1)) FLOW_CORNER=$$$$corner FLOW_TILE_VIEWS=$(TILE_VIEWS) \
+	    FLOW_SDC=constraints/$(1).func.sdc FLOW_IN=$(BUILD)/$(1)/final/final.odb FLOW_OUT=$(BUILD)/$(1)/views \
+	    FLOW_REPORTS=$(BUILD)/$(1)/reports FLOW_SETUP_HOOK=$(LAYOUT_SETUP_HOOK) \
+	    $(call layout_plain,flow/views.tcl,$(THREADS_$(1))) > $(BUILD)/$(1)/logs/views_$$$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/logs/views_$$$$corner.log; exit 1; }; \
 	done
 
-views: $(TILE_LEF) $(TILE_LIBS)
+views-$(1): $(BUILD)/$(1)/views/$(1).lef
+endef
+$(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
+
+views: views-rcp_tile
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -149,7 +191,9 @@ equiv: $(BUILD)/rcp_tile/5_gpl.odb
 	@bash tools/equiv.sh rcp_tile $(BUILD)/rcp_tile/5_gpl.v $(BUILD)/rcp_tile/equiv "$(FILES_rcp_tile)" "$(PARAMS_rcp_tile)" \
 	    $(BUILD)/rcp_tile/synth/stages rst_n=0
 
-ci: ci-flow
+include mk/ci.mk
+
+ci: ci-function ci-flow ci-early measure-xcheck
 
 # Constraint checks before routing: the tile on its placed DEF, the top on its synthesized netlist.
 early: $(BUILD)/rcp_tile/5_gpl.odb $(BUILD)/komarno_rcp/synth/netlist.v
@@ -182,7 +226,45 @@ check-floorplan-test: $(BUILD)/rcp_tile/5_gpl.odb
 	then echo "check_floorplan passed a spoiled floorplan"; exit 1; \
 	else grep '^MISS' $(BUILD)/rcp_tile/check_test/check.log; echo "check_floorplan failed on the spoiled floorplan, as it must"; fi
 
+# ---------------------------------------------------------------------------
+# Sign-off and hand-off
+# ---------------------------------------------------------------------------
+# Every level is rebuilt to GDS, the routed repair included, and signed off, tile first. Both levels run even
+# when the tile fails, and the target fails at the end. The project's own measurements come from
+# mk/measure.mk, whose target measure runs them, once that file is present.
+MEASURE_MK := $(wildcard mk/measure.mk)
+ifneq ($(MEASURE_MK),)
+include $(MEASURE_MK)
+endif
+
+SIGNOFF_INPUTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/netlist.v $(BUILD)/$(level)/final/final.gds) \
+    $(TILE_LEF) $(TILE_LIBS)
+
+SIGNOFF_STATUS := $(BUILD)/signoff.status
+
+signoff: $(SIGNOFF_INPUTS)
+	@status=0; \
+	signoff run signoff/rcp_tile.toml || status=1; \
+	signoff run signoff/komarno_rcp.toml || status=1; \
+	echo $$status > $(SIGNOFF_STATUS)
+	$(if $(MEASURE_MK),@$(MAKE) measure || echo 1 > $(SIGNOFF_STATUS))
+	@exit $$(cat $(SIGNOFF_STATUS))
+
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(SIGNOFF_INPUTS) views-komarno_rcp
+	@for level in $(LEVELS); do \
+	    mkdir -p $(HANDOFF)/$$level; \
+	    cp $(BUILD)/$$level/final/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	    cp $(BUILD)/$$level/final/final.v $(HANDOFF)/$$level/$$level.v; \
+	    cp $(BUILD)/$$level/final/final.spef $(HANDOFF)/$$level/$$level.spef; \
+	    cp $(BUILD)/$$level/views/$$level.lef $(HANDOFF)/$$level/; \
+	    cp $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
+	    cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	done
+	@ls -1 $(HANDOFF)/*
+
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS)) $(HANDOFF)
 
 FORCE:

@@ -21,13 +21,24 @@ foreach vt {R L SL} {
 foreach lef $macro_lefs {
     read_lef $lef
 }
-foreach vt {RVT LVT SLVT} {
-    foreach group {SEQ INVBUF SIMPLE AO OA} {
-        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_*.lib*]] 0]
-    }
+
+# Timing libraries
+# A stage that sets flow_corners before this file times every corner in it at once; the others time one.
+if {![info exists flow_corners]} { set flow_corners [list $corner] }
+if {[llength $flow_corners] > 1} {
+    define_corners {*}$flow_corners
 }
-foreach lib $macro_libs {
-    read_liberty $lib
+foreach library_corner $flow_corners {
+    set tag [dict get {slow SS typical TT fast FF} $library_corner]
+    set corner_option [expr {[llength $flow_corners] > 1 ? [list -corner $library_corner] : {}}]
+    foreach vt {RVT LVT SLVT} {
+        foreach group {SEQ INVBUF SIMPLE AO OA} {
+            read_liberty {*}$corner_option [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]] 0]
+        }
+    }
+    foreach lib $macro_libs {
+        read_liberty {*}$corner_option [string map [list CORNER $library_corner] $lib]
+    }
 }
 
 # Cells kept out of repair
@@ -67,9 +78,14 @@ proc check_supplies {} {
     if {$open} { error "$open supply pins are not connected" }
 }
 
-proc write_stage {} {
+# A routed stage passes its extraction as before_checks: extraction drops the router's patches, so it runs
+# only once the database is written.
+proc write_stage {{before_checks {}}} {
     check_supplies
     write_db $::env(FLOW_OUT)
+    if {$before_checks ne ""} {
+        uplevel #0 $before_checks
+    }
     if {[info exists ::env(FLOW_HOOK)] && $::env(FLOW_HOOK) ne ""} {
         source $::env(FLOW_HOOK)
     }
@@ -77,4 +93,29 @@ proc write_stage {} {
 
 proc report_path {name} {
     return [file join $::env(FLOW_REPORTS) $name]
+}
+
+# Extracted parasitics, read at every corner of the session
+# The kit has one set of extraction rules, so each corner reads the same SPEF.
+proc extract_stage {spef} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    if {[llength $::flow_corners] > 1} {
+        foreach timing_corner $::flow_corners {
+            read_spef -corner $timing_corner $spef
+        }
+    } else {
+        read_spef $spef
+    }
+}
+
+# Worst slacks at each corner of the session
+proc write_slack_summary {name} {
+    set summary [open [report_path $name] w]
+    foreach timing_corner $::flow_corners {
+        puts $summary [format "%-5s setup %8.2f  tns %10.2f  hold %8.2f" $timing_corner \
+            [sta::worst_slack -corner $timing_corner -max] [sta::total_negative_slack -corner $timing_corner -max] \
+            [sta::worst_slack -corner $timing_corner -min]]
+    }
+    close $summary
 }

@@ -5,6 +5,10 @@
 source [file join [file dirname [info script]] common.tcl]
 read_stage
 
+# Port buffers
+# Every switching port gets a buffer of its own, so that the outside sees one known cell at each.
+buffer_ports
+
 # Slew, capacitance and fan-out repair
 estimate_parasitics -placement
 repair_design

@@ -14,6 +14,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Grid of the level
 source $flow_dir/$level/grid.tcl
 pdngen
+if {[info procs finish_grid] ne ""} {
+    finish_grid
+}
 
 # Every supply net must reach the grid
 foreach net {VDD VSS} {

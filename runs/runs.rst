@@ -8,9 +8,9 @@ Runs
 
 Each row below is a run that decided a setting or showed a fault, and each has a record beside this file.
 Slacks are setup and hold at the slow corner (SS, 0.63 V, 100 C) with 5% OCV derates and 3% setup
-uncertainty, on placement estimates with ideal clocks. Hold before the clock tree is shown for
+uncertainty. Up to R6 they rest on placement estimates with ideal clocks. Hold before the clock tree is shown for
 information only. The top's figures rest on the SRAMs' typical-only Liberty and on the placed tile's
-timing model, so they are estimates. Cells count standard cells without well taps, and area is their area.
+timing model (from R8 on, the routed tile's), so they are estimates. Cells count standard cells without well taps, and area is their area.
 
 .. table:: Decisive runs
 
@@ -26,8 +26,13 @@ timing model, so they are estimates. Cells count standard cells without well tap
    R4   CI flow, clean build       global place, EC  +2.15     0.00     \-       \-        \-     10,648  1,683
    R5   constraints, early check   sign-off early    \-        \-       \-       \-        \-     \-      \-
    R6   floorplan check self-test  check             \-        \-       \-       \-        \-     \-      \-
+   R7   tile, first full pass      sign-off (PASS)   +36.21    0.00     +6.97    0         0      11,530  1,770
+   R8   top, pins shut in          detailed route    \-        \-       \-       0         1,551  \-      \-
+   R8   top, first sign-off        sign-off (FAIL)   -4.31     -4.31    \-       0         0      \-      34,925
    ===  =========================  ================  ========  =======  =======  ========  =====  ======  ==========
 
-Overflow is the global placer's final density overflow. No run reached global routing or detailed
-routing, so routing overflow and DRC counts are not available yet ("n/a"). A dash means the column does
-not apply to that run.
+For R1 to R6, overflow is the global placer's final density overflow, and no run reached routing ("n/a").
+From R7 on, the figures of a routed run are sign-off's: setup at the slow corner, hold at the fast corner,
+each corner in its own session on extracted wires, overflow as the global router's edges over their real
+capacity, and DRC as the router's markers. The top's area includes its macros. A dash means the column does
+not apply to that run or was not measured.

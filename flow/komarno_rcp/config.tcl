@@ -9,7 +9,7 @@ set macro_lefs [list \
 set macro_libs [list \
     $platform/lib/NLDM/fakeregfile_128x64.lib \
     $platform/lib/NLDM/fakeram7_256x32.lib \
-    $::env(FLOW_TILE_VIEWS)/rcp_tile_$corner.lib]
+    $::env(FLOW_TILE_VIEWS)/rcp_tile_CORNER.lib]
 
 # Floorplan, in sites of 0.054 um and rows of 0.27 um
 # West to east: west end, four tile columns with a plain channel, the middle channel and a plain channel
@@ -50,6 +50,13 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set top_supply_layer M9
 
+# Power grid
+# The spine's supply straps stop this far from the tiles' pin edges.
+set tile_supply_clearance 0.1
+# A stack from M5 to M8 leaves a pad on M6 as tall as the M8 strap is wide, and M6 may be at most 0.64 um
+# tall across its direction: seven rows of V6 cuts at 78 nm keep the pad at about 0.55 um.
+set stack_max_rows 7
+
 # Pins
 # Ingest enters on the west edge beside the spine and the output stream leaves on the east edge beside it.
 # The bus enters and leaves beside the north tile row, over which it runs on M6. The register port, clocks
@@ -70,7 +77,25 @@ set pin_regions [list \
     right:$spine_y1-$die_height {pt_out_*} \
     right:$spine_y0-$spine_y1 {out_valid out_ready out_last out_data*} \
     top:[expr {$middle_x - 30.0}]-[expr {$middle_x + 30.0}] {cfg_*} \
-    bottom:* {scan_* test_mode}]
+    bottom:[expr {$middle_x - 8.0}]-[expr {$middle_x + 8.0}] \
+        {scan_en test_mode scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
+
+# Each tile's chain pins lie under its column, tiles c and c + 4 in column c, on M7 over the south tile
+# (the pin placer finds no slot on an edge that a macro covers), one micron apart about the column's middle.
+set column_x $west_end_sites
+foreach column {0 1 2 3} gap [list $plain_channel_sites $middle_channel_sites $plain_channel_sites 0] {
+    set x [expr {($column_x + $tile_sites / 2) * 0.054 - 3.5}]
+    foreach tile [list $column [expr {$column + 4}]] {
+        foreach chain {0 1} {
+            set index [expr {2 * $tile + $chain}]
+            foreach port [list "scan_in\[$index\]" "scan_out\[$index\]"] {
+                lappend pin_fixed $port $x 0 M7
+                set x [expr {$x + 1.0}]
+            }
+        }
+    }
+    set column_x [expr {$column_x + $tile_sites + $gap}]
+}
 set pin_groups {}
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5 M7}
@@ -81,6 +106,50 @@ set pin_corner_keepout 5.0
 set scan_enable_port scan_en
 set scan_exclude {}
 
+# Scan chains by index and clock, stitched in bands of four rows
+# Chains 0 to 15 run through the tiles and are wired in the RTL. The first stage of a handshake synchronizer
+# may sit inside a chain but never at its end.
+set scan_chains {16 clk_core 17 clk_core 18 clk_core 19 clk_cfg}
+set scan_end_exclude {*_sync.stage1*}
+set scan_band 1.08
+
 # Placement
 set place_density 0.55
 set place_pad 1
+
+# Fill
+# Each Vt has its own fillers, so that the implant of a gap matches its neighbours.
+set fill_cells {}
+foreach vt {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# Clock tree
+# As in the tile: clock wires estimated on M5 and a tree of LVT buffers. The SRAM clock pins are kept off
+# the tree builder and hung on their clock gates after it.
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_slew 55
+set clock_max_skew 25
+set sram_clock_masters {fakeregfile_128x64 fakeram7_256x32}
+set sram_clock_pins {wclk rclk clk}
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+
+# Timing repair after the tree
+set setup_margin 5.0
+set hold_margin 3.0
+
+# Global route
+# The spine's M6 carries the bus and the broadcast, so the lower layers keep the kit's reserve and M6 and M7
+# keep less, to leave the cuts their tracks.
+set route_adjustments {M2-M5 0.25 M6-M7 0.15}
+
+# Routed repair
+set eco_hold_target 2.0
+# Sign-off's extraction reads slews a few percent above the flow's, so the repair keeps 10% in hand.
+set eco_slew_margin 10
+set eco_case_ports {scan_en test_mode}
+
+# Views
+set abstract_edge_detail 1.0

@@ -38,8 +38,10 @@ foreach gap [list $plain_channel_sites $middle_channel_sites $plain_channel_site
 set spine_bottom $tile_rows
 set spine_top [expr {$tile_rows + $spine_rows}]
 
+# The placer moves each macro by less than a track, so that its pins stand on the routing tracks of their
+# layer; the tiles keep their rows.
 proc place_at {inst x_um y_um orient} {
-    place_macro -macro_name [$inst getName] -location [list $x_um $y_um] -orientation $orient -exact
+    place_macro -macro_name [$inst getName] -location [list $x_um $y_um] -orientation $orient
     $inst setPlacementStatus FIRM
 }
 
@@ -90,6 +92,9 @@ foreach inst [$block getInsts] {
         if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
             error "macros: [$inst getName] overlaps [$other getName]"
         }
+    }
+    if {[$inst getMaster] eq $tile_master && [$box yMin] % round($row_height * $dbu)} {
+        error "macros: [$inst getName] is off the rows"
     }
     lappend placed $inst
 }

@@ -53,7 +53,49 @@ set pin_corner_keepout 2.0
 # Placement
 set place_density 0.62
 set place_pad 1
+
 # Scan
 set scan_enable_port scan_en
 set scan_exclude {}
 
+# Scan chains by index and clock, stitched in bands of four rows
+set scan_chains {0 clk_core 1 clk_core}
+set scan_end_exclude {}
+set scan_band 1.08
+
+# Clock tree
+# Clock wires are estimated on M5, whose resistance is far below the platform's figure for clock nets. The
+# tree is built of LVT buffers, and its skew is held below the port registers' limit with room to spare.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_slew 55
+set clock_max_skew 25
+
+# Timing repair after the tree
+# Hold inside a block reads 4 to 6 ps worse in flat timing than alone, so the tile keeps 6 ps in hand.
+set setup_margin 5.0
+set hold_margin 6.0
+
+# Global route
+# A quarter of every layer is kept back for the detailed router, as in the kit's own settings.
+set route_adjustments {M2-M5 0.25}
+
+# Routed repair
+# The repair round runs when any corner's hold slack on extracted wires falls below this target.
+set eco_hold_target 4.0
+# Sign-off's extraction reads slews a few percent above the flow's, so the repair keeps 10% in hand.
+set eco_slew_margin 10
+set eco_case_ports {}
+
+# Fill
+# Each Vt has its own fillers, so that the implant of a gap matches its neighbours.
+set fill_cells {}
+foreach vt {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# Views
+# The abstract keeps the real shapes within a micron of the edge, so that the top reaches the pins on M5
+# from the spine rather than crowding vias onto M6 over the pin edge, and closes the rest of M1 to M5.
+set abstract_edge_detail 1.0
