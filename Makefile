@@ -88,7 +88,7 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 # $(call stage_rules,level,stage,script,input database,output database,extra inputs)
 define stage_rules
 $(BUILD)/$(1)/$(2).sha: $(4) $(MACRO_FILES_$(1)) FORCE
-	$$(call input_hash,$$@,$(4) flow/$(3) $(FLOW_COMMON) flow/$(1)/config.tcl constraints/$(1).func.sdc $(6),$$(CHECKS_$(1)_$(2)))
+	$$(call input_hash,$$@,$(4) flow/$(3) $(FLOW_COMMON) flow/$(1)/config.tcl constraints/$(1).func.sdc $(MACRO_FILES_$(1)) $(6),$$(CHECKS_$(1)_$(2)))
 
 $(5): $(BUILD)/$(1)/$(2).sha
 	@echo "$(2) of $(1)"

@@ -18,9 +18,10 @@ read_spef [file rootname $::env(FLOW_IN)].spef
 set views $::env(FLOW_OUT)
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 
-# Obstruction shapes that touch a pin
+# Obstruction shapes that touch a signal pin
 # The abstract repeats each pin and the wire that leaves it as obstruction, so a checker would read the top's
 # wire on the pin as a short or an end-of-line miss against the block. Such shapes join the pin they touch.
+# Supply pins are left alone: their rails touch the cells' own shapes, which would then join the supply.
 proc touches {a b} {
     lassign $a ax0 ay0 ax1 ay1
     lassign $b bx0 by0 bx1 by1
@@ -41,6 +42,7 @@ proc join_pin_obstructions {lef} {
     set section ""
     foreach line $lines number [lsearch -all $lines *] {
         if {[regexp {^  PIN (\S+)} $line -> pin]} { set section pin }
+        if {$section eq "pin" && [regexp {USE (POWER|GROUND)} $line]} { set section supply }
         if {[regexp {^  OBS} $line]} { set section obs }
         if {[regexp {^  END } $line]} { set section "" }
         if {[regexp {LAYER (\S+) ;} $line -> layer]} continue

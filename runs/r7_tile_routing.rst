@@ -8,8 +8,8 @@ R7 Tile routed and signed off
 
 ``make gds-rcp_tile views-rcp_tile`` took the LAGS = 4 tile from global placement through the new stages
 (scan stitching, clock tree, global route, detailed route, routed repair, fill) to its GDS and its views,
-with 4 threads, in about three minutes. ``signoff run signoff/rcp_tile.toml --record`` then gave
-SIGNOFF PASS, with every check passed and none pending. The layout picture is ``rcp_tile_routed.png`` and
+with 4 threads, in about three minutes. ``signoff run signoff/rcp_tile.toml`` gives SIGNOFF PASS, with
+every check passed and none pending (run 5 of section 3). The layout picture is ``rcp_tile_routed.png`` and
 the verdict lines are in ``signoff_rcp_tile.txt``.
 
 1 Scan chains
@@ -57,7 +57,25 @@ Utilization is 54.2%.
 - The first sign-off run failed only the ``record`` check, since ``runs/signoff.csv`` had no row for the
   tile yet. The second run wrote it with ``--record``.
 - The first abstract closed M1 to M5 over the whole tile, 17 nm beyond its edge, which shut the top out
-  of the pins on M5 (run R8). The abstract now keeps the real shapes within 1 um of the edge.
+  of the pins on M5 (run R8). The abstract now keeps the real shapes within 1 um of the edge, and the
+  obstruction shapes that touch a pin (the pin itself and the wire leaving it) join that pin.
+
+The tile was signed off five times on the same layout, the GDS byte for byte the same from the third run
+on, once its writer left out time stamps. The runs below show how the verdict followed the bench.
+
+.. table:: Sign-off runs of the routed tile
+
+   ===  ==============  ============================================================================
+   Run  Verdict         Misses
+   ===  ==============  ============================================================================
+   1    FAIL            record: no row in ``runs/signoff.csv`` yet
+   2    PASS            none, with ``--record``
+   3    FAIL            gatesim ``test=resets`` from random start states on the synthesized and the
+                        routed netlist alike; record: new bench figures
+   4    FAIL            the bench was mended meanwhile, so the two pending rows written for run 3
+                        covered nothing
+   5    PASS            none; the figures agree with ``runs/signoff.csv``
+   ===  ==============  ============================================================================
 
 4 Not checked here
 ==================

@@ -82,9 +82,7 @@ inputs, whose typical-only views ask for hold at every corner.
                                                                   states; the synthesized netlist fails too
    ============  ==============================================  =========================================
 
-The fixes for the first two are in the flow for the next run: the two collector gates that take
-``out_ready`` stand 12 um inside the east edge beside its pin, and the routed repair keeps 10% of every
-slew and capacitance limit in hand.
+The fixes that followed, and the second and third sign-offs, are in run R9.
 
 4 Not checked here
 ==================

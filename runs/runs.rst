@@ -28,11 +28,14 @@ timing model (from R8 on, the routed tile's), so they are estimates. Cells count
    R6   floorplan check self-test  check             \-        \-       \-       \-        \-     \-      \-
    R7   tile, first full pass      sign-off (PASS)   +36.21    0.00     +6.97    0         0      11,530  1,770
    R8   top, pins shut in          detailed route    \-        \-       \-       0         1,551  \-      \-
-   R8   top, first sign-off        sign-off (FAIL)   -4.31     -4.31    \-       0         0      \-      34,925
+   R8   top, first sign-off        sign-off (FAIL)   -4.31     -4.31    +9.74    0         2,260  37,683  5,444
+   R9   top, second sign-off       sign-off (FAIL)   +24.94    0.00     +6.78    0         0      35,632  5,323
+   R9   top, third sign-off        sign-off (FAIL)   +8.99     0.00     +9.57    0         0      36,784  5,399
    ===  =========================  ================  ========  =======  =======  ========  =====  ======  ==========
 
 For R1 to R6, overflow is the global placer's final density overflow, and no run reached routing ("n/a").
 From R7 on, the figures of a routed run are sign-off's: setup at the slow corner, hold at the fast corner,
 each corner in its own session on extracted wires, overflow as the global router's edges over their real
-capacity, and DRC as the router's markers. The top's area includes its macros. A dash means the column does
+capacity, and DRC as sign-off's router markers. Cells and area are the placed standard cells without
+fill, taps or macros. A dash means the column does
 not apply to that run or was not measured.
