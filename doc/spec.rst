@@ -439,10 +439,12 @@ M4 supply stripes through a macro grid of M5 straps.
 The specification's 3% static IR-drop limit is shared between the levels,
 because their drops add. The tile is held to 1%, fed at its M5 straps. The
 top is held to 2%, fed at modelled bump sites on M9 rather than over whole
-straps. Each net's sites lie on a 40 um grid in
-three rows at y = 30, 70 and 110 um. VDD sites start at x = 17.3 um, which
-centres nine of them on the outline (17.3 + 4 x 40 = 177.3 um), and VSS sites
-lie midway between, giving 27 VDD and 24 VSS sites. Sign-off adds 4 mW to
+straps. Each net's sites lie on a 40 um grid in three rows at y = 25.88,
+65.88 and 105.88 um, centred on the 131.76 um height of the routed outline.
+The M9 straps of VDD stand at x = 7.8 + 20k um and those of VSS at
+x = 5.0 + 20k um, so VDD sites are at x = 7.8 + 40i um (nine columns) and VSS
+sites at x = 25.0 + 40i um (eight columns), giving 27 VDD and 24 VSS sites.
+Each site is a 16 um pad, modelled as five points along its strap 4 um apart. Sign-off adds 4 mW to
 each ring SRAM and 2 mW to each tap SRAM, 36 mW in all, for the drop. These
 macro figures are estimates.
 

@@ -95,3 +95,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # ---------------------------------------------------------------------------
 [power]
 workload = "test=workload"
+
+# Modelled bump sites on the M9 straps, 40 um apart for each net (specification,
+# power grid). Each bump is a 16 um pad, modelled as five points along the strap
+# that it lands on.
+sources.VDD = [["M9", 7.8, 17.88], ["M9", 7.8, 21.88], ["M9", 7.8, 25.88], ["M9", 7.8, 29.88], ["M9", 7.8, 33.88], ["M9", 47.8, 17.88], ["M9", 47.8, 21.88], ["M9", 47.8, 25.88], ["M9", 47.8, 29.88], ["M9", 47.8, 33.88], ["M9", 87.8, 17.88], ["M9", 87.8, 21.88], ["M9", 87.8, 25.88], ["M9", 87.8, 29.88], ["M9", 87.8, 33.88], ["M9", 127.8, 17.88], ["M9", 127.8, 21.88], ["M9", 127.8, 25.88], ["M9", 127.8, 29.88], ["M9", 127.8, 33.88], ["M9", 167.8, 17.88], ["M9", 167.8, 21.88], ["M9", 167.8, 25.88], ["M9", 167.8, 29.88], ["M9", 167.8, 33.88], ["M9", 207.8, 17.88], ["M9", 207.8, 21.88], ["M9", 207.8, 25.88], ["M9", 207.8, 29.88], ["M9", 207.8, 33.88], ["M9", 247.8, 17.88], ["M9", 247.8, 21.88], ["M9", 247.8, 25.88], ["M9", 247.8, 29.88], ["M9", 247.8, 33.88], ["M9", 287.8, 17.88], ["M9", 287.8, 21.88], ["M9", 287.8, 25.88], ["M9", 287.8, 29.88], ["M9", 287.8, 33.88], ["M9", 327.8, 17.88], ["M9", 327.8, 21.88], ["M9", 327.8, 25.88], ["M9", 327.8, 29.88], ["M9", 327.8, 33.88], ["M9", 7.8, 57.88], ["M9", 7.8, 61.88], ["M9", 7.8, 65.88], ["M9", 7.8, 69.88], ["M9", 7.8, 73.88], ["M9", 47.8, 57.88], ["M9", 47.8, 61.88], ["M9", 47.8, 65.88], ["M9", 47.8, 69.88], ["M9", 47.8, 73.88], ["M9", 87.8, 57.88], ["M9", 87.8, 61.88], ["M9", 87.8, 65.88], ["M9", 87.8, 69.88], ["M9", 87.8, 73.88], ["M9", 127.8, 57.88], ["M9", 127.8, 61.88], ["M9", 127.8, 65.88], ["M9", 127.8, 69.88], ["M9", 127.8, 73.88], ["M9", 167.8, 57.88], ["M9", 167.8, 61.88], ["M9", 167.8, 65.88], ["M9", 167.8, 69.88], ["M9", 167.8, 73.88], ["M9", 207.8, 57.88], ["M9", 207.8, 61.88], ["M9", 207.8, 65.88], ["M9", 207.8, 69.88], ["M9", 207.8, 73.88], ["M9", 247.8, 57.88], ["M9", 247.8, 61.88], ["M9", 247.8, 65.88], ["M9", 247.8, 69.88], ["M9", 247.8, 73.88], ["M9", 287.8, 57.88], ["M9", 287.8, 61.88], ["M9", 287.8, 65.88], ["M9", 287.8, 69.88], ["M9", 287.8, 73.88], ["M9", 327.8, 57.88], ["M9", 327.8, 61.88], ["M9", 327.8, 65.88], ["M9", 327.8, 69.88], ["M9", 327.8, 73.88], ["M9", 7.8, 97.88], ["M9", 7.8, 101.88], ["M9", 7.8, 105.88], ["M9", 7.8, 109.88], ["M9", 7.8, 113.88], ["M9", 47.8, 97.88], ["M9", 47.8, 101.88], ["M9", 47.8, 105.88], ["M9", 47.8, 109.88], ["M9", 47.8, 113.88], ["M9", 87.8, 97.88], ["M9", 87.8, 101.88], ["M9", 87.8, 105.88], ["M9", 87.8, 109.88], ["M9", 87.8, 113.88], ["M9", 127.8, 97.88], ["M9", 127.8, 101.88], ["M9", 127.8, 105.88], ["M9", 127.8, 109.88], ["M9", 127.8, 113.88], ["M9", 167.8, 97.88], ["M9", 167.8, 101.88], ["M9", 167.8, 105.88], ["M9", 167.8, 109.88], ["M9", 167.8, 113.88], ["M9", 207.8, 97.88], ["M9", 207.8, 101.88], ["M9", 207.8, 105.88], ["M9", 207.8, 109.88], ["M9", 207.8, 113.88], ["M9", 247.8, 97.88], ["M9", 247.8, 101.88], ["M9", 247.8, 105.88], ["M9", 247.8, 109.88], ["M9", 247.8, 113.88], ["M9", 287.8, 97.88], ["M9", 287.8, 101.88], ["M9", 287.8, 105.88], ["M9", 287.8, 109.88], ["M9", 287.8, 113.88], ["M9", 327.8, 97.88], ["M9", 327.8, 101.88], ["M9", 327.8, 105.88], ["M9", 327.8, 109.88], ["M9", 327.8, 113.88]]
+sources.VSS = [["M9", 25.0, 17.88], ["M9", 25.0, 21.88], ["M9", 25.0, 25.88], ["M9", 25.0, 29.88], ["M9", 25.0, 33.88], ["M9", 65.0, 17.88], ["M9", 65.0, 21.88], ["M9", 65.0, 25.88], ["M9", 65.0, 29.88], ["M9", 65.0, 33.88], ["M9", 105.0, 17.88], ["M9", 105.0, 21.88], ["M9", 105.0, 25.88], ["M9", 105.0, 29.88], ["M9", 105.0, 33.88], ["M9", 145.0, 17.88], ["M9", 145.0, 21.88], ["M9", 145.0, 25.88], ["M9", 145.0, 29.88], ["M9", 145.0, 33.88], ["M9", 185.0, 17.88], ["M9", 185.0, 21.88], ["M9", 185.0, 25.88], ["M9", 185.0, 29.88], ["M9", 185.0, 33.88], ["M9", 225.0, 17.88], ["M9", 225.0, 21.88], ["M9", 225.0, 25.88], ["M9", 225.0, 29.88], ["M9", 225.0, 33.88], ["M9", 265.0, 17.88], ["M9", 265.0, 21.88], ["M9", 265.0, 25.88], ["M9", 265.0, 29.88], ["M9", 265.0, 33.88], ["M9", 305.0, 17.88], ["M9", 305.0, 21.88], ["M9", 305.0, 25.88], ["M9", 305.0, 29.88], ["M9", 305.0, 33.88], ["M9", 25.0, 57.88], ["M9", 25.0, 61.88], ["M9", 25.0, 65.88], ["M9", 25.0, 69.88], ["M9", 25.0, 73.88], ["M9", 65.0, 57.88], ["M9", 65.0, 61.88], ["M9", 65.0, 65.88], ["M9", 65.0, 69.88], ["M9", 65.0, 73.88], ["M9", 105.0, 57.88], ["M9", 105.0, 61.88], ["M9", 105.0, 65.88], ["M9", 105.0, 69.88], ["M9", 105.0, 73.88], ["M9", 145.0, 57.88], ["M9", 145.0, 61.88], ["M9", 145.0, 65.88], ["M9", 145.0, 69.88], ["M9", 145.0, 73.88], ["M9", 185.0, 57.88], ["M9", 185.0, 61.88], ["M9", 185.0, 65.88], ["M9", 185.0, 69.88], ["M9", 185.0, 73.88], ["M9", 225.0, 57.88], ["M9", 225.0, 61.88], ["M9", 225.0, 65.88], ["M9", 225.0, 69.88], ["M9", 225.0, 73.88], ["M9", 265.0, 57.88], ["M9", 265.0, 61.88], ["M9", 265.0, 65.88], ["M9", 265.0, 69.88], ["M9", 265.0, 73.88], ["M9", 305.0, 57.88], ["M9", 305.0, 61.88], ["M9", 305.0, 65.88], ["M9", 305.0, 69.88], ["M9", 305.0, 73.88], ["M9", 25.0, 97.88], ["M9", 25.0, 101.88], ["M9", 25.0, 105.88], ["M9", 25.0, 109.88], ["M9", 25.0, 113.88], ["M9", 65.0, 97.88], ["M9", 65.0, 101.88], ["M9", 65.0, 105.88], ["M9", 65.0, 109.88], ["M9", 65.0, 113.88], ["M9", 105.0, 97.88], ["M9", 105.0, 101.88], ["M9", 105.0, 105.88], ["M9", 105.0, 109.88], ["M9", 105.0, 113.88], ["M9", 145.0, 97.88], ["M9", 145.0, 101.88], ["M9", 145.0, 105.88], ["M9", 145.0, 109.88], ["M9", 145.0, 113.88], ["M9", 185.0, 97.88], ["M9", 185.0, 101.88], ["M9", 185.0, 105.88], ["M9", 185.0, 109.88], ["M9", 185.0, 113.88], ["M9", 225.0, 97.88], ["M9", 225.0, 101.88], ["M9", 225.0, 105.88], ["M9", 225.0, 109.88], ["M9", 225.0, 113.88], ["M9", 265.0, 97.88], ["M9", 265.0, 101.88], ["M9", 265.0, 105.88], ["M9", 265.0, 109.88], ["M9", 265.0, 113.88], ["M9", 305.0, 97.88], ["M9", 305.0, 101.88], ["M9", 305.0, 105.88], ["M9", 305.0, 109.88], ["M9", 305.0, 113.88]]
