@@ -59,3 +59,18 @@ M8 straps and their stacks moved the west end's bus repeaters, and the
 routed repair did not recover the path. It is listed in ``signoff/pending``
 and is the next ECO's work. The whole sign-off of this layout is in
 ``signoff_komarno_rcp.txt``.
+
+4 Whole sign-off
+================
+
+The whole sign-off of this layout (``signoff_komarno_rcp.txt``) passed 26
+checks, left slack open on the one listed endpoint, and failed two more.
+``clocks`` read 74.4 ps of port-register skew at SS against 47.2 ps and a
+clock slew of 64.9 ps at TT against 60 ps, both at the 256 registers of the
+west pass-through stage, whose branch of the tree the denser grid
+lengthened. These stand in ``signoff/pending``. ``gatesim`` failed one run
+from one random start, ``resets`` from seed 3 on the routed netlist, because
+the testbench judged out_valid at the third edge after the first reset, the
+edge at which the outputs take their reset values. The bench now arms its
+checks at the fourth edge, and a ``--only gatesim`` run on the same layout
+then passed 24 of 24. The whole run was not repeated after that fix.

@@ -31,6 +31,7 @@ timing model (from R8 on, the routed tile's), so they are estimates. Cells count
    R8   top, first sign-off        sign-off (FAIL)   -4.31     -4.31    +9.74    0         2,260  37,683  5,444
    R9   top, second sign-off       sign-off (FAIL)   +24.94    0.00     +6.78    0         0      35,632  5,323
    R9   top, third sign-off        sign-off (FAIL)   +8.99     0.00     +9.57    0         0      36,784  5,399
+   R10  top, denser grid           sign-off (FAIL)   -42.26    -42.26   +7.59    0         0      35,642  \-
    ===  =========================  ================  ========  =======  =======  ========  =====  ======  ==========
 
 For R1 to R6, overflow is the global placer's final density overflow, and no run reached routing ("n/a").

@@ -12,19 +12,19 @@ komarno_rcp,bench_partial_start_ns,11862.5
 komarno_rcp,bench_stop_to_idle_ns,80
 komarno_rcp,bench_workload_end_ns,17667.6
 komarno_rcp,bench_workload_start_ns,11873.8
-komarno_rcp,cell_area_um2,5399.13
+komarno_rcp,cell_area_um2,5310.75
 komarno_rcp,core_area_um2,43344.8
 komarno_rcp,die_area_um2,43344.8
 komarno_rcp,excepted_endpoints,328
 komarno_rcp,exceptions,14
-komarno_rcp,hold_slack_ns,0.009574
+komarno_rcp,hold_slack_ns,0.007591
 komarno_rcp,max_delays_ns,0.943
 komarno_rcp,period_ns,0.943
-komarno_rcp,power_mw,87.7482
-komarno_rcp,setup_slack_ns,0.008986
+komarno_rcp,power_mw,87.6779
+komarno_rcp,setup_slack_ns,-0.042256
 komarno_rcp,synth_cells,14232
 komarno_rcp,timed_endpoints,34314
-komarno_rcp,wire_length_um,462387
+komarno_rcp,wire_length_um,463655
 rcp_tile,bench_cfg_request_to_ack_ns,50
 rcp_tile,bench_cfg_request_to_idle_ns,70
 rcp_tile,bench_cycles_per_period,3072
