@@ -184,7 +184,7 @@ views: views-rcp_tile
 # Continuous integration
 # ---------------------------------------------------------------------------
 # The tile through global placement, then the placed netlist against the RTL with scan held off.
-ci-flow: gpl-rcp_tile equiv check-floorplan-gpl
+ci-flow: gpl-rcp_tile equiv check-floorplan-gpl check-floorplan-test
 
 equiv: $(BUILD)/rcp_tile/5_gpl.odb
 	@echo "equivalence of the placed rcp_tile"
@@ -203,8 +203,9 @@ early: $(BUILD)/rcp_tile/5_gpl.odb $(BUILD)/komarno_rcp/synth/netlist.v
 # ---------------------------------------------------------------------------
 # Floorplan and scan targets
 # ---------------------------------------------------------------------------
-# check_floorplan.tcl fails on a miss. check-floorplan-test runs it on a tile database whose pins were moved
-# to the north edge and whose outline was shrunk, and passes only if the script then fails.
+# check_floorplan.tcl fails on a miss. check-floorplan-test runs it on a stitched tile database with one pin
+# moved to the north edge and one scan flip-flop made plain again, which breaks its chain, and passes only if
+# the script then misses pin sides, the scan swap and the chains.
 check-floorplan: $(BUILD)/rcp_tile/6_dpl.odb $(BUILD)/komarno_rcp/6_dpl.odb
 	@for level in $(LEVELS); do \
 	    FLOW_LEVEL=$$level FLOW_THREADS=$(THREADS_rcp_tile) FLOW_IN=$(BUILD)/$$level/6_dpl.odb \
@@ -212,11 +213,11 @@ check-floorplan: $(BUILD)/rcp_tile/6_dpl.odb $(BUILD)/komarno_rcp/6_dpl.odb
 	    $(call layout_plain,scripts/check_floorplan.tcl,$(THREADS_rcp_tile)) || exit 1; \
 	done
 
-check-floorplan-gpl: $(BUILD)/rcp_tile/5_gpl.odb
+check-floorplan-gpl: $(BUILD)/rcp_tile/5_1_stitch.odb
 	@FLOW_LEVEL=rcp_tile FLOW_THREADS=$(THREADS_rcp_tile) FLOW_IN=$< FLOW_REPORTS=$(BUILD)/rcp_tile/reports \
 	    FLOW_PLACED=global $(call layout_plain,scripts/check_floorplan.tcl,$(THREADS_rcp_tile))
 
-check-floorplan-test: $(BUILD)/rcp_tile/5_gpl.odb
+check-floorplan-test: $(BUILD)/rcp_tile/5_1_stitch.odb
 	@mkdir -p $(BUILD)/rcp_tile/check_test
 	@FLOW_LEVEL=rcp_tile FLOW_THREADS=$(THREADS_rcp_tile) FLOW_IN=$< FLOW_OUT=$(BUILD)/rcp_tile/check_test/bad.odb \
 	    $(call layout_plain,scripts/spoil_floorplan.tcl,$(THREADS_rcp_tile)) > $(BUILD)/rcp_tile/check_test/spoil.log 2>&1
@@ -224,7 +225,12 @@ check-floorplan-test: $(BUILD)/rcp_tile/5_gpl.odb
 	    FLOW_REPORTS=$(BUILD)/rcp_tile/check_test FLOW_PLACED=global \
 	    $(call layout_plain,scripts/check_floorplan.tcl,$(THREADS_rcp_tile)) > $(BUILD)/rcp_tile/check_test/check.log 2>&1; \
 	then echo "check_floorplan passed a spoiled floorplan"; exit 1; \
-	else grep '^MISS' $(BUILD)/rcp_tile/check_test/check.log; echo "check_floorplan failed on the spoiled floorplan, as it must"; fi
+	else grep '^MISS' $(BUILD)/rcp_tile/check_test/check.log; fi
+	@for check in pin-sides scan-swap scan-chains; do \
+	    grep -q "^MISS  $$check " $(BUILD)/rcp_tile/check_test/check.log \
+	        || { echo "check_floorplan passed $$check on the spoiled floorplan"; exit 1; }; \
+	done
+	@echo "check_floorplan failed on the spoiled floorplan, as it must"
 
 # ---------------------------------------------------------------------------
 # Sign-off and hand-off

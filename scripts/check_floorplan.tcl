@@ -1,7 +1,8 @@
 # ---------------------------------------------------------------------------
 # check_floorplan.tcl: placed design against floorplan and scan targets
 # ---------------------------------------------------------------------------
-# Run by the router on FLOW_IN for FLOW_LEVEL; FLOW_PLACED=global skips the checks that need legal placement.
+# Run by the router on a stitched FLOW_IN for FLOW_LEVEL; FLOW_PLACED=global skips the checks that need legal
+# placement.
 # Exits 1 on any miss.
 
 set level $::env(FLOW_LEVEL)
@@ -246,6 +247,115 @@ foreach inst $cells {
 }
 result [expr {$plain == 0 && $scan > 0 && $loose == 0}] scan-swap \
     "$scan scan flip-flops, $plain plain ones left, $loose with the scan enable elsewhere"
+
+# Scan chains
+# Each chain is followed from its scan_in port through the scan inputs, across any repair buffers, to its
+# scan_out port. Every scan flip-flop must sit in exactly one chain, each chain on one clock, the chains of a
+# clock within one flip-flop of each other in length, and no chain may end on an excluded flip-flop.
+proc clock_source {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    return ""
+}
+
+proc scan_loads {net} {
+    set found {}
+    set nets [list $net]
+    for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach bterm [$net getBTerms] {
+                if {[string match scan_out* [$bterm getName]]} { lappend found [$bterm getName] }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                    lappend found $iterm
+                } elseif {[string match BUF* $master] || [string match INV* $master]} {
+                    set out [[$inst findITerm Y] getNet]
+                    if {$out ne "NULL"} { lappend next $out }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+set chained {}
+set lengths {}
+set wrong {}
+foreach {index clock} $scan_chains {
+    set bterm [$block findBTerm "scan_in\[$index\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        lappend wrong "scan_in\[$index\] missing"
+        continue
+    }
+    set net [$bterm getNet]
+    set length 0
+    set clocks {}
+    set last ""
+    set ended ""
+    while {1} {
+        set loads [scan_loads $net]
+        if {[llength $loads] != 1} {
+            lappend wrong "chain $index splits or stops after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+            break
+        }
+        set load [lindex $loads 0]
+        if {[string match scan_out* $load]} {
+            set ended $load
+            break
+        }
+        set last [$load getInst]
+        if {[dict exists $chained [$last getName]]} {
+            lappend wrong "[$last getName] in two chains"
+            break
+        }
+        dict set chained [$last getName] $index
+        incr length
+        dict set clocks [clock_source [[$last findITerm CLK] getNet]] 1
+        set net [[$last findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            lappend wrong "chain $index stops at [$last getName]"
+            break
+        }
+    }
+    if {$ended ne "" && $ended ne "scan_out\[$index\]"} { lappend wrong "chain $index ends at $ended" }
+    if {[dict keys $clocks] ne [list $clock]} { lappend wrong "chain $index on [dict keys $clocks], planned $clock" }
+    if {$last ne ""} {
+        foreach pattern $scan_end_exclude {
+            if {[string match $pattern [$last getName]]} { lappend wrong "chain $index ends on [$last getName]" }
+        }
+    }
+    dict lappend lengths $clock $length
+}
+set unchained [expr {$scan - [dict size $chained]}]
+if {$unchained} { lappend wrong "$unchained scan flip-flops in no chain" }
+dict for {clock counts} $lengths {
+    set counts [lsort -integer $counts]
+    if {[lindex $counts end] - [lindex $counts 0] > 1} { lappend wrong "chains on $clock from [lindex $counts 0] to [lindex $counts end]" }
+}
+result [expr {![llength $wrong]}] scan-chains "[dict size $chained] flip-flops, lengths $lengths [lrange $wrong 0 3]"
 
 if {$misses} {
     puts "check_floorplan: $level has $misses misses"
