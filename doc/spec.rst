@@ -205,9 +205,9 @@ confirms the sum at the slow and fast corners.
 6 Floorplan
 ===========
 
-All sizes below are estimates derived from the statement of work's cell
-counts. The first synthesis of each level at LAGS = 4, whose record is kept
-in runs/, sets them again from its measured scan-mapped area.
+Sections 6.1 to 6.5 derive the sizes from the statement of work's cell
+counts, before the first synthesis. Section 6.6 gives the outlines as built
+and the runs that set them.
 
 6.1 Tile outline
 ----------------
@@ -411,6 +411,47 @@ the middle channel's 16.4 um. The 257 bus pins at one every third M4 track
 chain pins lie under its column, and the top's own chains, scan_en and
 test_mode under the middle channel.
 
+6.6 Outlines as built
+---------------------
+
+The first synthesis at LAGS = 4 gave 10,118 cells and 1,517 um2 in the tile,
+far below the estimate of 6.1, and the layout added less than its
+allowance. The tile outline was therefore sized twice from measured area,
+and the bands of the top follow from it. The table below lists the
+as-built sizes against the plan.
+
+.. table:: Outlines as built
+
+   ==================  ==================  =====================================  ===========================================
+   Item                Plan                As built                               Reason
+   ==================  ==================  =====================================  ===========================================
+   Tile                80.03 x 49.14 um    67.61 x 45.36 um, 1,252 x 168 rows     routed cells of run R7 (1,770 um2) at 58%
+   West and east end   4.0 um              8.1 um, 150 sites                      bus stage with its port and hold buffers
+   Plain channels      5.0 um              8.1 um, 150 sites                      bus repeaters and hold buffers, under 12 um
+   Middle channel      16.4 um             16.2 um, 300 sites                     tap SRAM and its 6 um strip
+   Spine               141 rows, 38.07 um  140 rows, 37.8 um                      ring SRAMs and 4.2 um of rows
+   North, south margin 7 rows each         none                                   ports buffered inside the rows
+   Top                 354.5 x 140.1 um    319.03 x 128.52 um, ratio 2.48         sum of the bands
+   ==================  ==================  =====================================  ===========================================
+
+The first routed tile, 70.09 x 46.98 um, kept 16% of its scan-mapped area
+for growth and routed at 54% (run R7). The layout had added 7.6%, so the
+outline now keeps 8% and routes at 58% (run R12). The north row then holds
+45.36 / 0.064 = 708 M6 tracks, of which the bus takes 36%, and the spine
+still holds 590.
+
+The ring SRAMs' M4 pins are reached cleanly only where an M5 track lies a
+few nanometres beyond their pin edge. Each ring SRAM is moved toward its
+logic by whole sites, at most seven, until the nearest M5 track outside its
+pin edge is 4 to 12 nm away. Without this, three SRAMs of the as-built
+outline left about 700 spacing violations at their pins (run R12).
+
+The bus stages are fenced at the west and east ends during global placement
+only. The legalizer keeps every cell outside a fence's group out of the
+fence, so the port, hold and clock buffers of the stage flip-flops would be
+pushed into the spine, and the fences are removed once global placement has
+placed the flip-flops (run R12).
+
 7 Power grid
 ============
 
@@ -439,12 +480,13 @@ M4 supply stripes through a macro grid of M5 straps.
 The specification's 3% static IR-drop limit is shared between the levels,
 because their drops add. The tile is held to 1%, fed at its M5 straps. The
 top is held to 2%, fed at modelled bump sites on M9 rather than over whole
-straps. Each net's sites lie on a 40 um grid in three rows at y = 25.88,
-65.88 and 105.88 um, centred on the 131.76 um height of the routed outline.
+straps. Each net's sites lie on a 40 um grid in three rows at y = 24.26,
+64.26 and 104.26 um, centred on the 128.52 um height of the routed outline.
 The M9 straps of VDD stand at x = 7.8 + 20k um and those of VSS at
-x = 5.0 + 20k um, so VDD sites are at x = 7.8 + 40i um (nine columns) and VSS
-sites at x = 25.0 + 40i um (eight columns), giving 27 VDD and 24 VSS sites.
-Each site is a 16 um pad, modelled as five points along its strap 4 um apart. Sign-off adds 4 mW to
+x = 5.0 + 20k um, so VDD sites are at x = 7.8 + 40i um and VSS sites at
+x = 25.0 + 40i um, eight columns of each, giving 24 sites for each net.
+Each site is a 16 um pad, modelled as five points along its strap 4 um apart.
+scripts/bump_sites.py writes them into the sign-off configuration. Sign-off adds 4 mW to
 each ring SRAM and 2 mW to each tap SRAM, 36 mW in all, for the drop. These
 macro figures are estimates.
 

@@ -14,6 +14,18 @@ set_placement_padding -global -left $place_pad -right $place_pad
 global_placement -timing_driven -routability_driven -density $place_density \
     -pad_left $place_pad -pad_right $place_pad
 
+# Regions dropped
+# The legalizer keeps every cell outside a region's group out of that region, so the port, hold, repair
+# and clock buffers of fenced flip-flops would be pushed beyond the fence. The flip-flops have their places
+# now, and later stages only move cells locally.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # Placed timing
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded > [report_path global_place_paths.txt]

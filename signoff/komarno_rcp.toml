@@ -98,6 +98,6 @@ workload = "test=workload"
 
 # Modelled bump sites on the M9 straps, 40 um apart for each net (specification,
 # power grid). Each bump is a 16 um pad, modelled as five points along the strap
-# that it lands on.
-sources.VDD = [["M9", 7.8, 17.88], ["M9", 7.8, 21.88], ["M9", 7.8, 25.88], ["M9", 7.8, 29.88], ["M9", 7.8, 33.88], ["M9", 47.8, 17.88], ["M9", 47.8, 21.88], ["M9", 47.8, 25.88], ["M9", 47.8, 29.88], ["M9", 47.8, 33.88], ["M9", 87.8, 17.88], ["M9", 87.8, 21.88], ["M9", 87.8, 25.88], ["M9", 87.8, 29.88], ["M9", 87.8, 33.88], ["M9", 127.8, 17.88], ["M9", 127.8, 21.88], ["M9", 127.8, 25.88], ["M9", 127.8, 29.88], ["M9", 127.8, 33.88], ["M9", 167.8, 17.88], ["M9", 167.8, 21.88], ["M9", 167.8, 25.88], ["M9", 167.8, 29.88], ["M9", 167.8, 33.88], ["M9", 207.8, 17.88], ["M9", 207.8, 21.88], ["M9", 207.8, 25.88], ["M9", 207.8, 29.88], ["M9", 207.8, 33.88], ["M9", 247.8, 17.88], ["M9", 247.8, 21.88], ["M9", 247.8, 25.88], ["M9", 247.8, 29.88], ["M9", 247.8, 33.88], ["M9", 287.8, 17.88], ["M9", 287.8, 21.88], ["M9", 287.8, 25.88], ["M9", 287.8, 29.88], ["M9", 287.8, 33.88], ["M9", 327.8, 17.88], ["M9", 327.8, 21.88], ["M9", 327.8, 25.88], ["M9", 327.8, 29.88], ["M9", 327.8, 33.88], ["M9", 7.8, 57.88], ["M9", 7.8, 61.88], ["M9", 7.8, 65.88], ["M9", 7.8, 69.88], ["M9", 7.8, 73.88], ["M9", 47.8, 57.88], ["M9", 47.8, 61.88], ["M9", 47.8, 65.88], ["M9", 47.8, 69.88], ["M9", 47.8, 73.88], ["M9", 87.8, 57.88], ["M9", 87.8, 61.88], ["M9", 87.8, 65.88], ["M9", 87.8, 69.88], ["M9", 87.8, 73.88], ["M9", 127.8, 57.88], ["M9", 127.8, 61.88], ["M9", 127.8, 65.88], ["M9", 127.8, 69.88], ["M9", 127.8, 73.88], ["M9", 167.8, 57.88], ["M9", 167.8, 61.88], ["M9", 167.8, 65.88], ["M9", 167.8, 69.88], ["M9", 167.8, 73.88], ["M9", 207.8, 57.88], ["M9", 207.8, 61.88], ["M9", 207.8, 65.88], ["M9", 207.8, 69.88], ["M9", 207.8, 73.88], ["M9", 247.8, 57.88], ["M9", 247.8, 61.88], ["M9", 247.8, 65.88], ["M9", 247.8, 69.88], ["M9", 247.8, 73.88], ["M9", 287.8, 57.88], ["M9", 287.8, 61.88], ["M9", 287.8, 65.88], ["M9", 287.8, 69.88], ["M9", 287.8, 73.88], ["M9", 327.8, 57.88], ["M9", 327.8, 61.88], ["M9", 327.8, 65.88], ["M9", 327.8, 69.88], ["M9", 327.8, 73.88], ["M9", 7.8, 97.88], ["M9", 7.8, 101.88], ["M9", 7.8, 105.88], ["M9", 7.8, 109.88], ["M9", 7.8, 113.88], ["M9", 47.8, 97.88], ["M9", 47.8, 101.88], ["M9", 47.8, 105.88], ["M9", 47.8, 109.88], ["M9", 47.8, 113.88], ["M9", 87.8, 97.88], ["M9", 87.8, 101.88], ["M9", 87.8, 105.88], ["M9", 87.8, 109.88], ["M9", 87.8, 113.88], ["M9", 127.8, 97.88], ["M9", 127.8, 101.88], ["M9", 127.8, 105.88], ["M9", 127.8, 109.88], ["M9", 127.8, 113.88], ["M9", 167.8, 97.88], ["M9", 167.8, 101.88], ["M9", 167.8, 105.88], ["M9", 167.8, 109.88], ["M9", 167.8, 113.88], ["M9", 207.8, 97.88], ["M9", 207.8, 101.88], ["M9", 207.8, 105.88], ["M9", 207.8, 109.88], ["M9", 207.8, 113.88], ["M9", 247.8, 97.88], ["M9", 247.8, 101.88], ["M9", 247.8, 105.88], ["M9", 247.8, 109.88], ["M9", 247.8, 113.88], ["M9", 287.8, 97.88], ["M9", 287.8, 101.88], ["M9", 287.8, 105.88], ["M9", 287.8, 109.88], ["M9", 287.8, 113.88], ["M9", 327.8, 97.88], ["M9", 327.8, 101.88], ["M9", 327.8, 105.88], ["M9", 327.8, 109.88], ["M9", 327.8, 113.88]]
-sources.VSS = [["M9", 25.0, 17.88], ["M9", 25.0, 21.88], ["M9", 25.0, 25.88], ["M9", 25.0, 29.88], ["M9", 25.0, 33.88], ["M9", 65.0, 17.88], ["M9", 65.0, 21.88], ["M9", 65.0, 25.88], ["M9", 65.0, 29.88], ["M9", 65.0, 33.88], ["M9", 105.0, 17.88], ["M9", 105.0, 21.88], ["M9", 105.0, 25.88], ["M9", 105.0, 29.88], ["M9", 105.0, 33.88], ["M9", 145.0, 17.88], ["M9", 145.0, 21.88], ["M9", 145.0, 25.88], ["M9", 145.0, 29.88], ["M9", 145.0, 33.88], ["M9", 185.0, 17.88], ["M9", 185.0, 21.88], ["M9", 185.0, 25.88], ["M9", 185.0, 29.88], ["M9", 185.0, 33.88], ["M9", 225.0, 17.88], ["M9", 225.0, 21.88], ["M9", 225.0, 25.88], ["M9", 225.0, 29.88], ["M9", 225.0, 33.88], ["M9", 265.0, 17.88], ["M9", 265.0, 21.88], ["M9", 265.0, 25.88], ["M9", 265.0, 29.88], ["M9", 265.0, 33.88], ["M9", 305.0, 17.88], ["M9", 305.0, 21.88], ["M9", 305.0, 25.88], ["M9", 305.0, 29.88], ["M9", 305.0, 33.88], ["M9", 25.0, 57.88], ["M9", 25.0, 61.88], ["M9", 25.0, 65.88], ["M9", 25.0, 69.88], ["M9", 25.0, 73.88], ["M9", 65.0, 57.88], ["M9", 65.0, 61.88], ["M9", 65.0, 65.88], ["M9", 65.0, 69.88], ["M9", 65.0, 73.88], ["M9", 105.0, 57.88], ["M9", 105.0, 61.88], ["M9", 105.0, 65.88], ["M9", 105.0, 69.88], ["M9", 105.0, 73.88], ["M9", 145.0, 57.88], ["M9", 145.0, 61.88], ["M9", 145.0, 65.88], ["M9", 145.0, 69.88], ["M9", 145.0, 73.88], ["M9", 185.0, 57.88], ["M9", 185.0, 61.88], ["M9", 185.0, 65.88], ["M9", 185.0, 69.88], ["M9", 185.0, 73.88], ["M9", 225.0, 57.88], ["M9", 225.0, 61.88], ["M9", 225.0, 65.88], ["M9", 225.0, 69.88], ["M9", 225.0, 73.88], ["M9", 265.0, 57.88], ["M9", 265.0, 61.88], ["M9", 265.0, 65.88], ["M9", 265.0, 69.88], ["M9", 265.0, 73.88], ["M9", 305.0, 57.88], ["M9", 305.0, 61.88], ["M9", 305.0, 65.88], ["M9", 305.0, 69.88], ["M9", 305.0, 73.88], ["M9", 25.0, 97.88], ["M9", 25.0, 101.88], ["M9", 25.0, 105.88], ["M9", 25.0, 109.88], ["M9", 25.0, 113.88], ["M9", 65.0, 97.88], ["M9", 65.0, 101.88], ["M9", 65.0, 105.88], ["M9", 65.0, 109.88], ["M9", 65.0, 113.88], ["M9", 105.0, 97.88], ["M9", 105.0, 101.88], ["M9", 105.0, 105.88], ["M9", 105.0, 109.88], ["M9", 105.0, 113.88], ["M9", 145.0, 97.88], ["M9", 145.0, 101.88], ["M9", 145.0, 105.88], ["M9", 145.0, 109.88], ["M9", 145.0, 113.88], ["M9", 185.0, 97.88], ["M9", 185.0, 101.88], ["M9", 185.0, 105.88], ["M9", 185.0, 109.88], ["M9", 185.0, 113.88], ["M9", 225.0, 97.88], ["M9", 225.0, 101.88], ["M9", 225.0, 105.88], ["M9", 225.0, 109.88], ["M9", 225.0, 113.88], ["M9", 265.0, 97.88], ["M9", 265.0, 101.88], ["M9", 265.0, 105.88], ["M9", 265.0, 109.88], ["M9", 265.0, 113.88], ["M9", 305.0, 97.88], ["M9", 305.0, 101.88], ["M9", 305.0, 105.88], ["M9", 305.0, 109.88], ["M9", 305.0, 113.88]]
+# that it lands on. Written by scripts/bump_sites.py --width 319.032 --height 128.52.
+sources.VDD = [["M9", 7.8, 16.26], ["M9", 7.8, 20.26], ["M9", 7.8, 24.26], ["M9", 7.8, 28.26], ["M9", 7.8, 32.26], ["M9", 47.8, 16.26], ["M9", 47.8, 20.26], ["M9", 47.8, 24.26], ["M9", 47.8, 28.26], ["M9", 47.8, 32.26], ["M9", 87.8, 16.26], ["M9", 87.8, 20.26], ["M9", 87.8, 24.26], ["M9", 87.8, 28.26], ["M9", 87.8, 32.26], ["M9", 127.8, 16.26], ["M9", 127.8, 20.26], ["M9", 127.8, 24.26], ["M9", 127.8, 28.26], ["M9", 127.8, 32.26], ["M9", 167.8, 16.26], ["M9", 167.8, 20.26], ["M9", 167.8, 24.26], ["M9", 167.8, 28.26], ["M9", 167.8, 32.26], ["M9", 207.8, 16.26], ["M9", 207.8, 20.26], ["M9", 207.8, 24.26], ["M9", 207.8, 28.26], ["M9", 207.8, 32.26], ["M9", 247.8, 16.26], ["M9", 247.8, 20.26], ["M9", 247.8, 24.26], ["M9", 247.8, 28.26], ["M9", 247.8, 32.26], ["M9", 287.8, 16.26], ["M9", 287.8, 20.26], ["M9", 287.8, 24.26], ["M9", 287.8, 28.26], ["M9", 287.8, 32.26], ["M9", 7.8, 56.26], ["M9", 7.8, 60.26], ["M9", 7.8, 64.26], ["M9", 7.8, 68.26], ["M9", 7.8, 72.26], ["M9", 47.8, 56.26], ["M9", 47.8, 60.26], ["M9", 47.8, 64.26], ["M9", 47.8, 68.26], ["M9", 47.8, 72.26], ["M9", 87.8, 56.26], ["M9", 87.8, 60.26], ["M9", 87.8, 64.26], ["M9", 87.8, 68.26], ["M9", 87.8, 72.26], ["M9", 127.8, 56.26], ["M9", 127.8, 60.26], ["M9", 127.8, 64.26], ["M9", 127.8, 68.26], ["M9", 127.8, 72.26], ["M9", 167.8, 56.26], ["M9", 167.8, 60.26], ["M9", 167.8, 64.26], ["M9", 167.8, 68.26], ["M9", 167.8, 72.26], ["M9", 207.8, 56.26], ["M9", 207.8, 60.26], ["M9", 207.8, 64.26], ["M9", 207.8, 68.26], ["M9", 207.8, 72.26], ["M9", 247.8, 56.26], ["M9", 247.8, 60.26], ["M9", 247.8, 64.26], ["M9", 247.8, 68.26], ["M9", 247.8, 72.26], ["M9", 287.8, 56.26], ["M9", 287.8, 60.26], ["M9", 287.8, 64.26], ["M9", 287.8, 68.26], ["M9", 287.8, 72.26], ["M9", 7.8, 96.26], ["M9", 7.8, 100.26], ["M9", 7.8, 104.26], ["M9", 7.8, 108.26], ["M9", 7.8, 112.26], ["M9", 47.8, 96.26], ["M9", 47.8, 100.26], ["M9", 47.8, 104.26], ["M9", 47.8, 108.26], ["M9", 47.8, 112.26], ["M9", 87.8, 96.26], ["M9", 87.8, 100.26], ["M9", 87.8, 104.26], ["M9", 87.8, 108.26], ["M9", 87.8, 112.26], ["M9", 127.8, 96.26], ["M9", 127.8, 100.26], ["M9", 127.8, 104.26], ["M9", 127.8, 108.26], ["M9", 127.8, 112.26], ["M9", 167.8, 96.26], ["M9", 167.8, 100.26], ["M9", 167.8, 104.26], ["M9", 167.8, 108.26], ["M9", 167.8, 112.26], ["M9", 207.8, 96.26], ["M9", 207.8, 100.26], ["M9", 207.8, 104.26], ["M9", 207.8, 108.26], ["M9", 207.8, 112.26], ["M9", 247.8, 96.26], ["M9", 247.8, 100.26], ["M9", 247.8, 104.26], ["M9", 247.8, 108.26], ["M9", 247.8, 112.26], ["M9", 287.8, 96.26], ["M9", 287.8, 100.26], ["M9", 287.8, 104.26], ["M9", 287.8, 108.26], ["M9", 287.8, 112.26]]
+sources.VSS = [["M9", 25.0, 16.26], ["M9", 25.0, 20.26], ["M9", 25.0, 24.26], ["M9", 25.0, 28.26], ["M9", 25.0, 32.26], ["M9", 65.0, 16.26], ["M9", 65.0, 20.26], ["M9", 65.0, 24.26], ["M9", 65.0, 28.26], ["M9", 65.0, 32.26], ["M9", 105.0, 16.26], ["M9", 105.0, 20.26], ["M9", 105.0, 24.26], ["M9", 105.0, 28.26], ["M9", 105.0, 32.26], ["M9", 145.0, 16.26], ["M9", 145.0, 20.26], ["M9", 145.0, 24.26], ["M9", 145.0, 28.26], ["M9", 145.0, 32.26], ["M9", 185.0, 16.26], ["M9", 185.0, 20.26], ["M9", 185.0, 24.26], ["M9", 185.0, 28.26], ["M9", 185.0, 32.26], ["M9", 225.0, 16.26], ["M9", 225.0, 20.26], ["M9", 225.0, 24.26], ["M9", 225.0, 28.26], ["M9", 225.0, 32.26], ["M9", 265.0, 16.26], ["M9", 265.0, 20.26], ["M9", 265.0, 24.26], ["M9", 265.0, 28.26], ["M9", 265.0, 32.26], ["M9", 305.0, 16.26], ["M9", 305.0, 20.26], ["M9", 305.0, 24.26], ["M9", 305.0, 28.26], ["M9", 305.0, 32.26], ["M9", 25.0, 56.26], ["M9", 25.0, 60.26], ["M9", 25.0, 64.26], ["M9", 25.0, 68.26], ["M9", 25.0, 72.26], ["M9", 65.0, 56.26], ["M9", 65.0, 60.26], ["M9", 65.0, 64.26], ["M9", 65.0, 68.26], ["M9", 65.0, 72.26], ["M9", 105.0, 56.26], ["M9", 105.0, 60.26], ["M9", 105.0, 64.26], ["M9", 105.0, 68.26], ["M9", 105.0, 72.26], ["M9", 145.0, 56.26], ["M9", 145.0, 60.26], ["M9", 145.0, 64.26], ["M9", 145.0, 68.26], ["M9", 145.0, 72.26], ["M9", 185.0, 56.26], ["M9", 185.0, 60.26], ["M9", 185.0, 64.26], ["M9", 185.0, 68.26], ["M9", 185.0, 72.26], ["M9", 225.0, 56.26], ["M9", 225.0, 60.26], ["M9", 225.0, 64.26], ["M9", 225.0, 68.26], ["M9", 225.0, 72.26], ["M9", 265.0, 56.26], ["M9", 265.0, 60.26], ["M9", 265.0, 64.26], ["M9", 265.0, 68.26], ["M9", 265.0, 72.26], ["M9", 305.0, 56.26], ["M9", 305.0, 60.26], ["M9", 305.0, 64.26], ["M9", 305.0, 68.26], ["M9", 305.0, 72.26], ["M9", 25.0, 96.26], ["M9", 25.0, 100.26], ["M9", 25.0, 104.26], ["M9", 25.0, 108.26], ["M9", 25.0, 112.26], ["M9", 65.0, 96.26], ["M9", 65.0, 100.26], ["M9", 65.0, 104.26], ["M9", 65.0, 108.26], ["M9", 65.0, 112.26], ["M9", 105.0, 96.26], ["M9", 105.0, 100.26], ["M9", 105.0, 104.26], ["M9", 105.0, 108.26], ["M9", 105.0, 112.26], ["M9", 145.0, 96.26], ["M9", 145.0, 100.26], ["M9", 145.0, 104.26], ["M9", 145.0, 108.26], ["M9", 145.0, 112.26], ["M9", 185.0, 96.26], ["M9", 185.0, 100.26], ["M9", 185.0, 104.26], ["M9", 185.0, 108.26], ["M9", 185.0, 112.26], ["M9", 225.0, 96.26], ["M9", 225.0, 100.26], ["M9", 225.0, 104.26], ["M9", 225.0, 108.26], ["M9", 225.0, 112.26], ["M9", 265.0, 96.26], ["M9", 265.0, 100.26], ["M9", 265.0, 104.26], ["M9", 265.0, 108.26], ["M9", 265.0, 112.26], ["M9", 305.0, 96.26], ["M9", 305.0, 100.26], ["M9", 305.0, 104.26], ["M9", 305.0, 108.26], ["M9", 305.0, 112.26]]

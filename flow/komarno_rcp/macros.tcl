@@ -57,13 +57,34 @@ for {set column 0} {$column < 4} {incr column} {
 set ram_width [[[dict get $ingest_rams 0] getMaster] getWidth]
 set ram_height [[[dict get $ingest_rams 0] getMaster] getHeight]
 set ram_y [expr {($spine_bottom + round(($spine_rows - $ram_height / ($row_height * $dbu)) / 2.0)) * $row_height}]
+
+# Their M4 pins stand at the pin edge. The router reaches them cleanly only where an M5 track lies a few
+# nanometres outside that edge; at 40 nm or more its vias crowd the neighbouring pins (700 spacing
+# violations at three SRAMs in one run). Each SRAM is therefore moved by whole sites toward its logic until
+# the first M5 track beyond its pin edge is 4 to 12 nm away.
+set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+proc track_shift {edge direction} {
+    set site [expr {round($::site_width * $::dbu)}]
+    for {set sites 0} {$sites < 8} {incr sites} {
+        set moved [expr {$edge + $direction * $sites * $site}]
+        set index [lsearch -sorted -integer -bisect $::m5_tracks $moved]
+        set track [lindex $::m5_tracks [expr {$direction > 0 ? $index + 1 : $index}]]
+        if {$track == $moved} { set track [lindex $::m5_tracks [expr {$index + $direction}]] }
+        set gap [expr {$direction * ($track - $moved)}]
+        if {$gap >= 4 && $gap <= 12} { return [expr {$direction * $sites * $::site_width}] }
+    }
+    error "macros: no site within 8 puts an M5 track beside the SRAM pin edge at $edge"
+}
+
 for {set column 0} {$column < 4} {incr column} {
     set left [expr {[lindex $column_x $column] * $site_width}]
-    set right [expr {$left + $tile_sites * $site_width - $ram_width / double($dbu)}]
+    set left [expr {$left + [track_shift [expr {round($left * $dbu) + $ram_width}] 1]}]
     place_at [dict get $ingest_rams $column] $left $ram_y [dict get $macro_orient fakeregfile_128x64 $column]
     set south [expr {$column + 4}]
-    place_at [dict get $ingest_rams $south] [expr {floor($right / $site_width) * $site_width}] $ram_y \
-        [dict get $macro_orient fakeregfile_128x64 $south]
+    set right [expr {([lindex $column_x $column] + $tile_sites) * $site_width - $ram_width / double($dbu)}]
+    set right [expr {floor($right / $site_width) * $site_width}]
+    set right [expr {$right + [track_shift [expr {round($right * $dbu)}] -1]}]
+    place_at [dict get $ingest_rams $south] $right $ram_y [dict get $macro_orient fakeregfile_128x64 $south]
 }
 
 # Tap SRAMs in the middle channel against the spine, bank 0 north and bank 1 south, pins facing west

@@ -6,11 +6,12 @@ set macro_lefs {}
 set macro_libs {}
 
 # Floorplan
-# 1298 sites by 174 rows, 70.09 x 46.98 um: the scan-mapped area of the first synthesis at LAGS = 4
-# (1,645 um2) with the growth allowance below, at 58%, in the shape that gives the top about 2.5:1.
+# 1252 sites by 168 rows, 67.61 x 45.36 um: the scan-mapped area of the first synthesis at LAGS = 4
+# (1,645 um2) with the growth allowance below, at 58%, in the shape that gives the top about 2.5:1. The
+# first outline, 70.09 x 46.98 um, allowed 16% for growth and routed at 54% (run R7).
 set site asap7sc7p5t
-set core_sites 1298
-set core_rows 174
+set core_sites 1252
+set core_rows 168
 set util_final 58.0
 set tap_master TAPCELL_ASAP7_75t_R
 set core_margin {0 0 0 0}
@@ -18,10 +19,10 @@ set tap_distance 25.0
 set macro_halo 0
 
 # Area budget
-# An SDFHx1 is 0.073 um2 larger than a DFFHQNx1. The clock tree, hold buffers and repair add about 16%
-# to the scan-mapped cell area, which the outline leaves room for.
+# An SDFHx1 is 0.073 um2 larger than a DFFHQNx1. The clock tree, hold buffers and repair added 7.6% to the
+# scan-mapped cell area in run R7, and the outline leaves 8% for them.
 set scan_area_per_flop 0.073
-set growth_allowance 0.16
+set growth_allowance 0.08
 set util_window {54.0 60.0}
 set macro_orient {}
 set plain_channel_max 0
@@ -51,7 +52,8 @@ set pin_ver_layers M5
 set pin_corner_keepout 2.0
 
 # Placement
-set place_density 0.62
+# With a site of padding on each side, the cells take 65% of the free area at global placement.
+set place_density 0.70
 set place_pad 1
 
 # Scan
