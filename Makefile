@@ -16,7 +16,7 @@ THREADS_komarno_rcp ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all synth floorplan place route eco gds views signoff handoff ci ci-flow equiv check-floorplan check-floorplan-gpl check-floorplan-test early clean FORCE
+.PHONY: all synth floorplan place route eco gds pictures views signoff handoff ci ci-flow equiv check-floorplan check-floorplan-gpl check-floorplan-test early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -151,6 +151,24 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 
 gds: gds-rcp_tile gds-komarno_rcp
+
+# ---------------------------------------------------------------------------
+# Pictures
+# ---------------------------------------------------------------------------
+# The routed DEF of each level, drawn with its cells and the M5 and M8 supply straps, for runs/.
+PICTURE_TOOL ?= openroad
+PICTURE_RESOLUTION_rcp_tile    := 0.24
+PICTURE_RESOLUTION_komarno_rcp := 0.48
+
+pictures: $(BUILD)/rcp_tile/final/final.odb $(BUILD)/komarno_rcp/final/final.odb
+	@for level in $(LEVELS); do \
+	    lefs="$(CELL_LEFS)"; resolution=$(PICTURE_RESOLUTION_rcp_tile); \
+	    [ $$level = komarno_rcp ] && { lefs="$(GDS_LEFS_komarno_rcp)"; resolution=$(PICTURE_RESOLUTION_komarno_rcp); }; \
+	    QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=$$resolution PICTURE_DEF=$(BUILD)/$$level/final/final.def PICTURE_LEFS="$$lefs" \
+	    PICTURE_PNG=runs/$${level}_routed.png $(PICTURE_TOOL) -exit scripts/picture.tcl \
+	    > $(BUILD)/$$level/logs/picture.log 2>&1 || { tail -5 $(BUILD)/$$level/logs/picture.log; exit 1; }; \
+	    echo "runs/$${level}_routed.png"; \
+	done
 
 # ---------------------------------------------------------------------------
 # Views of the routed levels

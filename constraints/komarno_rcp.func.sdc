@@ -18,8 +18,11 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Port drive and load
 # The neighbours drive each input, the clocks included, through a repeater of moderate strength, and each
-# output sees a short wire into one register of the neighbour.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# output sees a short wire into one register of the neighbour. The timing views are written without these
+# drivers (views_without_drivers), since a model would count the driver into every arc.
+if {![info exists ::views_without_drivers]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -15,7 +15,9 @@ set_clock_uncertainty -hold 8.0 [get_clocks {clk_core clk_cfg}]
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 
 # Port drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+if {![info exists ::views_without_drivers]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -1,7 +1,8 @@
 # ---------------------------------------------------------------------------
 # picture.tcl: layout picture of a placed level
 # ---------------------------------------------------------------------------
-# openroad -exit scripts/picture.tcl, with QT_QPA_PLATFORM=offscreen, PICTURE_DEF, PICTURE_LEFS and PICTURE_PNG.
+# openroad -exit scripts/picture.tcl, with QT_QPA_PLATFORM=offscreen, PICTURE_DEF, PICTURE_LEFS, PICTURE_PNG and
+# PICTURE_RESOLUTION in um a pixel.
 
 foreach lef $::env(PICTURE_LEFS) {
     read_lef $lef
@@ -13,4 +14,4 @@ gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Layers/M5" visible true
 gui::set_display_controls "Layers/M8" visible true
 gui::set_display_controls "Misc/Instances/*" visible true
-save_image -resolution 0.15 $::env(PICTURE_PNG)
+save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
