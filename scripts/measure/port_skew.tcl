@@ -28,8 +28,11 @@ set block [ord::get_db_block]
 # Port registers
 # ---------------------------------------------------------------------------
 # The flip-flops that the data ports reach through a few combinational cells: ports are registered with at
-# most one gate, and layout adds buffers. Macros, latches and clock gates end a walk.
+# most one gate, and layout adds buffers. Buffers and inverters, of which hold repair strings up to a dozen
+# on one input, do not count toward the depth; a walk still ends after 64 cells. Macros, latches and clock
+# gates end a walk.
 set max_depth 6
+set max_cells 64
 
 proc combinational {inst} {
     set master [$inst getMaster]
@@ -37,9 +40,9 @@ proc combinational {inst} {
     expr {![$master isBlock] && ![is_flop_master $name] && ![is_gate_master $name] && ![regexp {^DHL|^DLL} $name]}
 }
 
-proc forward {net depth} {
+proc forward {net depth {cells 0}} {
     set found {}
-    if {$depth > $::max_depth} { return $found }
+    if {$depth > $::max_depth || $cells > $::max_cells} { return $found }
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
@@ -49,7 +52,8 @@ proc forward {net depth} {
         } elseif {[combinational $inst]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend found {*}[forward [$output getNet] [expr {$depth + 1}]]
+                    set step [expr {[is_repeater_master $master] ? 0 : 1}]
+                    lappend found {*}[forward [$output getNet] [expr {$depth + $step}] [expr {$cells + 1}]]
                 }
             }
         }
@@ -57,9 +61,9 @@ proc forward {net depth} {
     return $found
 }
 
-proc backward {net depth} {
+proc backward {net depth {cells 0}} {
     set found {}
-    if {$depth > $::max_depth} { return $found }
+    if {$depth > $::max_depth || $cells > $::max_cells} { return $found }
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
@@ -69,7 +73,8 @@ proc backward {net depth} {
         } elseif {[combinational $inst]} {
             foreach input [$inst getITerms] {
                 if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                    lappend found {*}[backward [$input getNet] [expr {$depth + 1}]]
+                    set step [expr {[is_repeater_master $master] ? 0 : 1}]
+                    lappend found {*}[backward [$input getNet] [expr {$depth + $step}] [expr {$cells + 1}]]
                 }
             }
         }
@@ -79,6 +84,7 @@ proc backward {net depth} {
 
 set registers [dict create]
 set ports 0
+set unreached {}
 foreach bterm [$block getBTerms] {
     set port [$bterm getName]
     set matched 0
@@ -92,7 +98,7 @@ foreach bterm [$block getBTerms] {
     } else {
         set reached [backward [$bterm getNet] 0]
     }
-    if {![llength $reached]} { puts "note: $port reaches no flip-flop within $max_depth cells" }
+    if {![llength $reached]} { lappend unreached $port }
     set group [lindex [split $port _] 0]
     if {$group eq "pt"} { set group [join [lrange [split $port _] 0 1] _] }
     foreach register $reached {
@@ -100,6 +106,9 @@ foreach bterm [$block getBTerms] {
     }
 }
 if {$ports == 0} { cannot_run "no port matches $port_patterns" }
+if {[llength $unreached]} {
+    cannot_run "[llength $unreached] ports reach no flip-flop within $max_depth gates and $max_cells cells: [lrange $unreached 0 4]"
+}
 if {![dict size $registers]} { cannot_run "no port registers found" }
 
 # ---------------------------------------------------------------------------
