@@ -13,7 +13,11 @@ The plan of Komarno-RCP was reviewed against the statement of work by
 reviewers with no part in it. Concrete cases were worked through the plan step
 by step, and only faults that a failing case could show were reported. The
 plan was then fixed. A second review of the fixed plan worked four more cases
-(S1 to S4), and the plan holds for all of them. The sections cited are those
+(S1 to S4), and the plan holds for all of them. A third review covered the
+as-built outlines, the bump sites and the clock structure that replaced the
+scripted trunk (block specification, sections 6.6, 7 and 8) and reported six
+cases (T1 to T6). T1 and T2 do not hold for the routed layout, and the
+others led to corrected figures. The sections cited are those
 of the Komarno-RCP interface specification and the Komarno-RCP block
 specification. Run names in the last column are those of the top-level
 testbench.
@@ -144,3 +148,44 @@ covers them.
      - The start waits until BUSY clears, shown by START_PEND (interface
        specification, section 10.1).
      - ``control``
+   * - T1
+     - South test pins. The margins are gone and the south tiles fill the
+       columns, so the 32 tile chain pins on M5 would sit on the tiles' M5
+       straps with no top rows for their buffers.
+     - not a fault
+     - The pins stand on M7, which the tiles leave free above M5, and their
+       buffers stand in the spine. Section 6.5 named M5 and now names M7.
+     - R12 routing, DRC and LVS at sign-off
+   * - T2
+     - Tiles off the M5 tracks. Columns 0 and 3 start 12 nm off the M5
+       track grid, and no choice of band widths aligns every column.
+     - not a fault
+     - The macro placer moves each tile onto the tracks (tile 0 to
+       x = 8.112 um, tile 3 to 243.360 um). Section 6.6 now says so.
+     - R12 detailed route, no violations
+   * - T3
+     - Stale pin spans. The bus span of section 6.5 ran 9.7 um beyond the
+       128.52 um outline, and the register port's span lay over tile 2.
+     - medium
+     - The spans are restated from the routed pins of run R12.
+     - Floorplan check, pin sides
+   * - T4
+     - Middle channel. The derivation needs 16.36 um and 16.2 um is built.
+     - low
+     - The tap SRAM keeps its 1.08 um halo from column 2 and leaves a 6.75 um
+       strip on its west side (section 6.6).
+     - R12 routing and timing at sign-off
+   * - T5
+     - Spine rows. 140 rows leave 2.04 um above the ring SRAMs, under the
+       eight rows of section 6.2.
+     - low
+     - Eight rows stay below and 7.5 above, which hold the SRAMs' clock
+       buffers. Section 6.6 gives the figures.
+     - R12 detailed route, no violations
+   * - T6
+     - Track figures. The north row's share was given on raw tracks, and
+       the spine's usable count in section 11 was the plan's 445.
+     - low
+     - Both are restated on usable tracks: the bus takes 48% of the north
+       row, and cut C needs 343 of 442.
+     - Top global route

@@ -76,17 +76,15 @@ registers to that mean latency, which is listed below for each corner.
    ========  =================  ===================================================
    Corner    Conditions         Mean latency of clk_core and of clk_cfg
    ========  =================  ===================================================
-   Slow      SS, 0.63 V, 100 C  398.3 ps and 195.1 ps (estimate)
-   Typical   TT, 0.70 V, 25 C   295.8 ps and 140.6 ps (estimate)
-   Fast      FF, 0.77 V, 0 C    239.1 ps and 110.6 ps (estimate)
+   Slow      SS, 0.63 V, 100 C  401.3 ps and 179.6 ps (estimate)
+   Typical   TT, 0.70 V, 25 C   299.8 ps and 128.5 ps (estimate)
+   Fast      FF, 0.77 V, 0 C    244.1 ps and 100.9 ps (estimate)
    ========  =================  ===================================================
 
 The figures were measured by the project's port-skew script (measure-skew)
-on the routed top of run R10, over 503 clk_core and 75 clk_cfg port
-registers, which lie within 18.6 ps and 7.8 ps of their means at SS. They are
-estimates, because paths into the SRAMs rest on typical-only views, and the
-west pass-through stage is outside the 5% window on that layout (see the
-README's status).
+on the routed top of run R12, over 842 clk_core and 75 clk_cfg port
+registers, which lie within 19.4 ps and 6.2 ps of their means at SS. They are
+estimates, because paths into the SRAMs rest on typical-only views.
 
 4 Resets
 ========

@@ -389,27 +389,30 @@ longer than a tile and a channel, 80.03 + 16.4 = 96.4 um.
 6.5 Pins
 --------
 
-The pins are placed by side as listed below.
+The pins are placed by side as listed below. The spans are those of the
+as-built outline of section 6.6 (run R12).
 
 .. table:: Top-level pin sides
 
    =====================  =====  ===================================  ======  =====================================
    Interface              Edge   Span                                 Pins    Layer
    =====================  =====  ===================================  ======  =====================================
-   Ingest                 west   spine, y 51.03 to 89.10              131     M4
-   Pass-through in        west   north row, y 89.10 to 138.24         257     M4
-   Output stream          east   spine, y 51.03 to 89.10              67      M4
-   Pass-through out       east   north row, y 89.10 to 138.24         257     M4
-   Register port          north  middle channel, x 169.06 to 185.46   75      M5
-   Clocks and resets      north  middle channel, at its centre        4       M5
-   Test                   south  under the tiles' columns             42      M5
+   Ingest                 west   spine, y 45.36 to 83.16              131     M4, M6
+   Pass-through in        west   north row, y 83.16 to 128.52         257     M4, M6
+   Output stream          east   spine, y 45.36 to 83.16              67      M4, M6
+   Pass-through out       east   north row, y 83.16 to 128.52         257     M4, M6
+   Register port          north  middle channel, x 151.42 to 167.62   75      M5, M7
+   Clocks and resets      north  middle channel, at its centre        4       M7
+   Tile scan chains       south  under the tiles' columns             32      M7
+   Top scan chains, test  south  middle channel                       10      M5
    =====================  =====  ===================================  ======  =====================================
 
-The 79 north pins at one every fourth M5 track (0.192 um) take 15.2 um of
-the middle channel's 16.4 um. The 257 bus pins at one every third M4 track
-(0.144 um) take 37.0 um of the north row's 49.14 um. Each tile's four scan
-chain pins lie under its column, and the top's own chains, scan_en and
-test_mode under the middle channel.
+The 79 north pins take 5.2 um of the middle channel's 16.2 um on two layers.
+The 257 bus pins on two layers take 40.2 um of the north row's 45.36 um. Each
+tile's four scan chain pins lie under its column on M7, which the tiles leave
+free above their M5, and the top's own chains, scan_en and test_mode lie
+under the middle channel. The pin placer finds no slot on an edge that a
+macro covers, so the tile chain pins stand at fixed places one micron apart.
 
 6.6 Outlines as built
 ---------------------
@@ -437,8 +440,16 @@ as-built sizes against the plan.
 The first routed tile, 70.09 x 46.98 um, kept 16% of its scan-mapped area
 for growth and routed at 54% (run R7). The layout had added 7.6%, so the
 outline now keeps 8% and routes at 58% (run R12). The north row then holds
-45.36 / 0.064 = 708 M6 tracks, of which the bus takes 36%, and the spine
-still holds 590.
+45.36 / 0.064 = 708 M6 tracks, 531 after the allowance of section 6.4, of
+which the bus takes 48%. The spine holds 590, or 442 usable, and the widest
+cut without the bus needs 343 of them (78%).
+
+The spine's 140 rows leave 8 rows (2.16 um) below the ring SRAMs and 7.5
+rows (2.04 um) above them, which hold the SRAMs' clock buffers and the wires
+along their short edges. The tap SRAM keeps its 1.08 um halo from column 2,
+and the strip on its west side is 6.75 um wide. The macro placer moves each
+tile by less than a track onto the M5 tracks, tile 0 to x = 8.112 um and
+tile 3 to x = 243.360 um, so that the tiles' pins stand on them.
 
 The ring SRAMs' M4 pins are reached cleanly only where an M5 track lies a
 few nanometres beyond their pin edge. Each ring SRAM is moved toward its
@@ -493,13 +504,20 @@ macro figures are estimates.
 8 Clock structure
 =================
 
-clk_core enters at the centre of the north edge and runs south through the
-middle channel to the spine's centre. A scripted trunk then runs west and
-east along the spine with a non-default rule of double width and spacing. It
-has a tap at the middle of each column, which drives the column's local tree
-and the clock pins of the column's two tiles, and ends at the port registers
-of the west and east ends, the bus stages among them. The trunk is symmetric
-about the centre, so the port registers at both ends see the same latency.
+clk_core enters at the centre of the north edge. The tree builder builds one
+tree from the port through every clock gate to the flip-flops, the tiles'
+clock pins and the SRAMs' clock gates, and balances it as a whole. At the
+top level the port's own net has only 144 sinks (85 clock gates, 8 tiles
+and 51 flip-flops), because 99.7% of the flip-flops sit behind a clock gate.
+
+The first version of this plan had a scripted trunk along the spine instead,
+with a non-default rule of double width and spacing, a tap buffer at each
+end and in the middle of each column, and the tree builder's trees below the
+taps and the gates. It was tried in run R13 and not kept. The tree builder
+balances the branches behind a clock gate only inside a tree that it builds
+from one root, so the separate trees left the core's registers 562 ps apart,
+against 84 ps with the single tree. After 6,147 hold buffers that run still
+missed setup by 80 ps and hold by 136 ps at the clock tree stage.
 
 Each tile's clock pin is driven earlier than the spine's flip-flops by the
 tile's own insertion delay, which is read from the tile's timing model. The
@@ -646,7 +664,7 @@ placement.
 - **Accumulator loop.** The 26-bit add and select is a single-cycle loop that
   pipelining cannot remove. Its margin is measured at the tile's first
   placement and guarded through closure.
-- **M6 along the spine.** Cut C needs 343 of 445 usable tracks. Congestion is
+- **M6 along the spine.** Cut C needs 343 of the as-built spine's 442 usable tracks. Congestion is
   judged cut by cut at the top's global route against section 6.4.
 - **Hold at the SRAMs.** The typical views ask for hold time at every corner,
   so hold buffers are expected at every SRAM input. The column logic and the

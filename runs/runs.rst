@@ -32,6 +32,10 @@ timing model (from R8 on, the routed tile's), so they are estimates. Cells count
    R9   top, second sign-off       sign-off (FAIL)   +24.94    0.00     +6.78    0         0      35,632  5,323
    R9   top, third sign-off        sign-off (FAIL)   +8.99     0.00     +9.57    0         0      36,784  5,399
    R10  top, denser grid           sign-off (FAIL)   -42.26    -42.26   +7.59    0         0      35,642  \-
+   R12  tile at 58%                sign-off (PASS)   +22.28    0.00     +8.97    0         0      11,522  1,777
+   R12  top, SRAM pins off tracks  detailed route    \-        \-       \-       0         1,223  \-      \-
+   R12  top, bus stages freed      sign-off (PASS)   +29.17    0.00     +6.49    0         0      33,285  5,124
+   R13  top, scripted clock trunk  clock tree        -80.21    -1514.8  -136.26  \-        \-     \-      \-
    ===  =========================  ================  ========  =======  =======  ========  =====  ======  ==========
 
 For R1 to R6, overflow is the global placer's final density overflow, and no run reached routing ("n/a").
@@ -39,4 +43,6 @@ From R7 on, the figures of a routed run are sign-off's: setup at the slow corner
 each corner in its own session on extracted wires, overflow as the global router's edges over their real
 capacity, and DRC as sign-off's router markers. Cells and area are the placed standard cells without
 fill, taps or macros. A dash means the column does
-not apply to that run or was not measured.
+not apply to that run or was not measured. Two rows stopped before sign-off and give the flow's own figures:
+the first R12 top, whose DRC count is the detailed router's, and R13, read at the clock tree stage with
+both corners in one session.

@@ -12,19 +12,19 @@ komarno_rcp,bench_partial_start_ns,11862.5
 komarno_rcp,bench_stop_to_idle_ns,80
 komarno_rcp,bench_workload_end_ns,17667.6
 komarno_rcp,bench_workload_start_ns,11873.8
-komarno_rcp,cell_area_um2,5310.75
-komarno_rcp,core_area_um2,43344.8
-komarno_rcp,die_area_um2,43344.8
+komarno_rcp,cell_area_um2,5123.54
+komarno_rcp,core_area_um2,41002
+komarno_rcp,die_area_um2,41002
 komarno_rcp,excepted_endpoints,328
 komarno_rcp,exceptions,14
-komarno_rcp,hold_slack_ns,0.007591
+komarno_rcp,hold_slack_ns,0.006494
 komarno_rcp,max_delays_ns,0.943
 komarno_rcp,period_ns,0.943
-komarno_rcp,power_mw,87.6779
-komarno_rcp,setup_slack_ns,-0.042256
-komarno_rcp,synth_cells,14232
+komarno_rcp,power_mw,86.1527
+komarno_rcp,setup_slack_ns,0.02917
+komarno_rcp,synth_cells,14221
 komarno_rcp,timed_endpoints,34314
-komarno_rcp,wire_length_um,463655
+komarno_rcp,wire_length_um,401653
 rcp_tile,bench_cfg_request_to_ack_ns,50
 rcp_tile,bench_cfg_request_to_idle_ns,70
 rcp_tile,bench_cycles_per_period,3072
@@ -38,15 +38,15 @@ rcp_tile,bench_partial_start_ns,11862.5
 rcp_tile,bench_stop_to_idle_ns,80
 rcp_tile,bench_workload_end_ns,17667.6
 rcp_tile,bench_workload_start_ns,11873.8
-rcp_tile,cell_area_um2,1770.07
-rcp_tile,core_area_um2,3292.92
-rcp_tile,die_area_um2,3292.92
+rcp_tile,cell_area_um2,1776.85
+rcp_tile,core_area_um2,3066.7
+rcp_tile,die_area_um2,3066.7
 rcp_tile,excepted_endpoints,0
 rcp_tile,exceptions,2
-rcp_tile,hold_slack_ns,0.006965
+rcp_tile,hold_slack_ns,0.008971
 rcp_tile,period_ns,0.943
-rcp_tile,power_mw,3.51319
-rcp_tile,setup_slack_ns,0.036207
+rcp_tile,power_mw,3.49072
+rcp_tile,setup_slack_ns,0.022275
 rcp_tile,synth_cells,10118
 rcp_tile,timed_endpoints,7088
-rcp_tile,wire_length_um,54868.7
+rcp_tile,wire_length_um,52380.2
