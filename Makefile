@@ -255,7 +255,8 @@ check-floorplan-test: $(BUILD)/rcp_tile/5_1_stitch.odb
 # ---------------------------------------------------------------------------
 # Every level is rebuilt to GDS, the routed repair included, and signed off, tile first. Both levels run even
 # when the tile fails, and the target fails at the end. The project's own measurements come from
-# mk/measure.mk, whose target measure runs them, once that file is present.
+# mk/measure.mk, whose target measure runs them, once that file is present, and the floorplan check then
+# holds both placed levels to their targets.
 MEASURE_MK := $(wildcard mk/measure.mk)
 ifneq ($(MEASURE_MK),)
 include $(MEASURE_MK)
@@ -272,6 +273,7 @@ signoff: $(SIGNOFF_INPUTS)
 	signoff run signoff/komarno_rcp.toml || status=1; \
 	echo $$status > $(SIGNOFF_STATUS)
 	$(if $(MEASURE_MK),@$(MAKE) measure || echo 1 > $(SIGNOFF_STATUS))
+	@$(MAKE) check-floorplan || echo 1 > $(SIGNOFF_STATUS)
 	@exit $$(cat $(SIGNOFF_STATUS))
 
 HANDOFF := $(BUILD)/handoff

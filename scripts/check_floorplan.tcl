@@ -122,7 +122,9 @@ foreach bterm [$block getBTerms] {
         set edge ""
         foreach {region patterns} $pin_regions {
             foreach pattern $patterns {
-                if {$edge eq "" && [string match $pattern $name]} { set edge [lindex [split $region :] 0] }
+                # A bus bit such as scan_in[16] names itself, as it does to get_ports, not a character class.
+                set literal [string map {[ \\[ ] \\]} $pattern]
+                if {$edge eq "" && [string match $literal $name]} { set edge [lindex [split $region :] 0] }
             }
         }
         set layers [expr {$edge in {left right} ? $pin_hor_layers : $pin_ver_layers}]
