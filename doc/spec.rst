@@ -641,14 +641,17 @@ The project's own scripts measure the rest, as listed below.
    Scan shift simulation through each chain  Every chain returns its pattern
    Four-state simulation from reset          No control output unknown after reset
    Flat timing of the top with its tiles     Setup and hold met at slow and fast
-   Utilization of the routed tile            58% or less
+   Port-register latency and skew            Within 47.2 ps of the mean, each corner
+   Utilization of the routed tile            58%, held to 56 to 60%
    Gated flip-flops                          At least 90%
    SLVT share, each partition                At most 32%
    Idle and partial-load power ratios        15% and 40% of full load
    Floorplan and scan check after placement  Utilization, keep-outs, pin sides,
                                              macro orientation, chains, layers
-   Spine congestion at global route          Each cut within section 6.4's tracks
    ========================================  ===========================================
+
+Spine congestion is read from the global router's congestion report and
+layout picture of each top run; no script of the project judges it.
 
 11 Risks
 ========
