@@ -89,3 +89,11 @@ top rest on the SRAMs' typical-only views and are estimates.
 
 The project's own measurements were run after the sign-offs; their figures are in the README. The clock
 trunk of the plan was tried separately (run R13).
+
+4 Clean rebuild
+===============
+
+``make signoff`` was then run on a fresh checkout of commit 6a66d3b with an empty build folder. Synthesis
+gave the same top netlist and layout gave the same tile DEF as the runs above, both levels gave
+``SIGNOFF PASS`` with their recorded figures compared, and the own measurements and the floorplan check of
+both placed levels passed. The whole target took 21 minutes.
