@@ -14,22 +14,24 @@ set sdc [input_file MEASURE_TOP_SDC]
 
 # Linked from Liberty alone, with no LEF
 # The flat view holds both netlists and every SPEF, the top view the top with the tile's timing model. The
-# top view runs first and leaves its figures for the flat view to compare with.
+# top view runs first and leaves its figures for the flat view to compare with. The parasitics come before
+# the constraints, because the constraints pick the register that the port budgets count from by the clock
+# arrivals at the time they are read.
 switch $view {
     flat {
         read_cell_libs $corner [sram_libs]
         link_flat $top_netlist [input_file MEASURE_TILE_NETLIST]
         check_tiles $tiles
-        read_routed_constraints $sdc
         read_parasitics $top_spef [input_file MEASURE_TILE_SPEF] $tiles
+        read_routed_constraints $sdc
     }
     top {
         read_cell_libs $corner [concat [sram_libs] [list [input_file MEASURE_TILE_LIB]]]
         read_verilog $top_netlist
         link_design komarno_rcp
-        read_routed_constraints $sdc
         read_spef $top_spef
         check_parasitics
+        read_routed_constraints $sdc
     }
     default { cannot_run "MEASURE_VIEW is $view, not flat or top" }
 }
