@@ -27,8 +27,9 @@ channel, with bin k defined as
 
 where x is the channel's received sample stream since the start of the run
 and h the active filter. Output period P therefore needs input periods P to
-P+3. The tile has LAGS = 4 range lags, so bins are computed in passes of four
-bins, and a pass lasts 3L/4 cycles.
+P+3. The tile has LAGS = 6 range lags, so bins are computed in passes of six
+bins. An output period takes Q = ceil(L/6) passes, and a pass lasts 3L/4 + 2
+cycles at the ring (section 6.1).
 
 2 Ports
 =======
@@ -273,19 +274,53 @@ masked write. Word w of input period p is complete when its last chip
 (4w+3) has been written, or when the period ended early (section 5.2).
 
 The feeder reads the ring in the index space of the output period P it is
-working on: word u of P's index space is word u mod (L/4) of input period
-P + u div (L/4). Two rules order reads and writes, so a read and a write
-never meet on one word in one cycle.
+working on. Word u of P's index space is word u mod (L/4) of input period
+P + u div (L/4), and holds samples 4u to 4u+3 of that space, sample 4u+i in
+lane i. The words that each pass reads are given in section 6.1. Two rules
+order reads and writes, so a read and a write never meet on one word in one
+cycle.
 
-- **Rule 1, read after write.** Pass q of output period P starts only when
-  word q of input period P+3 is complete, written in an earlier cycle.
+- **Rule 1, read after write.** Pass q of output period P makes its first
+  read only when word floor((6q + v + 3L - 2)/4) of P's index space is
+  complete, written in an earlier cycle. For a pass of six bins this is word
+  b + 3L/4 + 1, the last word that the pass reads. For the last pass of a
+  period it is word L-1, the last word of input period P+3.
 - **Rule 2, write after read.** Word w of input period P+4 is written only
-  after pass w of output period P has made its last read, because that word
-  shares a slot with input period P.
+  after pass floor((2w+1)/3) of output period P has read word w of input
+  period P, because the two words share an address. That pass is the last
+  of P to read the word, and the read is always one of its two priming
+  reads. Pass q therefore frees words b(q) to b(q+1)-1, one word for even q
+  and two for odd q. The last pass frees words b(Q-1) to L/4-1, which are
+  (v+o)/4 words, one or two.
+
+Both rules are listed below at three code lengths, with b, o and v of each
+pass as defined in section 6.1. Words are numbered in P's index space, and
+the rule 1 word of a pass is the word that must be complete before its first
+read.
+
+.. table:: Ring rules at L = 16, 24 and 128
+
+   ===  ================  ====  ===  ===  =============  ===========  ===========  ==========
+   L    Pass q            b     o    v    Words read     Rule 1 word  Words freed  Zero lanes
+   ===  ================  ====  ===  ===  =============  ===========  ===========  ==========
+   16   0                 0     0    6    0 to 13        13           0            none
+   16   1                 1     2    6    1 to 14        14           1, 2         none
+   16   2                 3     0    4    3 to 15        15           3            word 16
+   24   0                 0     0    6    0 to 19        19           0            none
+   24   1                 1     2    6    1 to 20        20           1, 2         none
+   24   2                 3     0    6    3 to 22        22           3            none
+   24   3                 4     2    6    4 to 23        23           4, 5         none
+   128  2k, k = 0 to 10   3k    0    6    3k to 3k+97    3k+97        3k           none
+   128  2k+1, k = 0 to 9  3k+1  2    6    3k+1 to 3k+98  3k+98        3k+1, 3k+2   none
+   128  21                31    2    2    31 to 127      127          31           word 128
+   ===  ================  ====  ===  ===  =============  ===========  ===========  ==========
+
+At L = 128 the last pass needs the same word as pass 20, because both end
+their reads in word 127.
 
 While rule 2 holds a beat back, that beat waits in the skid buffer and
-in_ready is 0. in_ready rises again in the cycle after the pass frees the
-word. No beat is ever dropped during a run.
+in_ready is 0. in_ready rises again in the second cycle after the read that
+frees the word. No beat is ever dropped during a run.
 
 6 Correlation
 =============
@@ -293,12 +328,49 @@ word. No beat is ever dropped during a run.
 6.1 Passes
 ----------
 
-Pass q (0 to L/4-1) of output period P computes bins 4q to 4q+3 of every
-channel that was enabled at the start of output period P. It lasts 3L/4
-cycles. In cycle t (0 to 3L/4-1) of the pass each channel uses taps 4t to 4t+3
-and samples 4(q+t) to 4(q+t)+6 of the index space of P. Passes follow each
-other with no idle cycle while input is ahead and the output stream has room.
-With L = 128 a pass takes 96 cycles and an output period 3,072 cycles.
+Output period P is computed in Q = ceil(L/6) passes. Pass q (0 to Q-1)
+computes bins 6q to 6q+v-1 of every channel that was enabled at the start of
+P, where v = min(6, L - 6q) is the number of valid bins of the pass. Only
+the last pass of a period can have v below 6, and v is always 2, 4 or 6.
+Bins at or beyond L are never output and take no credit.
+
+Pass q starts in word b = floor(3q/2) of P's index space at lane o, which is
+0 for even q and 2 for odd q, so that 6q = 4b + o. In cycle t (0 to 3L/4-1)
+of the pass each channel uses taps 4t to 4t+3 and samples 6q+4t to 6q+4t+8
+of P's index space, and lag l (0 to 5) accumulates h[4t+i] * x[6q+l+4t+i]
+for i = 0 to 3. These nine samples lie in words b+t, b+t+1 and b+t+2,
+starting at lane o of word b+t.
+
+Every pass primes its own window. For each enabled channel the feeder reads
+words b and b+1 in the two cycles before cycle 0 of the pass, and word
+b+2+t in cycle t. A pass therefore makes 3L/4 + 2 reads and takes 3L/4 + 2
+cycles at the ring. No further read is needed at a period boundary, after a
+start, or where CH_EN adds a channel.
+
+When v + o = 4 (for example at L = 16, 20, 28 and 128), the last pass of a
+period would read word L of P's index space, which is word 0 of input period
+P+4, in its last cycle. That read is never made. The feeder drives zero
+lanes in its place, which reach only lags at or beyond v. No unknown value
+therefore enters an accumulator, and the word, which shares its address with
+input period P, is never read while ingest may write it.
+
+Passes follow each other with no idle cycle while input is ahead and the
+output stream has room. A pass gives E x v/2 beats, E being the number of
+enabled channels, and the output stream carries one beat a cycle, so at
+full rate passes start every max(3L/4 + 2, E x v/2) cycles. With L = 128 a
+pass takes 98 cycles and an output period 22 passes, or 2,156 cycles. The
+periods at full rate with eight channels are listed below for three code
+lengths.
+
+.. table:: Cycles per output period at full rate, eight channels
+
+   ===  ======  ==============  =================  =================
+   L    Passes  Cycles at ring  Beats of a period  Cycles per period
+   ===  ======  ==============  =================  =================
+   16   3       42              64                 64
+   24   4       80              96                 96
+   128  22      2,156           512                2,156
+   ===  ======  ==============  =================  =================
 
 A run with all channels disabled at the start of a period still steps
 through that period's passes, to keep the ring moving, but produces no beats.
@@ -391,14 +463,22 @@ half.
 
 Bins of output period P leave pass by pass. Within pass q the channels that
 were enabled at the start of P leave in ascending channel order, and each
-gives two beats, bins (4q, 4q+1) and then (4q+2, 4q+3). An output period with
-E enabled channels therefore has E x L/2 beats. out_last is 1 on the last beat
-of each output period, and on the last beat of the last pass of a stopped run
-(section 10.2), and 0 on every other beat.
+gives v/2 beats: bins (6q, 6q+1), (6q+2, 6q+3) and (6q+4, 6q+5), stopping at
+bin 6q+v-1. An output period with E enabled channels therefore has E x L/2
+beats. out_last is 1 on the last beat of each output period, which is the
+last beat of its last pass, and on the last beat of the last started pass of
+a stopped run (section 10.2), and 0 on every other beat.
 
-Back-pressure on out_ready never loses a bin. The feeder starts a pass only
-when every enabled channel has room for the pass's bins, so a long stall of
-out_ready stops the passes, then the ring, and then in_ready falls.
+Back-pressure on out_ready never loses a bin. Each channel has a bin FIFO of
+D beats. The feeder starts a pass only when every enabled channel has room
+for the v/2 beats of that pass, reserves the room as the pass starts, and
+gets it back as each beat leaves. A long stall of out_ready therefore stops
+the passes, then the ring, and then in_ready falls. D is the smallest
+depth at which a run with eight channels and out_ready held at 1 reaches the
+full-rate period of section 6.1 at every code length.
+
+The tile always delivers six bins a pass (section 13.2). Bins at or beyond
+v are discarded before they reach the FIFO.
 
 9 Tap store
 ===========
@@ -424,7 +504,7 @@ PHASE_INIT and PHASE_STEP, and sets BUSY. Writing RUN = 1 while a run is
 already in progress has no effect. Writing RUN = 0 while START_PEND is set
 cancels the pending start.
 
-The first pass of a run starts once three input periods and one word have
+The first pass of a run starts once three input periods and two words have
 been written (rule 1), so the first output period leaves about three input
 periods after the input starts.
 
@@ -445,10 +525,11 @@ stopped, so a stop between passes still ends the stream with out_last.
 CH_EN is sampled when the feeder decides the first pass of each output
 period, three cycles before that pass's first read, and the set of enabled
 channels then travels with each pass, so the bins of a pass
-are those of the channels that were enabled when the pass started. A channel
-that is enabled at a period boundary after being disabled is primed with one
-extra read before the first pass of that period, which costs one cycle. A
-channel that is disabled at a boundary finishes its last pass normally.
+are those of the channels that were enabled when the pass started. Every
+pass reads its own two priming words (section 6.1), so a channel that is
+enabled at a period boundary after being disabled needs no extra read and
+costs no cycle. A channel that is disabled at a boundary finishes its last
+pass normally.
 
 10.4 Tap swap
 -------------
@@ -486,6 +567,7 @@ listed below with their outcome.
    Case                                   Outcome
    =====================================  ================================================================
    Ring read and ingest write             Never on one word in one cycle (rules 1 and 2, section 5.3)
+   Last pass reaching word L              No read; zero lanes go to the tiles instead (section 6.1)
    Tap read and register tap access       Never on one bank: the register port uses the inactive bank
    TAP_DATA access and pending swap       Held until the swap takes effect, then on the new inactive bank
    SWAP request in the two cycles before  Takes effect at the following period's first pass
@@ -525,10 +607,11 @@ side of a top-to-tile path has half the period.
    test_mode   in   1      Test mode
    scan_in     in   2      Scan chain inputs
    scan_out    out  2      Scan chain outputs
-   fd_enable   in   1      Opens the tile's clock for the edge that takes this cycle's inputs
+   fd_enable   in   1      The cycle carries a word; opens the tile's clock for its edge
    fd_valid    in   1      A pass cycle
-   fd_first    in   1      First cycle of a pass, or with fd_valid = 0 a priming read
+   fd_first    in   1      First cycle of a pass
    fd_last     in   1      Last cycle of a pass
+   fd_offset   in   1      Lane of the pass's first sample in word b: 0 for lane 0, 1 for lane 2
    fd_sample   in   64     Sample word, sample 4u+i in bits 16i+15:16i (I low byte)
    fd_tap      in   32     Taps 4t to 4t+3, tap 4t+i in bits 8i+7:8i
    fd_cos      in   13     Cosine of the pass's phase, valid with fd_first
@@ -541,25 +624,32 @@ side of a top-to-tile path has half the period.
 13.2 Sequence
 -------------
 
-The feeder drives one of three kinds of cycle at a tile's ports. In every
-cycle of the first two kinds fd_enable is 1.
+The feeder drives one of three kinds of cycle at a tile's ports. fd_enable
+is 1 in every cycle that carries a word, a priming read or a pass cycle, and
+the tile shifts fd_sample into its window in each such cycle.
 
-- **Priming read**: fd_valid = 0 and fd_first = 1. The tile keeps fd_sample
-  as the word that the next pass needs first.
-- **Pass cycle t** of pass q: fd_valid = 1, fd_first = 1 for t = 0 and
-  fd_last = 1 for t = 3L/4-1. fd_sample holds word u = q+1+t of the output
-  period's index space and fd_tap holds tap word t. In cycle 0 the tile uses
-  the kept word as word u-1 and keeps fd_sample in its place, because that
-  word is the first that pass q+1 needs. In other cycles word u-1 is the word
-  of the previous cycle. fd_cos, fd_sin and fd_shift are sampled in cycle 0.
-- **Idle**: fd_valid = 0 and fd_first = 0.
+- **Priming read**: fd_enable = 1, fd_valid = 0 and fd_first = 0. The two
+  word cycles before cycle 0 of pass q are its priming reads and carry words
+  b and b+1 of the output period's index space (section 6.1).
+- **Pass cycle t** of pass q: fd_enable = 1, fd_valid = 1, fd_first = 1 for
+  t = 0 and fd_last = 1 for t = 3L/4-1. fd_sample holds word b+2+t, or zero
+  lanes where section 6.1 says so, and fd_tap holds tap word t. The tile
+  takes this word and the words of the two previous word cycles and uses the
+  nine samples that start at lane 2 x fd_offset of the oldest of the three.
+  fd_cos, fd_sin and fd_shift are sampled in cycle 0.
+- **Idle**: fd_enable = 0, fd_valid = 0 and fd_first = 0.
 
-After the last cycle of a pass the tile delivers the pass's four bins,
-lag 0 first, in four consecutive cycles with bin_valid = 1, each shifted,
-rounded, saturated and rotated as section 6.2 says, with the phase and shift
-sampled in that pass's cycle 0. The latency from fd_last to the first bin is
-fixed for a given netlist and is not otherwise specified. Passes may follow
-each other with no idle cycle, and a pass lasts at least 12 cycles.
+fd_offset is 0 when the pass's samples start at lane 0 of word b and 1 when
+they start at lane 2, which is the case for odd q. The feeder holds it from
+the pass's first priming read through its last cycle.
+
+After the last cycle of a pass the tile delivers six bins, lag 0 first, in
+six consecutive cycles with bin_valid = 1, each shifted, rounded, saturated
+and rotated as section 6.2 says, with the phase and shift sampled in that
+pass's cycle 0. It delivers all six even where v is below 6. The latency
+from fd_last to the first bin is fixed for a given netlist and is not
+otherwise specified. A pass, its priming reads included, lasts at least 14
+cycles, and passes may follow each other with no idle cycle.
 
 14 Test ports
 =============

@@ -25,12 +25,15 @@ specification and is not repeated here. Its sections 5 to 10 define the ring,
 the arithmetic, the phase, the output order and the run control, and section
 13 the tile's ports.
 
-The sizing parameter ``LAGS`` sets the range lags of each tile. LAGS = 4 is
-the implemented value. The parameter scales the array (products, accumulators
-and bins per pass), but the sample window and the read order are specified
-for LAGS = 4 only, and no other value is built or verified. At LAGS = 4 a pass
-computes four bins of every enabled channel in 3L/4 cycles, so a 128-chip
-period takes 32 passes of 96 cycles, or 3,072 cycles.
+The sizing parameter ``LAGS`` sets the range lags of each tile, and
+LAGS = 6 is the only value that is built and verified. The sizing rule takes
+the accepted value whose tile lies nearest the statement of work's estimate
+of 23,000 cells, and run R1 gives 13,718 cells at LAGS = 6 against 10,118 at
+LAGS = 4. A pass computes six bins of every enabled channel. It reads two
+words of each channel's ring to prime the tile's window and then one word in
+each of its 3L/4 cycles, so a 128-chip period takes 22 passes of 98 cycles,
+or 2,156 cycles, within the goal of 3,072. The window, the read order and the
+ring rules are specified for LAGS = 6 only.
 
 2 Units and pipeline
 ====================
@@ -44,12 +47,12 @@ The units are listed below in data-flow order.
    ============  =====  ===================================  ==================================================================
    Ingest        top    rcp_ingest                           Skid buffer of two beats, chip and period counters, masked ring writes
    Tap store     top    rcp_tap_store, rcp_tap_ram           Two tap banks, one read by the feeder, one open to the register port
-   Feeder        top    rcp_feeder, rcp_oscillator,          Pass issue under the ring rules and output credits, ring and tap
-                        rcp_quarter_wave                     reads, Doppler phase, per-tile broadcast registers
-   Correlator    tile   rcp_correlator                       Sample window, 16 complex-by-real products, adder tree, 26-bit accumulators
+   Feeder        top    rcp_feeder, rcp_oscillator,          Pass issue under the ring rules and output credits, priming and pass
+                        rcp_quarter_wave                     reads, zero lanes, Doppler phase, per-tile broadcast registers
+   Correlator    tile   rcp_correlator                       Three-word window, offset select, 24 complex-by-real products, adder tree, accumulators
    Scaler        tile   rcp_bin_scaler, rcp_round_saturate   Shift by 0 to 10, round half to even, saturate to 16 bits
    Rotator       tile   rcp_rotator                          Product with the conjugate phase, round at bit 11, saturate
-   Collector     top    rcp_collector, rcp_bin_fifo          Bin FIFO per channel, credits, merge into the output stream
+   Collector     top    rcp_collector, rcp_bin_fifo          Discard of bins beyond v, bin FIFO per channel, credits, merge
    Registers     top    rcp_cfg_port, rcp_registers,         Register handshake on clk_cfg, register file and run state on clk_core
                         rcp_run_control
    Pass-through  top    rcp_passthrough                      Two stages of the 256-bit bus, gated by their valid, no reset
@@ -57,10 +60,11 @@ The units are listed below in data-flow order.
 
 A beat waits in the skid buffer and is then written to lane (chip mod 4) of
 the same word in all eight rings. The feeder starts a pass when rule 1 of the
-ring holds and every enabled channel has the collector's credit for four bins.
-In each pass cycle it reads one word of every enabled channel's ring and one
-tap word, at one address for all. The SRAMs register their read data. The
-registers of the pipeline then follow in the order below.
+ring holds and every enabled channel has the collector's credit for the
+pass's v/2 beats. For each pass it reads two priming words and then one word
+a cycle of every enabled channel's ring, at one address for all, and one tap
+word for each pass cycle. The SRAMs register their read data. The registers
+of the pipeline then follow in the order below.
 
 .. table:: Register stages from the ring read to the output port
 
@@ -71,19 +75,21 @@ registers of the pipeline then follow in the order below.
    2      top    SRAM output         Sample word of each channel, tap word
    3      top    Broadcast           Each tile's sample, taps, phase, shift and flags, behind its enable
    4      tile   Edge                fd_* inputs, the pass's phase and shift, and their copy
-   5      tile   Operands            Window of the kept and current words, taps
-   6      tile   Products            16 products of a 16-bit complex sample by an 8-bit tap
-   7      tile   Adder tree          Sum of four products for each lag, I and Q
+   5      tile   Operands            Two earlier words of the window, nine samples selected at the offset, taps
+   6      tile   Products            24 products of a 16-bit complex sample by an 8-bit tap
+   7      tile   Adder tree          Sum of four products for each of the six lags, I and Q
    8      tile   Accumulators        One 26-bit add and load select in a single-cycle loop
-   9      tile   Unload              The four sums, leaving lag 0 first
+   9      tile   Unload              The six sums, leaving lag 0 first
    10     tile   Scaler              Shifted, rounded and saturated bin
    11     tile   Rotator and output  Rotated bin on bin_valid and bin_data
-   12     top    Collector           Bin FIFO of the channel, then the output register
+   12     top    Collector           Bins below v in the channel's FIFO, then the output register
    =====  =====  ==================  ===============================================================
 
 The accumulator loop cannot be pipelined, because each cycle adds to the
 previous cycle's sum. Nothing is placed between the adder tree register and
-that loop, including operand isolation (section 9).
+that loop, including operand isolation (section 9). The select of the nine
+samples at lane 0 or 2 sits ahead of the operand registers, so it never
+enters the loop or the products' stage.
 
 3 Memories
 ==========
@@ -244,8 +250,9 @@ with no margin between core and outline.
 
 The tile's pins all lie on the edge that faces the spine, in its middle
 63.3 um (80.03 - 2 x 8.36), over the column logic between the two ring SRAMs
-below or above it. The tile has 171 pins. At one pin every sixth M5 track
-(0.288 um) they take 49.3 um. clk_core enters at the middle of the edge.
+below or above it. The tile has 172 pins, fd_offset included. At one pin
+every sixth M5 track (0.288 um) they take 49.5 um. clk_core enters at the
+middle of the edge.
 
 6.2 Top outline
 ---------------
@@ -367,7 +374,10 @@ channel. The counts assume the layout rules of this section.
 The ingest group is the ring's progress each way (6 and 1 wires), the code
 length (8), start, running and the frame error. The feeder and collector
 exchange the pass start, its channel mask and last-of-period mark, the stop,
-eight credits and the drained flag.
+eight credits and the drained flag. The counts are those of LAGS = 4 (to be
+derived again at LAGS = 6), because the shared fields now also carry the
+pass's lane offset and zero-lane flag, and the feeder also sends the
+collector the beats of the pass and of the next pass.
 
 The M6 pitch in the kit's technology LEF is 0.064 um, so the spine has
 38.07 / 0.064 = 594 M6 tracks. A routing allowance of 25% is kept for the via
@@ -421,7 +431,9 @@ The first synthesis at LAGS = 4 gave 10,118 cells and 1,517 um2 in the tile,
 far below the estimate of 6.1, and the layout added less than its
 allowance. The tile outline was therefore sized twice from measured area,
 and the bands of the top follow from it. The table below lists the
-as-built sizes against the plan.
+as-built sizes of the LAGS = 4 netlist against the plan. The tile at
+LAGS = 6 is larger, so these outlines no longer hold (to be derived again at
+LAGS = 6).
 
 .. table:: Outlines as built
 
@@ -507,8 +519,9 @@ macro figures are estimates.
 clk_core enters at the centre of the north edge. The tree builder builds one
 tree from the port through every clock gate to the flip-flops, the tiles'
 clock pins and the SRAMs' clock gates, and balances it as a whole. At the
-top level the port's own net has only 144 sinks (85 clock gates, 8 tiles
-and 51 flip-flops), because 99.7% of the flip-flops sit behind a clock gate.
+top level the port's own net had 144 sinks in run R12 (85 clock gates,
+8 tiles and 51 flip-flops), because 99.7% of the flip-flops sit behind a
+clock gate. The count at LAGS = 6 is to be derived again.
 
 The first version of this plan had a scripted trunk along the spine instead,
 with a non-default rule of double width and spacing, a tap buffer at each
@@ -573,12 +586,14 @@ The gating below serves those two ratios.
 Total power adds each SRAM's 4 mW or 2 mW, scaled by the access rate that the
 run records. Full rate is one read and one write a cycle for a ring SRAM and
 one access a cycle for a tap SRAM. The rates expected from the pass schedule
-are as follows, and are estimates like the macro figures. At full load each
-ring is read every cycle and written 128 times in 3,072 cycles (0.042), so it
-draws 4 x (1 + 0.042) / 2 = 2.08 mW, and the active tap bank draws 2 mW, 8 x
-2.08 + 2 = 18.7 mW in all. At partial load two rings are read, all eight are
-still written, and the taps are read every cycle, 2 x 2.08 + 6 x 4 x 0.042 /
-2 + 2 = 6.7 mW, or 36% of full load. When idle, no SRAM is accessed.
+are as follows, and are estimates like the macro figures. At full load a
+period of 2,156 cycles holds 22 passes of 98 ring reads, less the one
+zero-lane cycle, so each ring is read in 2,155 cycles and written 128 times
+(0.059). It draws 4 x (1.000 + 0.059) / 2 = 2.12 mW. The active tap bank is
+read in 22 x 96 = 2,112 cycles (0.98) and draws 1.96 mW, 8 x 2.12 + 1.96 =
+18.9 mW in all. At partial load two rings are read, all eight are still
+written, and the taps are read as before, 2 x 2.12 + 6 x 4 x 0.059 / 2 +
+1.96 = 6.9 mW, or 37% of full load. When idle, no SRAM is accessed.
 
 SLVT cells are at most 32% of the cells of each partition, the tile and the
 top counted apart.
