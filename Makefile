@@ -155,20 +155,32 @@ gds: gds-rcp_tile gds-komarno_rcp
 # ---------------------------------------------------------------------------
 # Pictures
 # ---------------------------------------------------------------------------
-# The routed DEF of each level, drawn with its cells and the M5 and M8 supply straps, for runs/.
+# The routed DEF of each level, drawn with its cells and the M5 and M8 supply straps, for runs/. The top is
+# drawn once more without wires, as tiles, SRAMs and its own cells, with the bus stages, the feeder and the
+# collector in colours of their own, for the README.
 PICTURE_TOOL ?= openroad
+PICTURE_LOGS ?= $(BUILD)/pictures
 PICTURE_RESOLUTION_rcp_tile    := 0.24
 PICTURE_RESOLUTION_komarno_rcp := 0.48
 
+BLOCK_PICTURE        := runs/komarno_rcp_blocks.png
+BLOCK_PICTURE_WIDTH  := 1200
+BLOCK_PICTURE_GROUPS := --group 'bus stages=u_passthrough' --group feeder=u_feeder --group collector=u_collector
+
 pictures: $(BUILD)/rcp_tile/final/final.odb $(BUILD)/komarno_rcp/final/final.odb
+	@mkdir -p $(PICTURE_LOGS)
 	@for level in $(LEVELS); do \
 	    lefs="$(CELL_LEFS)"; resolution=$(PICTURE_RESOLUTION_rcp_tile); \
 	    [ $$level = komarno_rcp ] && { lefs="$(GDS_LEFS_komarno_rcp)"; resolution=$(PICTURE_RESOLUTION_komarno_rcp); }; \
 	    QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=$$resolution PICTURE_DEF=$(BUILD)/$$level/final/final.def PICTURE_LEFS="$$lefs" \
 	    PICTURE_PNG=runs/$${level}_routed.png $(PICTURE_TOOL) -exit scripts/picture.tcl \
-	    > $(BUILD)/$$level/logs/picture.log 2>&1 || { tail -5 $(BUILD)/$$level/logs/picture.log; exit 1; }; \
+	    > $(PICTURE_LOGS)/$${level}_routed.log 2>&1 || { tail -5 $(PICTURE_LOGS)/$${level}_routed.log; exit 1; }; \
 	    echo "runs/$${level}_routed.png"; \
 	done
+	@$(KLAYOUT_PYTHON) scripts/block_picture.py --def $(BUILD)/komarno_rcp/final/final.def --lef $(GDS_LEFS_komarno_rcp) \
+	    --tile rcp_tile $(BLOCK_PICTURE_GROUPS) --width $(BLOCK_PICTURE_WIDTH) --out $(BLOCK_PICTURE) \
+	    > $(PICTURE_LOGS)/komarno_rcp_blocks.log 2>&1 || { tail -5 $(PICTURE_LOGS)/komarno_rcp_blocks.log; exit 1; }
+	@echo "$(BLOCK_PICTURE)"
 
 # ---------------------------------------------------------------------------
 # Views of the routed levels
