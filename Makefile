@@ -7,7 +7,7 @@ include tools/tools.mk
 SHELL   := /bin/bash
 BUILD   ?= build
 PYTHON  ?= python3
-LAGS    ?= 4
+LAGS    ?= 6
 LEVELS  := rcp_tile komarno_rcp
 
 THREADS_rcp_tile    ?= 4
