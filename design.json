@@ -61,17 +61,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=idle",
-      "+test=partial",
+      "+test=idle,partial",
       "+test=backpressure",
       "+test=shortcodes",
       "+test=arith",
       "+test=registers",
       "+test=taps",
-      "+test=framing",
+      "+test=framing,passthrough",
       "+test=resets",
       "+test=control",
-      "+test=passthrough"
+      "+test=lastpass",
+      "+test=rings"
     ]
   },
   "spec": "doc/interface.rst",

@@ -52,17 +52,17 @@
     "instance": "dut.u_tile0",
     "plusargs": [
       "+test=workload",
-      "+test=idle",
-      "+test=partial",
+      "+test=idle,partial",
       "+test=backpressure",
       "+test=shortcodes",
       "+test=arith",
       "+test=registers",
       "+test=taps",
-      "+test=framing",
+      "+test=framing,passthrough",
       "+test=resets",
       "+test=control",
-      "+test=passthrough"
+      "+test=lastpass",
+      "+test=rings"
     ]
   },
   "spec": "doc/interface.rst",
