@@ -356,11 +356,14 @@ input period P, is never read while ingest may write it.
 
 Passes follow each other with no idle cycle while input is ahead and the
 output stream has room. A pass gives E x v/2 beats, E being the number of
-enabled channels, and the output stream carries one beat a cycle, so at
-full rate passes start every max(3L/4 + 2, E x v/2) cycles. With L = 128 a
-pass takes 98 cycles and an output period 22 passes, or 2,156 cycles. The
-periods at full rate with eight channels are listed below for three code
-lengths.
+enabled channels, and the output stream carries one beat a cycle. At full
+rate the ring or the output stream is busy in every cycle, because the bin
+FIFOs (section 8) let the ring run ahead of the output stream. Where every
+pass has six bins, passes start every max(3L/4 + 2, 3E) cycles, and in
+general an output period takes max(Q x (3L/4 + 2), E x L/2) cycles. With
+L = 128 a pass takes 98 cycles and an output period 22 passes, or 2,156
+cycles. The periods at full rate with eight channels are listed below for
+four code lengths.
 
 .. table:: Cycles per output period at full rate, eight channels
 
@@ -368,6 +371,7 @@ lengths.
    L    Passes  Cycles at ring  Beats of a period  Cycles per period
    ===  ======  ==============  =================  =================
    16   3       42              64                 64
+   20   4       68              80                 80
    24   4       80              96                 96
    128  22      2,156           512                2,156
    ===  ======  ==============  =================  =================
@@ -473,9 +477,12 @@ Back-pressure on out_ready never loses a bin. Each channel has a bin FIFO of
 D beats. The feeder starts a pass only when every enabled channel has room
 for the v/2 beats of that pass, reserves the room as the pass starts, and
 gets it back as each beat leaves. A long stall of out_ready therefore stops
-the passes, then the ring, and then in_ready falls. D is the smallest
+the passes, then the ring, and then in_ready falls. D = 9 is the smallest
 depth at which a run with eight channels and out_ready held at 1 reaches the
-full-rate period of section 6.1 at every code length.
+full-rate period of section 6.1 at every code length from 16 to 128 (run
+R14). A pass also waits while all eight of the collector's pass records are
+taken. That happens only when the set of enabled channels changes at
+several period boundaries during one long stall of out_ready.
 
 The tile always delivers six bins a pass (section 13.2). Bins at or beyond
 v are discarded before they reach the FIFO.

@@ -375,9 +375,10 @@ The ingest group is the ring's progress each way (6 and 1 wires), the code
 length (8), start, running and the frame error. The feeder and collector
 exchange the pass start, its channel mask and last-of-period mark, the stop,
 eight credits and the drained flag. The counts are those of LAGS = 4 (to be
-derived again at LAGS = 6), because the shared fields now also carry the
-pass's lane offset and zero-lane flag, and the feeder also sends the
-collector the beats of the pass and of the next pass.
+derived again at LAGS = 6). At LAGS = 6 the shared fields are 67 wires,
+because the stage flags now carry the pass's lane offset and zero-lane flag
+in place of the priming flag, and the feeder and collector exchange 24
+wires, which add the beats of the starting pass and of the next pass.
 
 The M6 pitch in the kit's technology LEF is 0.064 um, so the spine has
 38.07 / 0.064 = 594 M6 tracks. A routing allowance of 25% is kept for the via
