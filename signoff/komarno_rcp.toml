@@ -98,6 +98,6 @@ workload = "test=workload"
 
 # Modelled bump sites on the M9 straps, 40 um apart for each net (specification,
 # power grid). Each bump is a 16 um pad, modelled as five points along the strap
-# that it lands on. Written by scripts/bump_sites.py --width 319.032 --height 128.52.
-sources.VDD = [["M9", 7.8, 16.26], ["M9", 7.8, 20.26], ["M9", 7.8, 24.26], ["M9", 7.8, 28.26], ["M9", 7.8, 32.26], ["M9", 47.8, 16.26], ["M9", 47.8, 20.26], ["M9", 47.8, 24.26], ["M9", 47.8, 28.26], ["M9", 47.8, 32.26], ["M9", 87.8, 16.26], ["M9", 87.8, 20.26], ["M9", 87.8, 24.26], ["M9", 87.8, 28.26], ["M9", 87.8, 32.26], ["M9", 127.8, 16.26], ["M9", 127.8, 20.26], ["M9", 127.8, 24.26], ["M9", 127.8, 28.26], ["M9", 127.8, 32.26], ["M9", 167.8, 16.26], ["M9", 167.8, 20.26], ["M9", 167.8, 24.26], ["M9", 167.8, 28.26], ["M9", 167.8, 32.26], ["M9", 207.8, 16.26], ["M9", 207.8, 20.26], ["M9", 207.8, 24.26], ["M9", 207.8, 28.26], ["M9", 207.8, 32.26], ["M9", 247.8, 16.26], ["M9", 247.8, 20.26], ["M9", 247.8, 24.26], ["M9", 247.8, 28.26], ["M9", 247.8, 32.26], ["M9", 287.8, 16.26], ["M9", 287.8, 20.26], ["M9", 287.8, 24.26], ["M9", 287.8, 28.26], ["M9", 287.8, 32.26], ["M9", 7.8, 56.26], ["M9", 7.8, 60.26], ["M9", 7.8, 64.26], ["M9", 7.8, 68.26], ["M9", 7.8, 72.26], ["M9", 47.8, 56.26], ["M9", 47.8, 60.26], ["M9", 47.8, 64.26], ["M9", 47.8, 68.26], ["M9", 47.8, 72.26], ["M9", 87.8, 56.26], ["M9", 87.8, 60.26], ["M9", 87.8, 64.26], ["M9", 87.8, 68.26], ["M9", 87.8, 72.26], ["M9", 127.8, 56.26], ["M9", 127.8, 60.26], ["M9", 127.8, 64.26], ["M9", 127.8, 68.26], ["M9", 127.8, 72.26], ["M9", 167.8, 56.26], ["M9", 167.8, 60.26], ["M9", 167.8, 64.26], ["M9", 167.8, 68.26], ["M9", 167.8, 72.26], ["M9", 207.8, 56.26], ["M9", 207.8, 60.26], ["M9", 207.8, 64.26], ["M9", 207.8, 68.26], ["M9", 207.8, 72.26], ["M9", 247.8, 56.26], ["M9", 247.8, 60.26], ["M9", 247.8, 64.26], ["M9", 247.8, 68.26], ["M9", 247.8, 72.26], ["M9", 287.8, 56.26], ["M9", 287.8, 60.26], ["M9", 287.8, 64.26], ["M9", 287.8, 68.26], ["M9", 287.8, 72.26], ["M9", 7.8, 96.26], ["M9", 7.8, 100.26], ["M9", 7.8, 104.26], ["M9", 7.8, 108.26], ["M9", 7.8, 112.26], ["M9", 47.8, 96.26], ["M9", 47.8, 100.26], ["M9", 47.8, 104.26], ["M9", 47.8, 108.26], ["M9", 47.8, 112.26], ["M9", 87.8, 96.26], ["M9", 87.8, 100.26], ["M9", 87.8, 104.26], ["M9", 87.8, 108.26], ["M9", 87.8, 112.26], ["M9", 127.8, 96.26], ["M9", 127.8, 100.26], ["M9", 127.8, 104.26], ["M9", 127.8, 108.26], ["M9", 127.8, 112.26], ["M9", 167.8, 96.26], ["M9", 167.8, 100.26], ["M9", 167.8, 104.26], ["M9", 167.8, 108.26], ["M9", 167.8, 112.26], ["M9", 207.8, 96.26], ["M9", 207.8, 100.26], ["M9", 207.8, 104.26], ["M9", 207.8, 108.26], ["M9", 207.8, 112.26], ["M9", 247.8, 96.26], ["M9", 247.8, 100.26], ["M9", 247.8, 104.26], ["M9", 247.8, 108.26], ["M9", 247.8, 112.26], ["M9", 287.8, 96.26], ["M9", 287.8, 100.26], ["M9", 287.8, 104.26], ["M9", 287.8, 108.26], ["M9", 287.8, 112.26]]
-sources.VSS = [["M9", 25.0, 16.26], ["M9", 25.0, 20.26], ["M9", 25.0, 24.26], ["M9", 25.0, 28.26], ["M9", 25.0, 32.26], ["M9", 65.0, 16.26], ["M9", 65.0, 20.26], ["M9", 65.0, 24.26], ["M9", 65.0, 28.26], ["M9", 65.0, 32.26], ["M9", 105.0, 16.26], ["M9", 105.0, 20.26], ["M9", 105.0, 24.26], ["M9", 105.0, 28.26], ["M9", 105.0, 32.26], ["M9", 145.0, 16.26], ["M9", 145.0, 20.26], ["M9", 145.0, 24.26], ["M9", 145.0, 28.26], ["M9", 145.0, 32.26], ["M9", 185.0, 16.26], ["M9", 185.0, 20.26], ["M9", 185.0, 24.26], ["M9", 185.0, 28.26], ["M9", 185.0, 32.26], ["M9", 225.0, 16.26], ["M9", 225.0, 20.26], ["M9", 225.0, 24.26], ["M9", 225.0, 28.26], ["M9", 225.0, 32.26], ["M9", 265.0, 16.26], ["M9", 265.0, 20.26], ["M9", 265.0, 24.26], ["M9", 265.0, 28.26], ["M9", 265.0, 32.26], ["M9", 305.0, 16.26], ["M9", 305.0, 20.26], ["M9", 305.0, 24.26], ["M9", 305.0, 28.26], ["M9", 305.0, 32.26], ["M9", 25.0, 56.26], ["M9", 25.0, 60.26], ["M9", 25.0, 64.26], ["M9", 25.0, 68.26], ["M9", 25.0, 72.26], ["M9", 65.0, 56.26], ["M9", 65.0, 60.26], ["M9", 65.0, 64.26], ["M9", 65.0, 68.26], ["M9", 65.0, 72.26], ["M9", 105.0, 56.26], ["M9", 105.0, 60.26], ["M9", 105.0, 64.26], ["M9", 105.0, 68.26], ["M9", 105.0, 72.26], ["M9", 145.0, 56.26], ["M9", 145.0, 60.26], ["M9", 145.0, 64.26], ["M9", 145.0, 68.26], ["M9", 145.0, 72.26], ["M9", 185.0, 56.26], ["M9", 185.0, 60.26], ["M9", 185.0, 64.26], ["M9", 185.0, 68.26], ["M9", 185.0, 72.26], ["M9", 225.0, 56.26], ["M9", 225.0, 60.26], ["M9", 225.0, 64.26], ["M9", 225.0, 68.26], ["M9", 225.0, 72.26], ["M9", 265.0, 56.26], ["M9", 265.0, 60.26], ["M9", 265.0, 64.26], ["M9", 265.0, 68.26], ["M9", 265.0, 72.26], ["M9", 305.0, 56.26], ["M9", 305.0, 60.26], ["M9", 305.0, 64.26], ["M9", 305.0, 68.26], ["M9", 305.0, 72.26], ["M9", 25.0, 96.26], ["M9", 25.0, 100.26], ["M9", 25.0, 104.26], ["M9", 25.0, 108.26], ["M9", 25.0, 112.26], ["M9", 65.0, 96.26], ["M9", 65.0, 100.26], ["M9", 65.0, 104.26], ["M9", 65.0, 108.26], ["M9", 65.0, 112.26], ["M9", 105.0, 96.26], ["M9", 105.0, 100.26], ["M9", 105.0, 104.26], ["M9", 105.0, 108.26], ["M9", 105.0, 112.26], ["M9", 145.0, 96.26], ["M9", 145.0, 100.26], ["M9", 145.0, 104.26], ["M9", 145.0, 108.26], ["M9", 145.0, 112.26], ["M9", 185.0, 96.26], ["M9", 185.0, 100.26], ["M9", 185.0, 104.26], ["M9", 185.0, 108.26], ["M9", 185.0, 112.26], ["M9", 225.0, 96.26], ["M9", 225.0, 100.26], ["M9", 225.0, 104.26], ["M9", 225.0, 108.26], ["M9", 225.0, 112.26], ["M9", 265.0, 96.26], ["M9", 265.0, 100.26], ["M9", 265.0, 104.26], ["M9", 265.0, 108.26], ["M9", 265.0, 112.26], ["M9", 305.0, 96.26], ["M9", 305.0, 100.26], ["M9", 305.0, 104.26], ["M9", 305.0, 108.26], ["M9", 305.0, 112.26]]
+# that it lands on. Written by scripts/bump_sites.py --width 359.64 --height 144.72.
+sources.VDD = [["M9", 7.8, 24.36], ["M9", 7.8, 28.36], ["M9", 7.8, 32.36], ["M9", 7.8, 36.36], ["M9", 7.8, 40.36], ["M9", 47.8, 24.36], ["M9", 47.8, 28.36], ["M9", 47.8, 32.36], ["M9", 47.8, 36.36], ["M9", 47.8, 40.36], ["M9", 87.8, 24.36], ["M9", 87.8, 28.36], ["M9", 87.8, 32.36], ["M9", 87.8, 36.36], ["M9", 87.8, 40.36], ["M9", 127.8, 24.36], ["M9", 127.8, 28.36], ["M9", 127.8, 32.36], ["M9", 127.8, 36.36], ["M9", 127.8, 40.36], ["M9", 167.8, 24.36], ["M9", 167.8, 28.36], ["M9", 167.8, 32.36], ["M9", 167.8, 36.36], ["M9", 167.8, 40.36], ["M9", 207.8, 24.36], ["M9", 207.8, 28.36], ["M9", 207.8, 32.36], ["M9", 207.8, 36.36], ["M9", 207.8, 40.36], ["M9", 247.8, 24.36], ["M9", 247.8, 28.36], ["M9", 247.8, 32.36], ["M9", 247.8, 36.36], ["M9", 247.8, 40.36], ["M9", 287.8, 24.36], ["M9", 287.8, 28.36], ["M9", 287.8, 32.36], ["M9", 287.8, 36.36], ["M9", 287.8, 40.36], ["M9", 327.8, 24.36], ["M9", 327.8, 28.36], ["M9", 327.8, 32.36], ["M9", 327.8, 36.36], ["M9", 327.8, 40.36], ["M9", 7.8, 64.36], ["M9", 7.8, 68.36], ["M9", 7.8, 72.36], ["M9", 7.8, 76.36], ["M9", 7.8, 80.36], ["M9", 47.8, 64.36], ["M9", 47.8, 68.36], ["M9", 47.8, 72.36], ["M9", 47.8, 76.36], ["M9", 47.8, 80.36], ["M9", 87.8, 64.36], ["M9", 87.8, 68.36], ["M9", 87.8, 72.36], ["M9", 87.8, 76.36], ["M9", 87.8, 80.36], ["M9", 127.8, 64.36], ["M9", 127.8, 68.36], ["M9", 127.8, 72.36], ["M9", 127.8, 76.36], ["M9", 127.8, 80.36], ["M9", 167.8, 64.36], ["M9", 167.8, 68.36], ["M9", 167.8, 72.36], ["M9", 167.8, 76.36], ["M9", 167.8, 80.36], ["M9", 207.8, 64.36], ["M9", 207.8, 68.36], ["M9", 207.8, 72.36], ["M9", 207.8, 76.36], ["M9", 207.8, 80.36], ["M9", 247.8, 64.36], ["M9", 247.8, 68.36], ["M9", 247.8, 72.36], ["M9", 247.8, 76.36], ["M9", 247.8, 80.36], ["M9", 287.8, 64.36], ["M9", 287.8, 68.36], ["M9", 287.8, 72.36], ["M9", 287.8, 76.36], ["M9", 287.8, 80.36], ["M9", 327.8, 64.36], ["M9", 327.8, 68.36], ["M9", 327.8, 72.36], ["M9", 327.8, 76.36], ["M9", 327.8, 80.36], ["M9", 7.8, 104.36], ["M9", 7.8, 108.36], ["M9", 7.8, 112.36], ["M9", 7.8, 116.36], ["M9", 7.8, 120.36], ["M9", 47.8, 104.36], ["M9", 47.8, 108.36], ["M9", 47.8, 112.36], ["M9", 47.8, 116.36], ["M9", 47.8, 120.36], ["M9", 87.8, 104.36], ["M9", 87.8, 108.36], ["M9", 87.8, 112.36], ["M9", 87.8, 116.36], ["M9", 87.8, 120.36], ["M9", 127.8, 104.36], ["M9", 127.8, 108.36], ["M9", 127.8, 112.36], ["M9", 127.8, 116.36], ["M9", 127.8, 120.36], ["M9", 167.8, 104.36], ["M9", 167.8, 108.36], ["M9", 167.8, 112.36], ["M9", 167.8, 116.36], ["M9", 167.8, 120.36], ["M9", 207.8, 104.36], ["M9", 207.8, 108.36], ["M9", 207.8, 112.36], ["M9", 207.8, 116.36], ["M9", 207.8, 120.36], ["M9", 247.8, 104.36], ["M9", 247.8, 108.36], ["M9", 247.8, 112.36], ["M9", 247.8, 116.36], ["M9", 247.8, 120.36], ["M9", 287.8, 104.36], ["M9", 287.8, 108.36], ["M9", 287.8, 112.36], ["M9", 287.8, 116.36], ["M9", 287.8, 120.36], ["M9", 327.8, 104.36], ["M9", 327.8, 108.36], ["M9", 327.8, 112.36], ["M9", 327.8, 116.36], ["M9", 327.8, 120.36]]
+sources.VSS = [["M9", 25.0, 24.36], ["M9", 25.0, 28.36], ["M9", 25.0, 32.36], ["M9", 25.0, 36.36], ["M9", 25.0, 40.36], ["M9", 65.0, 24.36], ["M9", 65.0, 28.36], ["M9", 65.0, 32.36], ["M9", 65.0, 36.36], ["M9", 65.0, 40.36], ["M9", 105.0, 24.36], ["M9", 105.0, 28.36], ["M9", 105.0, 32.36], ["M9", 105.0, 36.36], ["M9", 105.0, 40.36], ["M9", 145.0, 24.36], ["M9", 145.0, 28.36], ["M9", 145.0, 32.36], ["M9", 145.0, 36.36], ["M9", 145.0, 40.36], ["M9", 185.0, 24.36], ["M9", 185.0, 28.36], ["M9", 185.0, 32.36], ["M9", 185.0, 36.36], ["M9", 185.0, 40.36], ["M9", 225.0, 24.36], ["M9", 225.0, 28.36], ["M9", 225.0, 32.36], ["M9", 225.0, 36.36], ["M9", 225.0, 40.36], ["M9", 265.0, 24.36], ["M9", 265.0, 28.36], ["M9", 265.0, 32.36], ["M9", 265.0, 36.36], ["M9", 265.0, 40.36], ["M9", 305.0, 24.36], ["M9", 305.0, 28.36], ["M9", 305.0, 32.36], ["M9", 305.0, 36.36], ["M9", 305.0, 40.36], ["M9", 345.0, 24.36], ["M9", 345.0, 28.36], ["M9", 345.0, 32.36], ["M9", 345.0, 36.36], ["M9", 345.0, 40.36], ["M9", 25.0, 64.36], ["M9", 25.0, 68.36], ["M9", 25.0, 72.36], ["M9", 25.0, 76.36], ["M9", 25.0, 80.36], ["M9", 65.0, 64.36], ["M9", 65.0, 68.36], ["M9", 65.0, 72.36], ["M9", 65.0, 76.36], ["M9", 65.0, 80.36], ["M9", 105.0, 64.36], ["M9", 105.0, 68.36], ["M9", 105.0, 72.36], ["M9", 105.0, 76.36], ["M9", 105.0, 80.36], ["M9", 145.0, 64.36], ["M9", 145.0, 68.36], ["M9", 145.0, 72.36], ["M9", 145.0, 76.36], ["M9", 145.0, 80.36], ["M9", 185.0, 64.36], ["M9", 185.0, 68.36], ["M9", 185.0, 72.36], ["M9", 185.0, 76.36], ["M9", 185.0, 80.36], ["M9", 225.0, 64.36], ["M9", 225.0, 68.36], ["M9", 225.0, 72.36], ["M9", 225.0, 76.36], ["M9", 225.0, 80.36], ["M9", 265.0, 64.36], ["M9", 265.0, 68.36], ["M9", 265.0, 72.36], ["M9", 265.0, 76.36], ["M9", 265.0, 80.36], ["M9", 305.0, 64.36], ["M9", 305.0, 68.36], ["M9", 305.0, 72.36], ["M9", 305.0, 76.36], ["M9", 305.0, 80.36], ["M9", 345.0, 64.36], ["M9", 345.0, 68.36], ["M9", 345.0, 72.36], ["M9", 345.0, 76.36], ["M9", 345.0, 80.36], ["M9", 25.0, 104.36], ["M9", 25.0, 108.36], ["M9", 25.0, 112.36], ["M9", 25.0, 116.36], ["M9", 25.0, 120.36], ["M9", 65.0, 104.36], ["M9", 65.0, 108.36], ["M9", 65.0, 112.36], ["M9", 65.0, 116.36], ["M9", 65.0, 120.36], ["M9", 105.0, 104.36], ["M9", 105.0, 108.36], ["M9", 105.0, 112.36], ["M9", 105.0, 116.36], ["M9", 105.0, 120.36], ["M9", 145.0, 104.36], ["M9", 145.0, 108.36], ["M9", 145.0, 112.36], ["M9", 145.0, 116.36], ["M9", 145.0, 120.36], ["M9", 185.0, 104.36], ["M9", 185.0, 108.36], ["M9", 185.0, 112.36], ["M9", 185.0, 116.36], ["M9", 185.0, 120.36], ["M9", 225.0, 104.36], ["M9", 225.0, 108.36], ["M9", 225.0, 112.36], ["M9", 225.0, 116.36], ["M9", 225.0, 120.36], ["M9", 265.0, 104.36], ["M9", 265.0, 108.36], ["M9", 265.0, 112.36], ["M9", 265.0, 116.36], ["M9", 265.0, 120.36], ["M9", 305.0, 104.36], ["M9", 305.0, 108.36], ["M9", 305.0, 112.36], ["M9", 305.0, 116.36], ["M9", 305.0, 120.36], ["M9", 345.0, 104.36], ["M9", 345.0, 108.36], ["M9", 345.0, 112.36], ["M9", 345.0, 116.36], ["M9", 345.0, 120.36]]

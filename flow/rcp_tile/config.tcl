@@ -6,12 +6,12 @@ set macro_lefs {}
 set macro_libs {}
 
 # Floorplan
-# 1252 sites by 168 rows, 67.61 x 45.36 um: the scan-mapped area of the first synthesis at LAGS = 4
-# (1,645 um2) with the growth allowance below, at 58%, in the shape that gives the top about 2.5:1. The
-# first outline, 70.09 x 46.98 um, allowed 16% for growth and routed at 54% (run R7).
+# 1440 sites by 198 rows, 77.76 x 53.46 um: the scan-mapped area of the first synthesis at LAGS = 6
+# (2,221 um2) with the growth allowance below, at 58%, in the shape that gives the top about 2.5:1. At
+# LAGS = 4 the same rule gave 67.61 x 45.36 um, which routed at 58.2% (run R12).
 set site asap7sc7p5t
-set core_sites 1252
-set core_rows 168
+set core_sites 1440
+set core_rows 198
 set util_final 58.0
 set tap_master TAPCELL_ASAP7_75t_R
 set core_margin {0 0 0 0}
