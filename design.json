@@ -90,7 +90,7 @@
   },
   "goal": {
     "figure": "bench_cycles_per_period",
-    "claimed": 3072
+    "claimed": 2156
   },
   "lineage": {
     "kind": "own",
