@@ -132,9 +132,17 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_slew 55
 set clock_max_skew 25
-set sram_clock_masters {fakeregfile_128x64 fakeram7_256x32}
-set sram_clock_pins {wclk rclk clk}
 set sram_clock_buffer BUFx4_ASAP7_75t_L
+
+# SRAM clock schedule, in ps and um
+# Each SRAM gate is fed from high enough in the tree that its inputs keep the hold target at the fast
+# corner on placement wires, and never so high that less than the reserve of setup slack is left at its
+# inputs. The reserve covers what global routing takes from setup. Tap wires within the tolerance of the
+# shortest count as equal.
+set sram_tap_buffer BUFx8_ASAP7_75t_L
+set sram_hold_target 25.0
+set sram_setup_reserve 120.0
+set sram_tap_wire_tolerance 10.0
 
 # Timing repair after the tree
 set setup_margin 5.0
