@@ -16,13 +16,18 @@ Komarno-RCP interface specification and uses a SystemVerilog reference model
 at the period given by ``+period_ns`` (0.943 ns by default) and clk_cfg at
 10 ns with an offset, so the two clocks drift against each other. Stimulus is
 drawn in the bench from ``$urandom``, seeded by ``+seed=N`` where given. The
-bench reads and writes no files, uses no DPI and sets no parameters.
+bench reads and writes no files, uses no DPI, sets no parameters and reaches
+nothing inside the design. The sign-off command's design check rejects a
+checker bound into a design module as well, which section 10 returns to.
 
-A run is chosen with ``+test=NAME``. It ends with ``BENCH PASS`` as its last
-line when no check failed, and with ``BENCH FAIL`` otherwise. Every failed
-check also raises ``$error``. A watchdog ends each run with ``BENCH FAIL``
-when its simulated time passes the run's own limit, and every wait in the
-bench has a bound of its own.
+A run is chosen with ``+test=NAME``, or with several names separated by
+commas, which then follow each other in one simulation, each from a power-up
+of its own. The sign-off command allows twelve runs, so the fourteen tests
+share twelve entries. A run ends with ``BENCH PASS`` as its last line when no
+check failed, and with ``BENCH FAIL`` otherwise. Every failed check also
+raises ``$error``. A watchdog ends each test with ``BENCH FAIL`` when its
+simulated time passes the test's own limit, and every wait in the bench has a
+bound of its own.
 
 The sequencing tasks are methods of a class declared inside the bench
 module. Verilator expands module tasks at every call, which made one C++
@@ -38,13 +43,25 @@ these it keeps the register file, both tap banks, the eight sample rings word
 by word, the chip and period counters with the framing rules of section 5.2,
 and the queue of expected output beats.
 
-A pass is computed when rule 1 allows it, at the beat that completes word q
-of input period P+3. Rule 2 guarantees that the words the pass reads do not
-change after that beat, so the model reads the ring as the block will. The
-pass's sums, the shift with round half to even, the saturation, the
-quarter-wave table, the phase PHASE_INIT + P x PHASE_STEP and the rotator
-follow sections 6.2 and 7 exactly. Each beat carries its period, pass and
-channel, whether it ends its pass, and its out_last.
+An output period has Q = ceil(L/6) passes, and pass q has v = min(6, L - 6q)
+valid bins. A pass is computed when rule 1 allows it, at the beat that
+completes word floor((6q + v + 3L - 2)/4) of the period's index space. Rule 2
+guarantees that the words the pass reads do not change after that beat, so the
+model reads the ring as the block will. Only the v valid bins are computed,
+and they read no sample beyond word L-1, so the zero lanes of the last pass
+never enter the model. The pass's sums, the shift with round half to even, the
+saturation, the quarter-wave table, the phase PHASE_INIT + P x PHASE_STEP and
+the rotator follow sections 6.2 and 7 exactly. Each pass gives v/2 beats a
+channel, and each beat carries its period, pass and channel, whether it ends
+its pass, and its out_last.
+
+The model also gives the pass geometry to the bench: the rule 1 word of each
+pass, the pass that frees each word under rule 2, the chips that ingest may
+write once a given number of passes have started, and the passes that credits
+of a given depth allow. A stalled ingest thus shows at the ports how many
+passes the block has started. The full-rate period is the longer of
+Q x (3L/4 + 2) cycles and E x L/2 beats (interface specification, section
+6.1).
 
 CH_EN, a pending swap and the phase are taken when the model starts a
 period's first pass. The block takes them when it issues that pass, which can
@@ -52,7 +69,9 @@ be later. The bench therefore changes CH_EN and requests swaps only while the
 input is held back so that the period's first pass cannot be issued. It then
 waits until every issued pass has left and releases the input. Where a run
 needs a change with the previous period's last pass still in flight, the
-input is held one word short of that pass instead.
+input is held one word short of that pass instead. Under traffic, CH_EN is
+written as soon as a beat of the previous period has left, which shows that
+the block has issued that period's first pass.
 
 A sample that no beat of the current run has written is marked unknown. The
 runs are laid out so that no expected bin reads one, and a run that did
@@ -95,8 +114,10 @@ The checks below are active in every run from the end of the first reset.
 ======
 
 The runs are listed below. Each is one entry of the bench's plusargs, and the
-sign-off command appends ``+period_ns``. Runs at L = 16 keep the time short;
-the workload, idle and partial runs use L = 128 as the power figures need.
+sign-off command appends ``+period_ns``. The entries ``+test=idle,partial``
+and ``+test=framing,passthrough`` hold two tests each. Most runs use L = 16 or
+another short code to keep the time short; the workload, idle and partial
+runs use L = 128 as the power figures need.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -111,7 +132,7 @@ the workload, idle and partial runs use L = 128 as the power figures need.
        back to back. in_ready must stay high while the four ring slots
        fill. The figure is taken between consecutive out_last beats after
        the first, and every interval must agree.
-     - ``cycles_per_period`` (must be 3072), ``workload_start_ns``,
+     - ``cycles_per_period`` (must be 2156), ``workload_start_ns``,
        ``workload_end_ns``
    * - ``idle``
      - RUN set, all channels, L = 128. Four input periods, then no input.
@@ -120,14 +141,15 @@ the workload, idle and partial runs use L = 128 as the power figures need.
      - ``idle_start_ns``, ``idle_end_ns``
    * - ``partial``
      - Channels 0 and 5, L = 128, five input periods with out_ready high.
-     - ``partial_cycles_per_period`` (must be 3072), ``partial_start_ns``,
+     - ``partial_cycles_per_period`` (must be 2156), ``partial_start_ns``,
        ``partial_end_ns``
    * - ``backpressure``
      - L = 16: random in_valid gaps and out_ready bursts; then out_ready
-       held low until in_ready falls, released for exactly 16, 1, 15, 17,
-       16, 32, 2 and 16 beats (16 beats are one pass of room for eight
-       channels). Then throughput at L = 16 and at L = 24.
-     - ``cycles_per_period_l16``, ``cycles_per_period_l24`` (must be 108)
+       held low until in_ready falls, released for exactly 24, 1, 23, 25,
+       16, 48, 2 and 24 beats (24 beats are a full pass of eight channels,
+       16 the last pass at L = 16). Then the full-rate period at L = 16, 20
+       and 24.
+     - ``cycles_per_period_l16``, ``_l20``, ``_l24`` (must be 64, 80 and 96)
    * - ``shortcodes``
      - L = 16, 20, 28, 36, 52, 16 and 76 with different CH_EN, SHIFT and
        phases, six input periods each, a stop and a new start between them,
@@ -168,7 +190,7 @@ the workload, idle and partial runs use L = 128 as the power figures need.
        request raised during a core reset. A sweep that asserts the resets
        0 to 79 clk_core cycles after cfg_req rises, for a write and a read
        of PHASE_STEP and, with a core reset, a TAP_DATA write. A core reset
-       at its minimum length asserted 0 to 47 cycles after the beat that
+       at its minimum length asserted 0 to 55 cycles after the beat that
        releases a lone pass (L = 16, pass 0 of output period 1), which
        covers the pass, its bins and its beats. Each of these resets is
        followed by a new run whose output period 0 is checked in full (the
@@ -177,24 +199,50 @@ the workload, idle and partial runs use L = 128 as the power figures need.
    * - ``control``
      - RUN cleared at pass 10 of a period with the source at one chip per
        24 cycles (L = 128), with CH_EN written mid-period before it. RUN
-       cleared while waiting for input with no pass in flight. RUN set
-       again while a stopped run drains, and the same cancelled by RUN = 0.
-       A lone pass at L = 16 with the input held one word into input
-       period 3, and again one word into period 4 after the output went
-       idle. All but its held last beat must leave within 3L + 200 cycles
-       of the beat that releases it, a bound of the bench because the
-       specification gives no latency. RUN is then cleared, and the held
-       beat must leave with out_last before BUSY clears. CH_EN changed at
-       nine period boundaries (channels removed and added, all channels
-       off, all on).
+       cleared inside the last pass of a period (L = 128, v = 2) with the
+       next period's first pass already released by the input: only the 512
+       beats of period 0 may leave. RUN cleared while waiting for input with
+       no pass in flight. RUN set again while a stopped run drains, with
+       the new run at L = 20, and the same cancelled by RUN = 0. A lone pass
+       at L = 16 with the input held at its rule 1 word, at the start and
+       again after the output went idle. All but its held last beat must
+       leave within 3L + 200 cycles of the beat that releases it, a bound of
+       the bench because the specification gives no latency. RUN is then
+       cleared, and the held beat must leave with out_last before BUSY
+       clears. CH_EN changed at nine period boundaries at L = 20 (channels
+       removed and added, all off, all on), and at seven boundaries at
+       L = 28 under traffic: the input stops one chip short of the next
+       period's first pass, and CH_EN is written as soon as a beat of the
+       previous period has left, with out_ready random.
      - ``stop_to_idle_ns``
    * - ``passthrough``
      - Pass-through traffic dense, sparse and random, through two core
        resets.
      -
-
-Each run is one plusargs entry of the bench in the design description,
-written ``+test=NAME``.
+   * - ``lastpass``
+     - A partial last pass at each residue, bin by bin: L = 16 and 28
+       (v = 4), L = 20 (v = 2) and L = 24 (v = 6 in every pass), two output
+       periods each, with their beat counts. Then out_ready low with one
+       channel: what a channel holds is measured at L = 24 (full passes
+       until ingest stalls, then single beats until the next pass starts),
+       and at L = 16 and 20 exactly the beats are released that leave the
+       next last pass its v/2 beats of room. That pass must start and the
+       next must not, judged from where ingest stalls under rule 2, and
+       every later bin must match (R11).
+     - ``channel_beats_held`` (at least 10)
+   * - ``rings``
+     - Rule 1 at L = 20: one chip every six cycles, in_ready must never
+       fall. A zero-lane sweep at L = 16 with one channel: the last word of
+       each period is held until passes 0 and 1 are done, and word 0 of the
+       next period follows 0 to 27 cycles after the last pass starts, so
+       that ingest writes that word in every cycle of the pass (R13). Rule 2
+       at L = 20 with input at full rate, first with the passes and then
+       with the output (out_ready low for up to 60 cycles) as the limit:
+       in_ready must fall, and 13 output periods must leave. Last, the pass
+       records: out_ready low, one channel a period and a new one at each of
+       three boundaries, so that ingest must stall after 8 or 9 passes
+       although credits would allow 12.
+     -
 
 5 Findings of the design review
 ===============================
@@ -207,15 +255,21 @@ run that fails when the fault is present, as listed below.
    ========  ======================================================================  ==========================
    Finding   How the run would fail                                                  Run
    ========  ======================================================================  ==========================
-   R1        Bins 124 to 127 of every period differ from the model, because each     ``workload`` (and every
-             period has its own phase and the periods run back to back.              run with PHASE_STEP not 0)
+   R1        The last pass's bins of every period differ from the model, because     ``workload`` (and every
+             each period has its own phase and the periods run back to back.         run with PHASE_STEP not 0)
    R2        An added channel's first bins differ, or a removed channel's last pass  ``control``
              never leaves and the wait for the output times out.
    R3        BUSY is still set at the bound after RUN = 0.                           ``control``
    R4        A control output is unknown after reset.                                four-state run, ``resets``
    R5        Bins at phase index 0 differ (2047 or 0 in place of 2048).              ``arith``
    R6        A release of exactly one pass of room loses or duplicates bins, or the  ``backpressure``,
-             throughput figures miss 3072 and 108.                                   ``workload``
+             full-rate figures miss 2156, 64, 80 and 96.                             ``workload``
+   R11       A last pass started with exactly its v/2 beats of room puts its         ``lastpass`` (and every
+             dropped bins into the FIFO, so later beats shift and differ. Credits    run for the shift)
+             of a full pass keep that pass back, and ingest stalls too early.
+   R13       The ring access assertion fails when the zero-lane cycle reads word 0   ``rings``, with the
+             of period P+4 while ingest writes it, in the sweep over every cycle of  assertion of section 8
+             the last pass.
    S1        The last beat of a stopped run has out_last = 0, or left early.         ``control``
    S2        Pass-through beats are lost or change during a core reset.              every run, ``passthrough``
    S3        A register read torn or a write changed in part; a value other than     ``resets``
@@ -238,7 +292,10 @@ follows.
    Case                                   Coverage
    =====================================  ===============================================================
    Ring read and ingest write             Bit-exact bins with the ring at both limits (``workload``,
-                                          ``backpressure``, ``control``)
+                                          ``backpressure``, ``control``, ``rings``, ``lastpass``)
+   Last pass reaching word L              Ingest writes that word in every cycle of the last pass,
+                                          bins bit-exact (``rings``); the read itself is seen only by
+                                          the assertion of section 8
    Tap read and register tap access       Bank loaded during a run while the other bank is read (``taps``)
    TAP_DATA access and pending swap       Write and read held, then on the new inactive bank (``taps``)
    SWAP in the cycle of a first pass      Not covered, see section 10
@@ -247,7 +304,7 @@ follows.
    RUN set while BUSY is set              START_PEND, then a clean start (``control``)
    RUN cleared while START_PEND is set    Cancelled (``control``)
    CODE_LEN, SHIFT or PHASE_* in a run    Read back at once, run unchanged (``registers``)
-   CH_EN written during a run             Next period, also written mid-period (``control``)
+   CH_EN written during a run             Next period, also mid-period and under traffic (``control``)
    Register request during rst_core_n     Held and carried out, not within 63 cycles (``resets``)
    Register request during rst_cfg_n      Old or new value, next request correct (``resets``, ``taps``)
    Ingest beat during rst_core_n          in_ready stays 0 (``resets``)
@@ -264,48 +321,95 @@ the fourth clock edge after each reset falls checks that in_ready, out_valid,
 out_last, pt_out_valid and cfg_ack are never unknown, that cfg_rdata is known
 with cfg_ack, and that out_data is known in every valid beat. It then loads 12
 tap words, swaps them in and runs five input periods at L = 16, which must
-give two output periods. It ends with ``BENCH PASS`` or ``BENCH FAIL``.
+give two output periods. It ends with ``BENCH PASS`` or ``BENCH FAIL``. It
+does not depend on LAGS and was not changed for six lags.
 
 8 Results
 =========
 
-The runs were made on the RTL with Verilator 5.046 at +period_ns=0.943. They
-also pass with seeds 2 to 8 and at periods of 0.5 and 2.0 ns. After the
-additions of section 9 only ``resets`` and ``control`` were repeated with
-these seeds and periods, because the other runs did not change. The time is
-the wall-clock time of each run, one after the other, on the build machine
-while other jobs loaded it (load average about 30 on 15 cores). Under the same
-load the bench before the additions took 10.1 s in total, against 7.1 s on an
-idle machine. The ``resets`` run now simulates 427 us instead of 332 us. The
-build takes about 25 s on four threads.
+8.1 Runs
+--------
 
-.. table:: Results on the RTL
+The runs below were made by the sign-off command's bench check (Verilator
+5.046, +period_ns=0.943) on commit 5b16b33, whose RTL is that of commit
+3f1d30f. The time is the wall-clock time of each run while other jobs loaded
+the machine (load average about 16 on 15 cores). The same runs also pass with
+seeds 2 to 8 and at periods of 0.5 and 2.0 ns, except ``resets`` at seed 2 and
+at 0.5 ns (section 10.2). The build takes about 25 s on three threads.
 
-   ================  ======  ========  ======================================================
-   Run               Result  Time (s)  Figures
-   ================  ======  ========  ======================================================
-   ``workload``      pass    0.44      cycles_per_period 3072
-   ``idle``          pass    0.26      idle window 2.83 us (3000 cycles)
-   ``partial``       pass    0.22      partial_cycles_per_period 3072
-   ``backpressure``  pass    0.25      cycles_per_period_l16 64, cycles_per_period_l24 108
-   ``shortcodes``    pass    0.41
-   ``arith``         pass    0.83
-   ``registers``     pass    1.32      cfg_request_to_ack_ns 50, cfg_request_to_idle_ns 70
-   ``taps``          pass    0.31
-   ``framing``       pass    0.08
-   ``resets``        pass    6.61
-   ``control``       pass    0.26      stop_to_idle_ns 80
-   ``passthrough``   pass    0.04
-   Total                     11.0
-   ================  ======  ========  ======================================================
+.. table:: Results on the RTL at six lags
 
-The four-state run passes in the simulator in about 0.1 s.
+   =========================  ======  ========  ====================================================
+   Run                        Result  Time (s)  Figures
+   =========================  ======  ========  ====================================================
+   ``workload``               pass    0.56      cycles_per_period 2156
+   ``idle,partial``           pass    0.87      idle window 2.83 us (3000 cycles),
+                                                partial_cycles_per_period 2156
+   ``backpressure``           pass    0.48      cycles_per_period_l16 64, _l20 80, _l24 96
+   ``shortcodes``             pass    0.75
+   ``arith``                  pass    1.07
+   ``registers``              pass    1.38      cfg_request_to_ack_ns 50, cfg_request_to_idle_ns 70
+   ``taps``                   pass    0.46
+   ``framing,passthrough``    pass    0.23
+   ``resets``                 pass    6.04
+   ``control``                pass    0.50      stop_to_idle_ns 160
+   ``lastpass``               pass    0.33      channel_beats_held 11
+   ``rings``                  pass    0.39
+   Total                              13.1
+   =========================  ======  ========  ====================================================
 
-The checks were seen to fail on modified copies of the RTL, each made by one
-change and built in a scratch folder. The changes and the runs that failed are
-listed below.
+The four-state run passes on the same RTL.
 
-.. table:: Checks seen to fail
+8.2 Checks seen to fail
+-----------------------
+
+The checks of the six-lag runs were seen to fail on copies of the RTL of
+commit 3f1d30f, each made by one change and built in a scratch folder. The
+changes and the runs that failed are listed below.
+
+.. table:: Checks seen to fail at six lags
+
+   ============================================================  ==============================================
+   Change to the RTL                                             Runs that failed
+   ============================================================  ==============================================
+   Credit of three beats for every pass, the last pass too       ``lastpass`` (the exact-credit case at
+                                                                 L = 16 stalls at chip 94, not 96 to 98)
+   Bins at or beyond v written to the bin FIFO (R11)             all 12
+   CH_EN taken at every pass                                     ``control``
+   Ingest's rule 2 margin one word larger                        all 12
+   No wait for a free pass record                                ``rings`` (12 passes start, not 8 or 9)
+   Zero lanes replaced by a read of word L, with the ring        ``rings``: the assertion fails at 5,145 ns
+   access assertion below added to the top                       on word 96 of channel 2
+   ============================================================  ==============================================
+
+The ring access assertion (R13) was written for the top, where the ring
+ports of all eight SRAMs are at hand with the core reset:
+
+.. code-block:: systemverilog
+
+   always @(posedge clk_core) begin
+     if (rst_core) begin
+       ring_check_on <= 1'b1;
+     end
+     for (int c = 0; c < 8; c++) begin
+       if (ring_check_on && !rst_core && ram_write[c] && ram_read[c]) begin
+         assert (ram_write_addr[c] != ram_read_addr[c])
+         else $error("ingest word %0d of channel %0d read and written in one cycle",
+                     ram_write_addr[c], c);
+       end
+     end
+   end
+
+ring_check_on is a bit for the simulation alone that is set at the first core
+reset, because the state before it is undefined. With the assertion and
+without the change, all 12 runs pass. Without the assertion, the read of word
+L changes no bin, because the tiles still get zero lanes, and every run
+passes. The assertion is not part of the RTL yet (section 10.1).
+
+The changes below were made on the four-lag RTL and were not repeated at six
+lags.
+
+.. table:: Checks seen to fail at four lags
 
    ============================================================  ==============================================
    Change to the RTL                                             Runs that failed
@@ -330,80 +434,44 @@ listed below.
    (mutant 97)
    ============================================================  ==============================================
 
-Two changes were not caught. Without the guard that delays a new request while
-the synchronized acknowledge is high after rst_cfg_n, the first request
-starts one clk_cfg edge earlier. At the minimum cfg reset length, that
-acknowledge has already fallen when the request could complete, so the
-outcome at the ports does not change. The feeder's stage_pass register with a
-reset value of 1 (mutant 109) changes no port at all, as section 9.2 shows.
-
-9 Mutants
-=========
-
-9.1 Results
------------
+9 Mutants and coverage
+======================
 
 The sign-off command's mutant check changes one bit of an operator,
 condition, constant or register of the RTL, or removes a reset, and counts the
 mutant as caught when a run of the bench fails or hangs. It draws 30 mutants
 over all modules and 20 more in control logic, and replaces a drawn mutant
-that it proves to change no output. The check was run with lock, design,
-bench, coverage and mutants before and after the additions to the ``resets``
-and ``control`` runs. The draw depends on the text of each expression, so the
-mutant numbers are the same in both.
+that it proves to change no output. The figures below come from the check run
+with lock, design, bench, coverage and mutants on commit 5b16b33. A run on
+commit e56a0c8, with the RTL of commit c07764b, also caught 30 of 30 and 20 of
+20.
 
-.. table:: Mutant check
+.. table:: Mutant and coverage figures
 
-   =======  ====================================  ====================================
-   Draw     Before                                After
-   =======  ====================================  ====================================
-   all      29 of 30 caught (96.7 %)              30 of 30 caught (100 %)
-   control  18 of 20 caught (90 %), one more      19 of 20 caught (95 %), one more
-            replaced as proved equivalent         replaced as proved equivalent
-   =======  ====================================  ====================================
+   ========  ==================================================  ======
+   Check     Result                                              Bar
+   ========  ==================================================  ======
+   all       30 of 30 caught (100 %), one more replaced as       85 %
+             proved equivalent
+   control   20 of 20 caught (100 %), one more replaced as       70 %
+             proved equivalent
+   lines     795 of 795 (100 %)                                  90 %
+   branches  295 of 296 (99.7 %)                                 90 %
+   ========  ==================================================  ======
 
-The three mutants that survived before are listed below with the run that
-now catches each.
+The two mutants proved equivalent are 5 (``write_pointer == LAST_ENTRY``
+stuck at 0 in the bin FIFO of channel 0) and 92 (``occupancy == 2'd1`` stuck
+at 1 in the enable of ingest's first skid entry). The branch not reached is
+the test_mode arm of the reset synchronizer's bypass, because test_mode is
+held at 0. No mutant survived, so no run was added for the bars. The runs
+added at four lags for the survivors of that draw (the lone-pass reset sweep
+in ``resets`` and the lone pass in ``control``) are kept.
 
-.. table:: Former survivors
+10 Not covered and misses
+=========================
 
-   ======  ====================================  ===========  =============================================
-   Mutant  Change                                Run          How the run fails
-   ======  ====================================  ===========  =============================================
-   18      tile_rst_n[0] stuck at 1, so tile 0   ``resets``   A core reset 14 to 17 cycles after the beat
-           is never reset                                     that releases the lone pass leaves one to
-                                                              four of tile 0's bins in channel 0's bin
-                                                              FIFO. The channel 0 beats of the next run's
-                                                              output period 0 then differ from the model.
-   97      The term (pending && !current_valid)  ``control``  A pass record pushed while the merge is idle
-           of the enable of the collector's                   is loaded only when another pass starts. The
-           control clock gate stuck at 0                      lone pass's beats are still missing after
-                                                              3L + 200 cycles, and after RUN = 0 its held
-                                                              beat never leaves and BUSY stays set.
-   109     Reset value of the feeder's           none         Equivalent, see section 9.2. It remains a
-           stage_pass stuck at 1                              survivor in the report, because the sign-off
-                                                              command could not prove it within its time
-                                                              limit.
-   ======  ====================================  ===========  =============================================
-
-9.2 Equivalent mutant
----------------------
-
-Mutant 109 gives the feeder's stage_pass register a reset value of 1 instead
-of 0. stage_pass and sample_load are assigned in the same always block on the
-same gated clock, so every edge of that clock either resets both or loads
-both. sample_load can therefore be nonzero only after an edge without reset,
-and that edge also loaded stage_pass from pass_valid. The only reader
-of stage_pass is each tile's broadcast valid register, which takes
-sample_load[c] & stage_pass. While stage_pass holds its reset value,
-sample_load is 0 and the register takes 0 whatever that value is. The mutant
-thus changes no other register and no port in any cycle, with scan_en high
-as well, because the test enable opens the gate for both registers together.
-Before the first reset the two designs are identical. The mutant is recorded
-as equivalent, and no test can catch it.
-
-10 Not covered
-==============
+10.1 Not covered
+----------------
 
 The following are not checked by the testbench:
 
@@ -411,17 +479,58 @@ The following are not checked by the testbench:
   a FRAME_ERR clear in the cycle of a new frame error. Neither cycle can be
   hit from the ports with certainty; the outcomes of the neighbouring cycles
   are covered.
-- The exact cycle in which in_ready rises after a pass frees a word. in_ready
-  is checked to stay high while the ring has room and to fall under a long
-  output stall.
-- The throughput at L = 16, which the specification does not bound. It is
-  printed as a figure.
+- The ring access assertion (R13). The bench may not reach inside the
+  design, and the sign-off command's design check also rejects a checker bound
+  to the SRAM model. The assertion of section 8.2 must be placed in the RTL to
+  be active in every run. Until then only the bins show a fault of rule 1 or
+  2, and a read of word L in place of the zero lanes is not seen at all.
+- The exact cycle in which in_ready rises after the read that frees a word,
+  which lies inside the design. A copy of the bench with a probe bound to the
+  ring SRAMs, outside the project, found in_ready first sampled high at the
+  second edge after the edge that takes the freeing read in 17 of 47 waits of
+  ``rings`` and at the third edge in the other 30. The interface
+  specification (section 5.3) gives the second cycle after the read, so a
+  fixed number.
+- What one channel holds with out_ready low is 11 beats, the nine of its FIFO
+  and two more after it, where the block specification names only the output
+  register after the FIFO. The exact-credit cases therefore use the measured
+  figure and one channel. With eight channels only the stall levels of the
+  rule 2 runs and the bins are checked.
 - scan_en and test_mode, which are held at 0. The scan chains are checked by
   the scan shift simulation.
 - A random power-up state in the RTL runs. Verilator starts from zeros; the
-  gate-level runs of the sign-off command start from random states and all
-  ones. The ``resets`` run toggles the inputs before the first reset.
+  gate-level runs of the sign-off command start from random states
+  and all ones. The ``resets`` run toggles the inputs before the first reset.
 - In the four-state run, a clock gate whose enable is unknown during reset.
   A transition from 0 to unknown counts as a rising edge, so the flip-flops
   behind such a gate are reset in simulation. Only gates with an enable that
   is a known 0 during reset can show the fault there.
+
+10.2 Misses
+-----------
+
+``resets`` fails at ``+seed=2`` and at ``+period_ns=0.5``, in the sweep of
+rst_cfg_n over a register transfer. The register port is not changed at six
+lags, and the original bench on the four-lag RTL of commit 6319f07 fails in
+the same way once its master keeps cfg_write and cfg_addr through its own
+reset. The case is listed below.
+
+.. table:: Misses
+
+   ===============  ========================================  ===================================
+   Run              Case                                      Expected and got
+   ===============  ========================================  ===================================
+   ``resets``,      rst_cfg_n falls 8 clk_core cycles after   PHASE_STEP 0x00C3 or 0x3C5A
+   +seed=2          cfg_req rises for a write of 0x3C5A to    (interface specification, sections
+                    PHASE_STEP. The master drops cfg_req at   3.2 and 4.1); got 0x3210 at
+                    the next clk_cfg edge and drives new      132,708 ns, the low half of the
+                    fields, which by chance are a write to    master's data after its reset
+                    PHASE_STEP.
+   ``resets``,      The same, 9 cycles into a read            PHASE_STEP 0x00C3; got 0x8DE1 at
+   +period_ns=0.5                                             131,768 ns
+   ===============  ========================================  ===================================
+
+The port takes the fields one clk_cfg edge after it has seen cfg_req, while
+rst_cfg_n has not yet reached its flip-flops, so an interrupted request is
+carried out with whatever the master drives after its reset. The bench checks
+PHASE_STEP and CH_EN alone, so such a write to another register is not seen.
