@@ -319,8 +319,9 @@ At L = 128 the last pass needs the same word as pass 20, because both end
 their reads in word 127.
 
 While rule 2 holds a beat back, that beat waits in the skid buffer and
-in_ready is 0. in_ready rises again in the second cycle after the read that
-frees the word. No beat is ever dropped during a run.
+in_ready is 0. in_ready rises again in the second or third cycle after the
+read that frees the word, as seen by a probe of the ring SRAMs in the
+testbench's ``rings`` run. No beat is ever dropped during a run.
 
 6 Correlation
 =============
@@ -486,6 +487,10 @@ several period boundaries during one long stall of out_ready.
 
 The tile always delivers six bins a pass (section 13.2). Bins at or beyond
 v are discarded before they reach the FIFO.
+
+Behind the FIFOs the stream has an output register and a skid register, so
+with out_ready held at 0 one enabled channel can hold D + 2 = 11 beats inside
+the block before its passes stop.
 
 9 Tap store
 ===========
