@@ -98,6 +98,6 @@ workload = "test=workload"
 
 # Modelled bump sites on the M9 straps, 40 um apart for each net (specification,
 # power grid). Each bump is a 16 um pad, modelled as five points along the strap
-# that it lands on. Written by scripts/bump_sites.py --width 359.64 --height 144.72.
-sources.VDD = [["M9", 7.8, 24.36], ["M9", 7.8, 28.36], ["M9", 7.8, 32.36], ["M9", 7.8, 36.36], ["M9", 7.8, 40.36], ["M9", 47.8, 24.36], ["M9", 47.8, 28.36], ["M9", 47.8, 32.36], ["M9", 47.8, 36.36], ["M9", 47.8, 40.36], ["M9", 87.8, 24.36], ["M9", 87.8, 28.36], ["M9", 87.8, 32.36], ["M9", 87.8, 36.36], ["M9", 87.8, 40.36], ["M9", 127.8, 24.36], ["M9", 127.8, 28.36], ["M9", 127.8, 32.36], ["M9", 127.8, 36.36], ["M9", 127.8, 40.36], ["M9", 167.8, 24.36], ["M9", 167.8, 28.36], ["M9", 167.8, 32.36], ["M9", 167.8, 36.36], ["M9", 167.8, 40.36], ["M9", 207.8, 24.36], ["M9", 207.8, 28.36], ["M9", 207.8, 32.36], ["M9", 207.8, 36.36], ["M9", 207.8, 40.36], ["M9", 247.8, 24.36], ["M9", 247.8, 28.36], ["M9", 247.8, 32.36], ["M9", 247.8, 36.36], ["M9", 247.8, 40.36], ["M9", 287.8, 24.36], ["M9", 287.8, 28.36], ["M9", 287.8, 32.36], ["M9", 287.8, 36.36], ["M9", 287.8, 40.36], ["M9", 327.8, 24.36], ["M9", 327.8, 28.36], ["M9", 327.8, 32.36], ["M9", 327.8, 36.36], ["M9", 327.8, 40.36], ["M9", 7.8, 64.36], ["M9", 7.8, 68.36], ["M9", 7.8, 72.36], ["M9", 7.8, 76.36], ["M9", 7.8, 80.36], ["M9", 47.8, 64.36], ["M9", 47.8, 68.36], ["M9", 47.8, 72.36], ["M9", 47.8, 76.36], ["M9", 47.8, 80.36], ["M9", 87.8, 64.36], ["M9", 87.8, 68.36], ["M9", 87.8, 72.36], ["M9", 87.8, 76.36], ["M9", 87.8, 80.36], ["M9", 127.8, 64.36], ["M9", 127.8, 68.36], ["M9", 127.8, 72.36], ["M9", 127.8, 76.36], ["M9", 127.8, 80.36], ["M9", 167.8, 64.36], ["M9", 167.8, 68.36], ["M9", 167.8, 72.36], ["M9", 167.8, 76.36], ["M9", 167.8, 80.36], ["M9", 207.8, 64.36], ["M9", 207.8, 68.36], ["M9", 207.8, 72.36], ["M9", 207.8, 76.36], ["M9", 207.8, 80.36], ["M9", 247.8, 64.36], ["M9", 247.8, 68.36], ["M9", 247.8, 72.36], ["M9", 247.8, 76.36], ["M9", 247.8, 80.36], ["M9", 287.8, 64.36], ["M9", 287.8, 68.36], ["M9", 287.8, 72.36], ["M9", 287.8, 76.36], ["M9", 287.8, 80.36], ["M9", 327.8, 64.36], ["M9", 327.8, 68.36], ["M9", 327.8, 72.36], ["M9", 327.8, 76.36], ["M9", 327.8, 80.36], ["M9", 7.8, 104.36], ["M9", 7.8, 108.36], ["M9", 7.8, 112.36], ["M9", 7.8, 116.36], ["M9", 7.8, 120.36], ["M9", 47.8, 104.36], ["M9", 47.8, 108.36], ["M9", 47.8, 112.36], ["M9", 47.8, 116.36], ["M9", 47.8, 120.36], ["M9", 87.8, 104.36], ["M9", 87.8, 108.36], ["M9", 87.8, 112.36], ["M9", 87.8, 116.36], ["M9", 87.8, 120.36], ["M9", 127.8, 104.36], ["M9", 127.8, 108.36], ["M9", 127.8, 112.36], ["M9", 127.8, 116.36], ["M9", 127.8, 120.36], ["M9", 167.8, 104.36], ["M9", 167.8, 108.36], ["M9", 167.8, 112.36], ["M9", 167.8, 116.36], ["M9", 167.8, 120.36], ["M9", 207.8, 104.36], ["M9", 207.8, 108.36], ["M9", 207.8, 112.36], ["M9", 207.8, 116.36], ["M9", 207.8, 120.36], ["M9", 247.8, 104.36], ["M9", 247.8, 108.36], ["M9", 247.8, 112.36], ["M9", 247.8, 116.36], ["M9", 247.8, 120.36], ["M9", 287.8, 104.36], ["M9", 287.8, 108.36], ["M9", 287.8, 112.36], ["M9", 287.8, 116.36], ["M9", 287.8, 120.36], ["M9", 327.8, 104.36], ["M9", 327.8, 108.36], ["M9", 327.8, 112.36], ["M9", 327.8, 116.36], ["M9", 327.8, 120.36]]
-sources.VSS = [["M9", 25.0, 24.36], ["M9", 25.0, 28.36], ["M9", 25.0, 32.36], ["M9", 25.0, 36.36], ["M9", 25.0, 40.36], ["M9", 65.0, 24.36], ["M9", 65.0, 28.36], ["M9", 65.0, 32.36], ["M9", 65.0, 36.36], ["M9", 65.0, 40.36], ["M9", 105.0, 24.36], ["M9", 105.0, 28.36], ["M9", 105.0, 32.36], ["M9", 105.0, 36.36], ["M9", 105.0, 40.36], ["M9", 145.0, 24.36], ["M9", 145.0, 28.36], ["M9", 145.0, 32.36], ["M9", 145.0, 36.36], ["M9", 145.0, 40.36], ["M9", 185.0, 24.36], ["M9", 185.0, 28.36], ["M9", 185.0, 32.36], ["M9", 185.0, 36.36], ["M9", 185.0, 40.36], ["M9", 225.0, 24.36], ["M9", 225.0, 28.36], ["M9", 225.0, 32.36], ["M9", 225.0, 36.36], ["M9", 225.0, 40.36], ["M9", 265.0, 24.36], ["M9", 265.0, 28.36], ["M9", 265.0, 32.36], ["M9", 265.0, 36.36], ["M9", 265.0, 40.36], ["M9", 305.0, 24.36], ["M9", 305.0, 28.36], ["M9", 305.0, 32.36], ["M9", 305.0, 36.36], ["M9", 305.0, 40.36], ["M9", 345.0, 24.36], ["M9", 345.0, 28.36], ["M9", 345.0, 32.36], ["M9", 345.0, 36.36], ["M9", 345.0, 40.36], ["M9", 25.0, 64.36], ["M9", 25.0, 68.36], ["M9", 25.0, 72.36], ["M9", 25.0, 76.36], ["M9", 25.0, 80.36], ["M9", 65.0, 64.36], ["M9", 65.0, 68.36], ["M9", 65.0, 72.36], ["M9", 65.0, 76.36], ["M9", 65.0, 80.36], ["M9", 105.0, 64.36], ["M9", 105.0, 68.36], ["M9", 105.0, 72.36], ["M9", 105.0, 76.36], ["M9", 105.0, 80.36], ["M9", 145.0, 64.36], ["M9", 145.0, 68.36], ["M9", 145.0, 72.36], ["M9", 145.0, 76.36], ["M9", 145.0, 80.36], ["M9", 185.0, 64.36], ["M9", 185.0, 68.36], ["M9", 185.0, 72.36], ["M9", 185.0, 76.36], ["M9", 185.0, 80.36], ["M9", 225.0, 64.36], ["M9", 225.0, 68.36], ["M9", 225.0, 72.36], ["M9", 225.0, 76.36], ["M9", 225.0, 80.36], ["M9", 265.0, 64.36], ["M9", 265.0, 68.36], ["M9", 265.0, 72.36], ["M9", 265.0, 76.36], ["M9", 265.0, 80.36], ["M9", 305.0, 64.36], ["M9", 305.0, 68.36], ["M9", 305.0, 72.36], ["M9", 305.0, 76.36], ["M9", 305.0, 80.36], ["M9", 345.0, 64.36], ["M9", 345.0, 68.36], ["M9", 345.0, 72.36], ["M9", 345.0, 76.36], ["M9", 345.0, 80.36], ["M9", 25.0, 104.36], ["M9", 25.0, 108.36], ["M9", 25.0, 112.36], ["M9", 25.0, 116.36], ["M9", 25.0, 120.36], ["M9", 65.0, 104.36], ["M9", 65.0, 108.36], ["M9", 65.0, 112.36], ["M9", 65.0, 116.36], ["M9", 65.0, 120.36], ["M9", 105.0, 104.36], ["M9", 105.0, 108.36], ["M9", 105.0, 112.36], ["M9", 105.0, 116.36], ["M9", 105.0, 120.36], ["M9", 145.0, 104.36], ["M9", 145.0, 108.36], ["M9", 145.0, 112.36], ["M9", 145.0, 116.36], ["M9", 145.0, 120.36], ["M9", 185.0, 104.36], ["M9", 185.0, 108.36], ["M9", 185.0, 112.36], ["M9", 185.0, 116.36], ["M9", 185.0, 120.36], ["M9", 225.0, 104.36], ["M9", 225.0, 108.36], ["M9", 225.0, 112.36], ["M9", 225.0, 116.36], ["M9", 225.0, 120.36], ["M9", 265.0, 104.36], ["M9", 265.0, 108.36], ["M9", 265.0, 112.36], ["M9", 265.0, 116.36], ["M9", 265.0, 120.36], ["M9", 305.0, 104.36], ["M9", 305.0, 108.36], ["M9", 305.0, 112.36], ["M9", 305.0, 116.36], ["M9", 305.0, 120.36], ["M9", 345.0, 104.36], ["M9", 345.0, 108.36], ["M9", 345.0, 112.36], ["M9", 345.0, 116.36], ["M9", 345.0, 120.36]]
+# that it lands on. Written by scripts/bump_sites.py --width 359.64 --height 143.64.
+sources.VDD = [["M9", 7.8, 23.82], ["M9", 7.8, 27.82], ["M9", 7.8, 31.82], ["M9", 7.8, 35.82], ["M9", 7.8, 39.82], ["M9", 47.8, 23.82], ["M9", 47.8, 27.82], ["M9", 47.8, 31.82], ["M9", 47.8, 35.82], ["M9", 47.8, 39.82], ["M9", 87.8, 23.82], ["M9", 87.8, 27.82], ["M9", 87.8, 31.82], ["M9", 87.8, 35.82], ["M9", 87.8, 39.82], ["M9", 127.8, 23.82], ["M9", 127.8, 27.82], ["M9", 127.8, 31.82], ["M9", 127.8, 35.82], ["M9", 127.8, 39.82], ["M9", 167.8, 23.82], ["M9", 167.8, 27.82], ["M9", 167.8, 31.82], ["M9", 167.8, 35.82], ["M9", 167.8, 39.82], ["M9", 207.8, 23.82], ["M9", 207.8, 27.82], ["M9", 207.8, 31.82], ["M9", 207.8, 35.82], ["M9", 207.8, 39.82], ["M9", 247.8, 23.82], ["M9", 247.8, 27.82], ["M9", 247.8, 31.82], ["M9", 247.8, 35.82], ["M9", 247.8, 39.82], ["M9", 287.8, 23.82], ["M9", 287.8, 27.82], ["M9", 287.8, 31.82], ["M9", 287.8, 35.82], ["M9", 287.8, 39.82], ["M9", 327.8, 23.82], ["M9", 327.8, 27.82], ["M9", 327.8, 31.82], ["M9", 327.8, 35.82], ["M9", 327.8, 39.82], ["M9", 7.8, 63.82], ["M9", 7.8, 67.82], ["M9", 7.8, 71.82], ["M9", 7.8, 75.82], ["M9", 7.8, 79.82], ["M9", 47.8, 63.82], ["M9", 47.8, 67.82], ["M9", 47.8, 71.82], ["M9", 47.8, 75.82], ["M9", 47.8, 79.82], ["M9", 87.8, 63.82], ["M9", 87.8, 67.82], ["M9", 87.8, 71.82], ["M9", 87.8, 75.82], ["M9", 87.8, 79.82], ["M9", 127.8, 63.82], ["M9", 127.8, 67.82], ["M9", 127.8, 71.82], ["M9", 127.8, 75.82], ["M9", 127.8, 79.82], ["M9", 167.8, 63.82], ["M9", 167.8, 67.82], ["M9", 167.8, 71.82], ["M9", 167.8, 75.82], ["M9", 167.8, 79.82], ["M9", 207.8, 63.82], ["M9", 207.8, 67.82], ["M9", 207.8, 71.82], ["M9", 207.8, 75.82], ["M9", 207.8, 79.82], ["M9", 247.8, 63.82], ["M9", 247.8, 67.82], ["M9", 247.8, 71.82], ["M9", 247.8, 75.82], ["M9", 247.8, 79.82], ["M9", 287.8, 63.82], ["M9", 287.8, 67.82], ["M9", 287.8, 71.82], ["M9", 287.8, 75.82], ["M9", 287.8, 79.82], ["M9", 327.8, 63.82], ["M9", 327.8, 67.82], ["M9", 327.8, 71.82], ["M9", 327.8, 75.82], ["M9", 327.8, 79.82], ["M9", 7.8, 103.82], ["M9", 7.8, 107.82], ["M9", 7.8, 111.82], ["M9", 7.8, 115.82], ["M9", 7.8, 119.82], ["M9", 47.8, 103.82], ["M9", 47.8, 107.82], ["M9", 47.8, 111.82], ["M9", 47.8, 115.82], ["M9", 47.8, 119.82], ["M9", 87.8, 103.82], ["M9", 87.8, 107.82], ["M9", 87.8, 111.82], ["M9", 87.8, 115.82], ["M9", 87.8, 119.82], ["M9", 127.8, 103.82], ["M9", 127.8, 107.82], ["M9", 127.8, 111.82], ["M9", 127.8, 115.82], ["M9", 127.8, 119.82], ["M9", 167.8, 103.82], ["M9", 167.8, 107.82], ["M9", 167.8, 111.82], ["M9", 167.8, 115.82], ["M9", 167.8, 119.82], ["M9", 207.8, 103.82], ["M9", 207.8, 107.82], ["M9", 207.8, 111.82], ["M9", 207.8, 115.82], ["M9", 207.8, 119.82], ["M9", 247.8, 103.82], ["M9", 247.8, 107.82], ["M9", 247.8, 111.82], ["M9", 247.8, 115.82], ["M9", 247.8, 119.82], ["M9", 287.8, 103.82], ["M9", 287.8, 107.82], ["M9", 287.8, 111.82], ["M9", 287.8, 115.82], ["M9", 287.8, 119.82], ["M9", 327.8, 103.82], ["M9", 327.8, 107.82], ["M9", 327.8, 111.82], ["M9", 327.8, 115.82], ["M9", 327.8, 119.82]]
+sources.VSS = [["M9", 25.0, 23.82], ["M9", 25.0, 27.82], ["M9", 25.0, 31.82], ["M9", 25.0, 35.82], ["M9", 25.0, 39.82], ["M9", 65.0, 23.82], ["M9", 65.0, 27.82], ["M9", 65.0, 31.82], ["M9", 65.0, 35.82], ["M9", 65.0, 39.82], ["M9", 105.0, 23.82], ["M9", 105.0, 27.82], ["M9", 105.0, 31.82], ["M9", 105.0, 35.82], ["M9", 105.0, 39.82], ["M9", 145.0, 23.82], ["M9", 145.0, 27.82], ["M9", 145.0, 31.82], ["M9", 145.0, 35.82], ["M9", 145.0, 39.82], ["M9", 185.0, 23.82], ["M9", 185.0, 27.82], ["M9", 185.0, 31.82], ["M9", 185.0, 35.82], ["M9", 185.0, 39.82], ["M9", 225.0, 23.82], ["M9", 225.0, 27.82], ["M9", 225.0, 31.82], ["M9", 225.0, 35.82], ["M9", 225.0, 39.82], ["M9", 265.0, 23.82], ["M9", 265.0, 27.82], ["M9", 265.0, 31.82], ["M9", 265.0, 35.82], ["M9", 265.0, 39.82], ["M9", 305.0, 23.82], ["M9", 305.0, 27.82], ["M9", 305.0, 31.82], ["M9", 305.0, 35.82], ["M9", 305.0, 39.82], ["M9", 345.0, 23.82], ["M9", 345.0, 27.82], ["M9", 345.0, 31.82], ["M9", 345.0, 35.82], ["M9", 345.0, 39.82], ["M9", 25.0, 63.82], ["M9", 25.0, 67.82], ["M9", 25.0, 71.82], ["M9", 25.0, 75.82], ["M9", 25.0, 79.82], ["M9", 65.0, 63.82], ["M9", 65.0, 67.82], ["M9", 65.0, 71.82], ["M9", 65.0, 75.82], ["M9", 65.0, 79.82], ["M9", 105.0, 63.82], ["M9", 105.0, 67.82], ["M9", 105.0, 71.82], ["M9", 105.0, 75.82], ["M9", 105.0, 79.82], ["M9", 145.0, 63.82], ["M9", 145.0, 67.82], ["M9", 145.0, 71.82], ["M9", 145.0, 75.82], ["M9", 145.0, 79.82], ["M9", 185.0, 63.82], ["M9", 185.0, 67.82], ["M9", 185.0, 71.82], ["M9", 185.0, 75.82], ["M9", 185.0, 79.82], ["M9", 225.0, 63.82], ["M9", 225.0, 67.82], ["M9", 225.0, 71.82], ["M9", 225.0, 75.82], ["M9", 225.0, 79.82], ["M9", 265.0, 63.82], ["M9", 265.0, 67.82], ["M9", 265.0, 71.82], ["M9", 265.0, 75.82], ["M9", 265.0, 79.82], ["M9", 305.0, 63.82], ["M9", 305.0, 67.82], ["M9", 305.0, 71.82], ["M9", 305.0, 75.82], ["M9", 305.0, 79.82], ["M9", 345.0, 63.82], ["M9", 345.0, 67.82], ["M9", 345.0, 71.82], ["M9", 345.0, 75.82], ["M9", 345.0, 79.82], ["M9", 25.0, 103.82], ["M9", 25.0, 107.82], ["M9", 25.0, 111.82], ["M9", 25.0, 115.82], ["M9", 25.0, 119.82], ["M9", 65.0, 103.82], ["M9", 65.0, 107.82], ["M9", 65.0, 111.82], ["M9", 65.0, 115.82], ["M9", 65.0, 119.82], ["M9", 105.0, 103.82], ["M9", 105.0, 107.82], ["M9", 105.0, 111.82], ["M9", 105.0, 115.82], ["M9", 105.0, 119.82], ["M9", 145.0, 103.82], ["M9", 145.0, 107.82], ["M9", 145.0, 111.82], ["M9", 145.0, 115.82], ["M9", 145.0, 119.82], ["M9", 185.0, 103.82], ["M9", 185.0, 107.82], ["M9", 185.0, 111.82], ["M9", 185.0, 115.82], ["M9", 185.0, 119.82], ["M9", 225.0, 103.82], ["M9", 225.0, 107.82], ["M9", 225.0, 111.82], ["M9", 225.0, 115.82], ["M9", 225.0, 119.82], ["M9", 265.0, 103.82], ["M9", 265.0, 107.82], ["M9", 265.0, 111.82], ["M9", 265.0, 115.82], ["M9", 265.0, 119.82], ["M9", 305.0, 103.82], ["M9", 305.0, 107.82], ["M9", 305.0, 111.82], ["M9", 305.0, 115.82], ["M9", 305.0, 119.82], ["M9", 345.0, 103.82], ["M9", 345.0, 107.82], ["M9", 345.0, 111.82], ["M9", 345.0, 115.82], ["M9", 345.0, 119.82]]

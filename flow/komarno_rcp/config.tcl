@@ -16,7 +16,7 @@ set macro_libs [list \
 # between them, east end. South to north: the MX tile row, the spine, the R0 tile row.
 set site asap7sc7p5t
 set tile_sites 1440
-set tile_rows 198
+set tile_rows 196
 set west_end_sites 150
 set plain_channel_sites 150
 set middle_channel_sites 300

@@ -6,12 +6,13 @@ set macro_lefs {}
 set macro_libs {}
 
 # Floorplan
-# 1440 sites by 198 rows, 77.76 x 53.46 um: the scan-mapped area of the first synthesis at LAGS = 6
-# (2,221 um2) with the growth allowance below, at 58%, in the shape that gives the top about 2.5:1. At
-# LAGS = 4 the same rule gave 67.61 x 45.36 um, which routed at 58.2% (run R12).
+# 1440 sites by 196 rows, 77.76 x 52.92 um: the scan-mapped area of the first synthesis at LAGS = 6
+# (2,221 um2) with the growth allowance below, at 58%, in the shape that gives the top about 2.5:1. Run
+# R16 routed 198 rows at 57.5%, so two rows were taken off. At LAGS = 4 the same rule gave 67.61 x 45.36
+# um, which routed at 58.2% (run R12).
 set site asap7sc7p5t
 set core_sites 1440
-set core_rows 198
+set core_rows 196
 set util_final 58.0
 set tap_master TAPCELL_ASAP7_75t_R
 set core_margin {0 0 0 0}
