@@ -211,9 +211,10 @@ confirms the sum at the slow and fast corners.
 6 Floorplan
 ===========
 
-Sections 6.1 to 6.5 derive the sizes from the statement of work's cell
-counts, before the first synthesis. Section 6.6 gives the outlines as built
-and the runs that set them.
+Section 6.1 derives the tile outline from the six-lag netlist of run R14.
+Sections 6.2 to 6.5 give the top as built in run R17, whose layout is the
+source of every position below, and section 6.6 sets the outlines against
+the plan.
 
 6.1 Tile outline
 ----------------
@@ -221,38 +222,42 @@ and the runs that set them.
 The tile outline holds the scan-mapped cells, an allowance for the cells that
 layout adds, and the well taps at 58% utilization after routing. The scan
 flip-flops are swapped in after the floorplan, and an SDFHx1 is 0.073 um2
-larger than a DFFHQNx1 (0.3645 against 0.2916 um2). The allowance of 16% of
+larger than a DFFHQNx1 (0.3645 against 0.2916 um2). The allowance of 8% of
 the scan-mapped area covers the clock tree and its buffers, hold buffers, and
-the buffers and upsizing of timing repair. The derivation is shown below.
+the buffers and upsizing of timing repair. It is the 7.6% that layout added
+in run R7, rounded up. The derivation is shown below.
 
-.. table:: Tile area budget
+.. table:: Tile area budget at LAGS = 6
 
-   ==============================================  =========================================  ============
-   Item                                            Arithmetic                                 Area (um2)
-   ==============================================  =========================================  ============
-   Netlist estimate                                23,000 cells at about 0.080 um2            1,833
-   Scan swap                                       about 1,700 flip-flops x 0.073             124
-   Scan-mapped area                                1,833 + 124                                1,957
-   Routed cells                                    1,957 x 1.16                               2,270
-   Free area at 58%                                2,270 / 0.58                               3,914
-   Well taps                                       about 640 taps of 0.029 um2                19
-   Outline                                         3,914 + 19                                 3,933
-   ==============================================  =========================================  ============
+   ==============================  =======================================  ============
+   Item                            Arithmetic                               Area (um2)
+   ==============================  =======================================  ============
+   Netlist, run R14                13,519 cells                             2,047.6
+   Scan swap                       2,368 flip-flops x 0.073                 172.9
+   Scan-mapped area                2,047.6 + 172.9                          2,220.5
+   Routed cells                    2,220.5 x 1.08                           2,398.1
+   Free area at 58%                2,398.1 / 0.58                           4,134.7
+   Well taps                       about 690 taps of 0.029 um2              20.1
+   Outline needed                  4,134.7 + 20.1                           4,154.8
+   Outline of run R16              1,440 sites x 198 rows, 77.76 x 53.46    4,157.1
+   Outline of run R17              1,440 sites x 196 rows, 77.76 x 52.92    4,115.1
+   ==============================  =======================================  ============
 
-The flip-flop count is about 100 at the edge, 60 for the phase and shift and
-their copy, 210 in the window and operands, 510 in the products, 140 in the
-adder tree, 420 in the accumulators and the unload stage, and 250 in the
-scaler, rotator and output, about 1,700 in all. The tile height is 182 rows of
-0.27 um, 49.14 um, chosen so that two rows of tiles and the spine of section
-6.2 give the top its height of about 140 um. The width is 3,933 / 49.14 =
-80.03 um, or 1,482 sites of 0.054 um. The tile is therefore 80.03 x 49.14 um,
-with no margin between core and outline.
+With rows of 0.27 um and sites of 0.054 um, 198 rows (53.46 um) give a width
+of 4,154.8 / 53.46 = 77.72 um, which rounds up to 1,440 sites. Run R16
+routed that outline with 2,378.4 um2 of cells at 57.49% of the core less the
+taps (own measurement). Layout had added 7.1% to the scan-mapped area, less
+than the allowance, so run R17 takes two rows off. On 196 rows the core less
+the taps is 4,095.0 um2, and the routed tile of R17 holds 2,372.5 um2 of
+cells, 57.9% (count of the routed DEF; the own measurement of R17 is not yet
+in). The core fills the outline with no margin.
 
-The tile's pins all lie on the edge that faces the spine, in its middle
-63.3 um (80.03 - 2 x 8.36), over the column logic between the two ring SRAMs
-below or above it. The tile has 172 pins, fd_offset included. At one pin
-every sixth M5 track (0.288 um) they take 49.5 um. clk_core enters at the
-middle of the edge.
+The tile has 172 pins, fd_offset included, all on M5 on the edge that faces
+the spine. The pin placer spreads them from x = 2.03 to 75.37 um of the
+77.76 um edge, at least two M5 tracks (0.096 um) apart. Of these, 171 lie
+between 2.03 and 65.48 um, and test_mode stands alone at 75.37 um. clk_core
+enters at the middle of the edge (x = 38.89 um) and fd_offset at x = 49.26 um
+(run R17).
 
 6.2 Top outline
 ---------------
@@ -260,92 +265,136 @@ middle of the edge.
 The top has two rows of four tiles with a spine between them, as listed below
 from south to north.
 
-.. table:: Top outline, south to north
+.. table:: Top outline, south to north, run R17
 
-   ==============  =====  ==========  ====================================================================
-   Band            Rows   Height      Content
-   ==============  =====  ==========  ====================================================================
-   South margin    7      1.89 um     Buffers of the south edge's ports
-   South row       182    49.14 um    Tiles 4 to 7, placed MX
-   Spine           141    38.07 um    Top logic and the eight ring SRAMs
-   North row       182    49.14 um    Tiles 0 to 3, placed R0
-   North margin    7      1.89 um     Buffers of the north edge's ports
-   Total           519    140.13 um
-   ==============  =====  ==========  ====================================================================
+   ==============  =====  ==========  ===============  ==================================================
+   Band            Rows   Height      y (um)           Content
+   ==============  =====  ==========  ===============  ==================================================
+   South row       196    52.92 um    0 to 52.92       Tiles 4 to 7, placed MX, tap SRAM 1
+   Spine           140    37.80 um    52.92 to 90.72   Top logic and the eight ring SRAMs
+   North row       196    52.92 um    90.72 to 143.64  Tiles 0 to 3, placed R0, tap SRAM 0, bus on M6
+   Total           532    143.64 um
+   ==============  =====  ==========  ===============  ==================================================
 
 Tile n and tile n+4 share column n, counted from the west, and every tile's
-pin edge faces the spine. The spine holds the 33.6 um ring SRAMs upright
-with at least eight rows (2.16 um) above and below them, 33.6 + 2 x 2.16 =
-37.92 um, which rounds up to 141 rows. Its height is set by the SRAMs and by
-the tracks of section 6.4, not by area. The top's own logic (16,000 cells at
-the same 0.080 um2, about 1,300 um2) fills about 12% of the spine's free
-area, 354.5 x 38.07 - 8 x 8.36 x 33.6 = 11,249 um2.
+pin edge faces the spine. The spine holds the 33.6 um ring SRAMs upright with
+2.18 um below and 2.02 um above them, which hold the SRAMs' clock
+buffers and the wires along their short edges. Its height is set by the
+SRAMs and by the tracks of section 6.4, not by area. The widths from west to
+east are listed below.
 
-The widths from west to east are listed below.
+.. table:: Top outline, west to east, run R17
 
-.. table:: Top outline, west to east
+   ==============  =====  =========  ================  ================================================
+   Band            Sites  Width      x (um)            Content
+   ==============  =====  =========  ================  ================================================
+   West end        150    8.10 um    0 to 8.10         First bus stage, its port and hold buffers
+   Column 0        1,440  77.76 um   8.10 to 85.86     Tiles 0 and 4, ring SRAMs 0 and 4, ingest
+   Plain channel   150    8.10 um    85.86 to 93.96    Bus repeaters, hold buffers
+   Column 1        1,440  77.76 um   93.96 to 171.72   Tiles 1 and 5, ring SRAMs 1 and 5
+   Middle channel  300    16.20 um   171.72 to 187.92  Tap SRAMs, register port, reset synchronizers
+   Column 2        1,440  77.76 um   187.92 to 265.68  Tiles 2 and 6, ring SRAMs 2 and 6
+   Plain channel   150    8.10 um    265.68 to 273.78  Bus repeaters, hold buffers
+   Column 3        1,440  77.76 um   273.78 to 351.54  Tiles 3 and 7, ring SRAMs 3 and 7
+   East end        150    8.10 um    351.54 to 359.64  Second bus stage, its port and hold buffers
+   Total           6,660  359.64 um
+   ==============  =====  =========  ================  ================================================
 
-   ==============  ========  ================  ================================================
-   Band            Width     x (um)            Content
-   ==============  ========  ================  ================================================
-   West margin     4.0 um    0 to 4.0          First bus stage in the north row, port buffers
-   Column 0        80.03 um  4.0 to 84.03      Tiles 0 and 4, ring SRAMs 0 and 4, ingest
-   Plain channel   5.0 um    84.03 to 89.03    Bus repeaters, taps
-   Column 1        80.03 um  89.03 to 169.06   Tiles 1 and 5, ring SRAMs 1 and 5
-   Middle channel  16.4 um   169.06 to 185.46  Tap SRAMs, feeder and register file in the spine
-   Column 2        80.03 um  185.46 to 265.49  Tiles 2 and 6, ring SRAMs 2 and 6
-   Plain channel   5.0 um    265.49 to 270.49  Bus repeaters, taps
-   Column 3        80.03 um  270.49 to 350.52  Tiles 3 and 7, ring SRAMs 3 and 7, collector
-   East margin     4.0 um    350.52 to 354.52  Second bus stage in the north row, port buffers
-   ==============  ========  ================  ================================================
+The outline is 6,660 sites by 532 rows, 359.64 x 143.64 um, an aspect ratio
+of 2.50 with the long side west to east. The widths follow from what each
+band must hold.
 
-The outline is 354.5 x 140.1 um, an aspect ratio of 2.53 with the long side
-west to east. The widths follow from what each band must hold.
+- **The ends** of 8.1 um hold a bus stage of 257 scan flip-flops with its
+  port, hold and clock buffers, in the north row and the spine.
+- **The plain channels** of 8.1 um hold the bus repeaters and hold buffers.
+  No plain channel is wider than the specification's 12 um.
+- **The middle channel** of 16.2 um holds in each tile row a tap SRAM
+  (8.36 um), its 1.08 um halo from column 2, and a 6.75 um strip on its west
+  side for the tap store's logic, its hold buffers and the bus repeaters.
 
-- **Margins** of 4.0 um hold a bus stage of 257 scan flip-flops (94 um2) and
-  the buffers of its 257 ports (19 um2) in 4.0 x 49.14 = 197 um2, at 57%.
-- **Plain channels** of 5.0 um keep 1 um from each tile and leave 3 um of
-  rows. In the north row these hold the bus's 257 repeaters (BUFx4, 26 um2)
-  at 18% of the rows. The rows are narrower than 14 um, so the floorplan
-  script places their well taps itself. No plain channel is wider than the
-  specification's 12 um.
-- **The middle channel** holds in each row a tap SRAM (8.36 um), a 6 um
-  strip at its pin edge for the tap store's logic, its hold buffers and the
-  bus repeaters, and 1 um of clearance from each tile. That is
-  8.36 + 6 + 2 = 16.36 um, rounded to 16.4 um.
+The top's own logic has 16,651 cells after synthesis (3,112.9 um2) and 34,774
+cells of 5,468.8 um2 once placed, with the clock tree and the repair buffers
+(run R17). That is 35% of the 15,587.3 um2 of core that the macros and taps
+leave.
 
 6.3 Macros
 ----------
 
-In each column the two ring SRAMs stand upright in the spine at the two ends
-of the column, centred in the spine's height. The west one is mirrored (MY)
-and serves the north tile, the east one is R0 and serves the south tile, so
-both pin edges face the 63.3 um of column logic between them. That logic
-holds the column's copies of the ring addresses, the write fan-out, the two
-tiles' broadcast registers and the SRAMs' hold buffers. The ingest stands in
-column 0 next to the west edge, and the collector in column 3 next to the
-east edge.
+The tiles and SRAMs stand as listed below, by the lower left corner of each
+in run R17.
 
-The two tap SRAMs stand in the middle channel against the spine, at the
-channel's east side, the north one R0 and the south one MX. Both pin edges
-face the 6 um strip on their west. The feeder, the oscillator, the register
-file and the reset synchronizers sit in the spine at the middle channel,
-which is the root of the broadcast.
+.. table:: Macro positions, run R17
+
+   ======  ================  ==========  ================  ==========  ================  ==========
+   Column  Tiles             x (um)      West ring SRAM    x (um)      East ring SRAM    x (um)
+   ======  ================  ==========  ================  ==========  ================  ==========
+   0       u_tile0, u_tile4  8.112       u_ingest_ram0     8.154       u_ingest_ram4     77.490
+   1       u_tile1, u_tile5  93.984      u_ingest_ram1     94.122      u_ingest_ram5     163.080
+   2       u_tile2, u_tile6  187.920     u_ingest_ram2     187.920     u_ingest_ram6     257.256
+   3       u_tile3, u_tile7  273.792     u_ingest_ram3     273.834     u_ingest_ram7     343.170
+   ======  ================  ==========  ================  ==========  ================  ==========
+
+The north tiles stand R0 at y = 90.72 um and the south tiles MX at y = 0.
+The macro placer moves each tile by less than a track onto the M5 tracks
+(tiles 0, 1 and 3 by 12 to 24 nm), so that the tiles' pins stand on them.
+Every ring SRAM stands upright at y = 55.104 um. The west one is mirrored
+(MY) and serves the north tile, the east one is R0 and serves the south tile, and both pin edges face the column
+logic between them. That logic holds the column's copies of the ring
+addresses, the write fan-out, the two tiles' broadcast registers and the
+SRAMs' hold buffers.
+
+The ring SRAMs' M4 pins are reached cleanly only where an M5 track lies a
+few nanometres beyond their pin edge. Each ring SRAM is moved toward its
+logic by whole sites, at most seven, until the nearest M5 track outside its
+pin edge is 4 to 12 nm away. In R17 that took 0 to 5 sites. Without this,
+three SRAMs of the LAGS = 4 outline left about 700 spacing violations at
+their pins (run R12).
+
+Both tap SRAMs are placed R0 at x = 178.470 um in the middle channel, against
+the spine and 1.08 um from it. Bank 0 stands in the north row at
+y = 91.824 um and bank 1 in the south row at y = 9.744 um. Both pin edges face
+the 6.75 um strip on their west side.
+
+The logic of the top is placed freely, apart from the fences below. In run
+R17 it stands as follows.
+
+- The ingest stands in the spine of column 0 (89% of its cells).
+- The feeder's own registers, the oscillator included, stand in the spine of
+  columns 0 and 1 on either side of the west plain channel, at x = 56 to
+  134 um. Each tile's broadcast registers stand in its column.
+- The collector's bin FIFOs (4,856 cells) spread through the spine of
+  columns 1 to 3 (77% of their cells) and the middle channel. Its pass
+  records and credits stand in column 0 beside the feeder, and its skid and
+  output registers in columns 2 and 3 (x = 201 to 321 um). The picture in
+  ``runs/komarno_rcp_blocks.png``, drawn from the layout of run R12, shows
+  the same spread.
+- The register file stands in the spine of column 1 and in the middle
+  channel. The register port and the reset synchronizers stand in the
+  middle channel of the north row, beside their pins. The tap store stands
+  beside its SRAMs.
+
+The bus stages are fenced at the west and east ends during global placement
+only. The legalizer keeps every cell outside a fence's group out of the
+fence, so the port, hold and clock buffers of the stage flip-flops would be
+pushed into the spine, and the fences are removed once global placement has
+placed the flip-flops (run R12).
 
 6.4 Spine tracks
 ----------------
 
-M5 and M7 run north to south, and the SRAMs block M1 to M4 over 33.6 um of
-the spine's 38.07 um. A wire that crosses a column of the spine from west to
-east therefore uses M6. The table below counts the wires that cross each
-cut between tile columns. Cut A lies in the west plain channel, cut B on
-either side of the feeder in the middle channel, and cut C in the east plain
-channel. The counts assume the layout rules of this section.
+M5 and M7 run north to south, and the ring SRAMs block M1 to M4 over 33.6 um
+of the spine's 37.8 um. A wire that crosses a column of the spine from west
+to east therefore uses M6. The table below counts the wires that cross each
+cut between tile columns at LAGS = 6. Cut A lies in the west plain channel,
+cut B on either side of the middle channel, and cut C in the east plain
+channel. The counts assume the layout rules below, which take the feeder to
+the middle channel and the collector to column 3.
 
 - Each tile's broadcast registers stand in its column. Their sample word comes
   from the SRAM below or above the tile and never crosses a cut. The shared
-  fields (32 taps, 26 bits of phase, 4 of shift and 4 stage flags, 66 wires)
-  cross each cut once, and each tile adds one enable.
+  fields (32 taps, 26 bits of phase, 4 of shift and 5 stage flags, 67 wires)
+  cross each cut once, and each tile adds one enable. The stage flags carry
+  the pass's lane offset and zero-lane flag since LAGS = 6.
 - The ring write data is one 16-bit sample per channel repeated in four
   lanes, and the mask is one lane in four. The write pins of a pair,
   2 x (64 data + 64 mask + 7 address + 1 enable) = 272, are therefore
@@ -353,128 +402,160 @@ channel. The counts assume the layout rules of this section.
   4 lane, 7 address and 1 enable wires.
 - The read address (7 wires) is shared, with one read enable for each SRAM.
 
-.. table:: Wires across the spine cuts
+.. table:: Wires across the spine cuts at LAGS = 6
 
    ============================================  =====  ===========  ===========  =====
    Group                                         Cut A  Cut B, west  Cut B, east  Cut C
    ============================================  =====  ===========  ===========  =====
    Pass-through bus, 256 data and valid          257    257          257          257
-   Broadcast, shared fields                      66     66           66           66
+   Broadcast, shared fields                      67     67           67           67
    Broadcast, tile enables beyond the cut        2      4            4            2
    Bins going east, 33 a tile                    66     132          132          198
    Ring writes, 32 a pair beyond the cut and 12  108    76           76           44
    Ring read address and enables                 9      11           11           9
    Ingest to run control and feeder              18     18           0            0
-   Feeder and collector                          0      0            20           20
+   Feeder and collector                          0      0            24           24
    Tile resets, scan_en, test_mode               4      6            6            4
-   Total with the bus                            530    570          572          600
-   Total without the bus                         273    313          315          343
+   Total with the bus                            531    571          577          605
+   Total without the bus                         274    314          320          348
    ============================================  =====  ===========  ===========  =====
 
 The ingest group is the ring's progress each way (6 and 1 wires), the code
 length (8), start, running and the frame error. The feeder and collector
-exchange the pass start, its channel mask and last-of-period mark, the stop,
-eight credits and the drained flag. The counts are those of LAGS = 4 (to be
-derived again at LAGS = 6). At LAGS = 6 the shared fields are 67 wires,
-because the stage flags now carry the pass's lane offset and zero-lane flag
-in place of the priming flag, and the feeder and collector exchange 24
-wires, which add the beats of the starting pass and of the next pass.
+exchange the pass start, its channel mask, its last-of-period mark and its
+beats (2), the beats of the next pass (2), the stop, eight credits and the
+drained flag.
 
 The M6 pitch in the kit's technology LEF is 0.064 um, so the spine has
-38.07 / 0.064 = 594 M6 tracks. A routing allowance of 25% is kept for the via
+37.8 / 0.064 = 590 M6 tracks. A routing allowance of 25% is kept for the via
 stacks of the power grid that cross M6, the clock trunk and the router's
-margin, which leaves 445 usable tracks. With the bus the cuts need 530 to 600 wires, up to
-155 over. Without it they need at most 343, 77% of the usable tracks. If
-each tile's whole bundle of 130 wires (samples included) were registered at
-the feeder instead, cut B would carry four bundles, 520 wires, for the
-broadcast alone.
+margin, which leaves 442 usable tracks. With the bus the cuts need 531 to
+605 wires, up to 163 over. Without it they need at most 348 (cut C), 79% of
+the usable tracks. If each tile's whole bundle of 131 wires (samples
+included) were registered at the feeder instead, cut B would carry four
+bundles, 524 wires, for the broadcast alone.
 
 The bus therefore runs on M6 over the north tile row, which the tiles leave
-free above M5. That row has 49.14 / 0.064 = 767 M6 tracks, 575 after the same
-allowance, and the bus takes 257 of them (45%). Its pins lie on the west and
-east edges within the north row's height. The first stage stands in the west
-margin and the second in the east margin. Repeaters stand in both plain
-channels and in the middle channel's strip, so no unrepeated segment is
-longer than a tile and a channel, 80.03 + 16.4 = 96.4 um.
+free above M5. That row has 52.92 / 0.064 = 826 M6 tracks, 620 after the
+same allowance, and the bus takes 257 of them (41%). Its pins lie on the
+west and east edges within the north row's height. The first stage stands in
+the west end and the second in the east end, and repeaters stand in both
+plain channels and in the middle channel.
+
+The routed top of run R17 was read at the ring SRAMs on either side of each
+cut, where nothing below M6 crosses the spine. The table below counts the
+nets with an M6 wire across the spine there and across the north row above.
+
+.. table:: M6 nets across the cuts, run R17
+
+   =====================  ==========  ====================  ==========  ====================
+   Read at                Spine, all  Spine, of them bus    North row   North row, of them
+                                      nets                  all         bus nets
+   =====================  ==========  ====================  ==========  ====================
+   Cut A, u_ingest_ram4   367         72                    179         147
+   Cut A, u_ingest_ram1   381         54                    232         164
+   Cut B, u_ingest_ram5   376         50                    247         173
+   Cut B, u_ingest_ram2   380         53                    177         171
+   Cut C, u_ingest_ram6   365         55                    186         172
+   Cut C, u_ingest_ram3   365         52                    179         173
+   =====================  ==========  ====================  ==========  ====================
+
+The router takes 50 to 72 bus nets through the spine, where 1,259 of the
+bus's repeaters stand, so the spine's M6 carries 365 to 381 nets, 83% to 86%
+of its usable tracks and more than the 274 to 348 counted above. Global
+route used the reserve on 53 M6 edges and left none short of tracks, and
+detailed route ended with no violation (run R17).
+
+Between its two stages the bus has 3,221 nets in run R17. The plan holds
+every unrepeated segment to a tile and a channel, 77.76 + 16.2 = 93.96 um.
+In R17 the longest segment is 101.1 um routed (bit 19, from x = 173.3 um in
+the middle channel to x = 272.2 um in the east plain channel), and 11 nets
+exceed 93.96 um, because the repeaters stand anywhere across a channel's
+width. No segment spans more than one tile column, which bounds a segment
+at 77.76 + 8.1 + 16.2 = 102.06 um. The bus keeps +126.8 ps of setup slack
+at SS, read on the routed and extracted top of R17 in a separate timing
+session.
+
+The broadcast's reach, from the register that launches a shared field to
+the farthest tile's register that captures it, is listed below for run R17.
+The plan placed the feeder at the middle channel, from which no column's
+registers lie more than about 170 um away. As built, the feeder's registers
+stand around the west plain channel, so the phase and stage flags reach
+across three columns to tile 7. The slacks come from the same timing session
+as the bus's, and each worst path starts at a flip-flop.
+
+.. table:: Broadcast reach, run R17
+
+   ==============================  ======================  ========  ==========
+   Field                           Launched at x (um)      Reach     Setup, SS
+   ==============================  ======================  ========  ==========
+   Taps, 32 wires                  174.7, tap store        188.2 um  +268.7 ps
+   Phase, 26 wires                 56.0 to 74.1, feeder    242.2 um  +152.3 ps
+   Shift, 4 wires                  120.8 to 122.7, feeder  184.1 um  +265.6 ps
+   Stage flags and enables         70.4 to 90.5, feeder    268.8 um  +125.7 ps
+   ==============================  ======================  ========  ==========
+
+Reach is the sum of the x and y distances between the two registers. The
+stage flags' worst path runs from the zero-lane flag to tile 7's sample
+registers.
 
 6.5 Pins
 --------
 
-The pins are placed by side as listed below. The spans are those of the
-as-built outline of section 6.6 (run R12).
+The pins of the top are placed by side as listed below. The spans are those
+of the routed pins of run R17, in um from the south-west corner.
 
-.. table:: Top-level pin sides
+.. table:: Top-level pins, run R17
 
-   =====================  =====  ===================================  ======  =====================================
-   Interface              Edge   Span                                 Pins    Layer
-   =====================  =====  ===================================  ======  =====================================
-   Ingest                 west   spine, y 45.36 to 83.16              131     M4, M6
-   Pass-through in        west   north row, y 83.16 to 128.52         257     M4, M6
-   Output stream          east   spine, y 45.36 to 83.16              67      M4, M6
-   Pass-through out       east   north row, y 83.16 to 128.52         257     M4, M6
-   Register port          north  middle channel, x 151.42 to 167.62   75      M5, M7
-   Clocks and resets      north  middle channel, at its centre        4       M7
-   Tile scan chains       south  under the tiles' columns             32      M7
-   Top scan chains, test  south  middle channel                       10      M5
-   =====================  =====  ===================================  ======  =====================================
+   =====================  =====  ============================================  ====  ==========
+   Interface              Edge   Span                                          Pins  Layers
+   =====================  =====  ============================================  ====  ==========
+   Ingest                 west   spine, y 65.92 to 79.07                       131   M4, M6
+   Pass-through in        west   north row, y 90.78 to 138.59                  257   M4, M6
+   Output stream          east   spine, y 65.23 to 70.33                       67    M4, M6
+   Pass-through out       east   north row, y 90.78 to 138.59                  257   M4, M6
+   Register port          north  middle channel, x 171.80 to 176.85            75    M5, M7
+   Clocks and resets      north  middle channel, x 177.81 to 181.84            4     M7
+   Tile scan chains       south  under the tile columns, x 43.47 to 316.18     32    M7
+   Top scan chains, test  south  middle channel, x 171.86 to 187.74            10    M5, M7
+   =====================  =====  ============================================  ====  ==========
 
-The 79 north pins take 5.2 um of the middle channel's 16.2 um on two layers.
-The 257 bus pins on two layers take 40.2 um of the north row's 45.36 um. Each
-tile's four scan chain pins lie under its column on M7, which the tiles leave
-free above their M5, and the top's own chains, scan_en and test_mode lie
-under the middle channel. The pin placer finds no slot on an edge that a
-macro covers, so the tile chain pins stand at fixed places one micron apart.
+The top has 833 signal pins. The 79 north
+pins take 10.0 um of the middle channel's 16.2 um on two layers, and clk_core
+enters at x = 178.83 um. The 257 bus pins on two layers take 47.8 um of the
+north row's 52.92 um. Each tile's four scan chain pins lie under its column
+on M7, which the tiles leave free above their M5, one micron apart about the
+column's middle. The pin placer finds no slot on an edge that a macro
+covers, so these pins stand at fixed places. The top's own chains, scan_en
+and test_mode lie under the middle channel.
 
 6.6 Outlines as built
 ---------------------
 
-The first synthesis at LAGS = 4 gave 10,118 cells and 1,517 um2 in the tile,
-far below the estimate of 6.1, and the layout added less than its
-allowance. The tile outline was therefore sized twice from measured area,
-and the bands of the top follow from it. The table below lists the
-as-built sizes of the LAGS = 4 netlist against the plan. The tile at
-LAGS = 6 is larger, so these outlines no longer hold (to be derived again at
-LAGS = 6).
+The table below sets the outlines of run R17 against the plan, which was
+sized from the statement of work's estimate of 23,000 cells a tile before
+the first synthesis.
 
-.. table:: Outlines as built
+.. table:: Outlines against the plan
 
-   ==================  ==================  =====================================  ===========================================
-   Item                Plan                As built                               Reason
-   ==================  ==================  =====================================  ===========================================
-   Tile                80.03 x 49.14 um    67.61 x 45.36 um, 1,252 x 168 rows     routed cells of run R7 (1,770 um2) at 58%
-   West and east end   4.0 um              8.1 um, 150 sites                      bus stage with its port and hold buffers
-   Plain channels      5.0 um              8.1 um, 150 sites                      bus repeaters and hold buffers, under 12 um
-   Middle channel      16.4 um             16.2 um, 300 sites                     tap SRAM and its 6 um strip
-   Spine               141 rows, 38.07 um  140 rows, 37.8 um                      ring SRAMs and 4.2 um of rows
-   North, south margin 7 rows each         none                                   ports buffered inside the rows
-   Top                 354.5 x 140.1 um    319.03 x 128.52 um, ratio 2.48         sum of the bands
-   ==================  ==================  =====================================  ===========================================
+   =======================  ==================  =====================================  ============================================
+   Item                     Plan                As built, run R17                      Reason
+   =======================  ==================  =====================================  ============================================
+   Tile                     80.03 x 49.14 um    77.76 x 52.92 um, 1,440 x 196 rows     six-lag netlist at 58% (section 6.1)
+   West and east end        4.0 um              8.1 um, 150 sites                      bus stage with its port and hold buffers
+   Plain channels           5.0 um              8.1 um, 150 sites                      bus repeaters and hold buffers, under 12 um
+   Middle channel           16.4 um             16.2 um, 300 sites                     tap SRAM, its halo and a 6.75 um strip
+   Spine                    141 rows, 38.07 um  140 rows, 37.8 um                      ring SRAMs and 4.2 um of rows
+   North and south margins  7 rows each         none                                   ports buffered inside the rows
+   Top                      354.5 x 140.1 um    359.64 x 143.64 um, ratio 2.50         sum of the bands
+   =======================  ==================  =====================================  ============================================
 
-The first routed tile, 70.09 x 46.98 um, kept 16% of its scan-mapped area
-for growth and routed at 54% (run R7). The layout had added 7.6%, so the
-outline now keeps 8% and routes at 58% (run R12). The north row then holds
-45.36 / 0.064 = 708 M6 tracks, 531 after the allowance of section 6.4, of
-which the bus takes 48%. The spine holds 590, or 442 usable, and the widest
-cut without the bus needs 343 of them (78%).
-
-The spine's 140 rows leave 8 rows (2.16 um) below the ring SRAMs and 7.5
-rows (2.04 um) above them, which hold the SRAMs' clock buffers and the wires
-along their short edges. The tap SRAM keeps its 1.08 um halo from column 2,
-and the strip on its west side is 6.75 um wide. The macro placer moves each
-tile by less than a track onto the M5 tracks, tile 0 to x = 8.112 um and
-tile 3 to x = 243.360 um, so that the tiles' pins stand on them.
-
-The ring SRAMs' M4 pins are reached cleanly only where an M5 track lies a
-few nanometres beyond their pin edge. Each ring SRAM is moved toward its
-logic by whole sites, at most seven, until the nearest M5 track outside its
-pin edge is 4 to 12 nm away. Without this, three SRAMs of the as-built
-outline left about 700 spacing violations at their pins (run R12).
-
-The bus stages are fenced at the west and east ends during global placement
-only. The legalizer keeps every cell outside a fence's group out of the
-fence, so the port, hold and clock buffers of the stage flip-flops would be
-pushed into the spine, and the fences are removed once global placement has
-placed the flip-flops (run R12).
+At LAGS = 4 the tile was sized twice from measured area. The first routed
+tile, 70.09 x 46.98 um, kept 16% for growth and routed at 54% (run R7), so
+the allowance became 8%, and the tile of 67.61 x 45.36 um in a top of
+319.03 x 128.52 um routed at 58.2% and was signed off (run R12). The
+six-lag tile of run R16, 77.76 x 53.46 um, routed at 57.49%, and run R17
+takes it to 196 rows.
 
 7 Power grid
 ============
