@@ -25,15 +25,18 @@ specification and is not repeated here. Its sections 5 to 10 define the ring,
 the arithmetic, the phase, the output order and the run control, and section
 13 the tile's ports.
 
-The sizing parameter ``LAGS`` sets the range lags of each tile, and
-LAGS = 6 is the only value that is built and verified. The sizing rule takes
-the accepted value whose tile lies nearest the statement of work's estimate
-of 23,000 cells, and run R1 gives 13,718 cells at LAGS = 6 against 10,118 at
-LAGS = 4. A pass computes six bins of every enabled channel. It reads two
-words of each channel's ring to prime the tile's window and then one word in
-each of its 3L/4 cycles, so a 128-chip period takes 22 passes of 98 cycles,
-or 2,156 cycles, within the goal of 3,072. The window, the read order and the
-ring rules are specified for LAGS = 6 only.
+The sizing parameter ``LAGS`` sets the range lags of each tile, and LAGS = 6
+is the only value that is built and verified. The sizing rule takes the
+accepted value whose tile lies nearest the statement of work's estimate of
+23,000 cells. The measured counts are the planned size. The tile has 13,519
+cells and 2,368 registers after synthesis (run R14), and the top has 16,651
+cells and 7,737 registers of its own (run R17), against the statement's
+estimates of 23,000 cells a tile and 16,000 in the top. No logic is added to
+reach the estimates. A pass computes six bins of every enabled channel. It
+reads two words of each channel's ring to prime the tile's window and then one
+word in each of its 3L/4 cycles, so a 128-chip period takes 22 passes of 98
+cycles, or 2,156 cycles, within the goal of 3,072. The window, the read order
+and the ring rules are specified for LAGS = 6 only.
 
 2 Units and pipeline
 ====================
@@ -756,20 +759,26 @@ layout picture of each top run; no script of the project judges it.
 The risks below are known from the plan and are watched from the first
 placement.
 
-- **Long top paths.** The shared broadcast fields travel up to about 170 um
-  from the feeder to the column registers, and the bins of column 0 about
-  300 um to the collector. Both are one-cycle paths on repeated M6. If the
-  first placement of the top shows them short of time, the bin FIFO's write
-  stage moves into each column, which adds one wire a tile at the cuts.
+- **Long top paths.** The shared broadcast fields travel up to 269 um from the
+  feeder's registers to tile 7's, and the bins up to 262 um from tile 3 to the
+  collector's arrival logic in column 0 (run R17, section 6.4). Both are
+  one-cycle paths on repeated M6. In R17 the broadcast keeps +125.7 ps and the
+  bins +94.7 ps of setup slack at SS. The merge behind the bin FIFOs missed by
+  77 ps in the first six-lag layout (run R16) and keeps +59.5 ps in R17 since
+  each FIFO holds its head beat in a register.
 - **Accumulator loop.** The 26-bit add and select is a single-cycle loop that
   pipelining cannot remove. Its margin is measured at the tile's first
   placement and guarded through closure.
-- **M6 along the spine.** Cut C needs 343 of the as-built spine's 442 usable tracks. Congestion is
-  judged cut by cut at the top's global route against section 6.4.
-- **Hold at the SRAMs.** The typical views ask for hold time at every corner,
-  so hold buffers are expected at every SRAM input. The column logic and the
-  middle channel's strip leave room for them beside each pin edge. The need
-  rests on the typical-only views and is an estimate.
+- **M6 along the spine.** Cut C needs 348 of the spine's 442 usable tracks
+  by the count of section 6.4, and the router of run R17 took 50 to 72 bus
+  nets through the spine as well, for 365 to 381 nets on its M6 beside the
+  cuts. Congestion is judged cut by cut at the top's global route against
+  section 6.4.
+- **Hold at the SRAMs.** The typical views ask for hold time at every
+  corner. Each SRAM is therefore clocked ahead of its input registers where
+  their hold needs it (section 8), which at LAGS = 4 left no hold buffer at
+  an SRAM input (run R15). The need rests on the typical-only views and is
+  an estimate.
 - **Tile clock model.** The top is balanced to the tile's insertion delay
   from its timing model. A model written before the tile's final route would
   differ, so the top uses only views of the routed tile, and flat timing
