@@ -588,15 +588,16 @@ M4 supply stripes through a macro grid of M5 straps.
 The specification's 3% static IR-drop limit is shared between the levels,
 because their drops add. The tile is held to 1%, fed at its M5 straps. The
 top is held to 2%, fed at modelled bump sites on M9 rather than over whole
-straps. Each net's sites lie on a 40 um grid in three rows at y = 24.26,
-64.26 and 104.26 um, centred on the 128.52 um height of the routed outline.
-The M9 straps of VDD stand at x = 7.8 + 20k um and those of VSS at
+straps. Each net's sites lie on a 40 um grid in three rows at y = 31.82,
+71.82 and 111.82 um, centred on the 143.64 um height of the outline of run
+R17. The M9 straps of VDD stand at x = 7.8 + 20k um and those of VSS at
 x = 5.0 + 20k um, so VDD sites are at x = 7.8 + 40i um and VSS sites at
-x = 25.0 + 40i um, eight columns of each, giving 24 sites for each net.
-Each site is a 16 um pad, modelled as five points along its strap 4 um apart.
-scripts/bump_sites.py writes them into the sign-off configuration. Sign-off adds 4 mW to
-each ring SRAM and 2 mW to each tap SRAM, 36 mW in all, for the drop. These
-macro figures are estimates.
+x = 25.0 + 40i um for i = 0 to 8. That gives nine columns of each net within
+the 359.64 um width, 27 sites a net. Each site is a 16 um pad, modelled as
+five points along its strap 4 um apart. scripts/bump_sites.py writes them into
+the sign-off configuration from the outline's width and height. Sign-off adds
+4 mW to each ring SRAM and 2 mW to each tap SRAM, 36 mW in all, for the drop.
+These macro figures are estimates.
 
 8 Clock structure
 =================
@@ -604,9 +605,10 @@ macro figures are estimates.
 clk_core enters at the centre of the north edge. The tree builder builds one
 tree from the port through every clock gate to the flip-flops, the tiles'
 clock pins and the SRAMs' clock gates, and balances it as a whole. At the
-top level the port's own net had 144 sinks in run R12 (85 clock gates,
-8 tiles and 51 flip-flops), because 99.7% of the flip-flops sit behind a
-clock gate. The count at LAGS = 6 is to be derived again.
+top level the port's own net has 153 sinks before the tree in run R17
+(94 clock gates, 8 tiles and 51 flip-flops), against 144 at LAGS = 4 in run
+R12, because nearly every flip-flop sits behind a clock gate (99.24% of the
+top's in run R16).
 
 The first version of this plan had a scripted trunk along the spine instead,
 with a non-default rule of double width and spacing, a tap buffer at each
@@ -623,10 +625,24 @@ tile's flip-flops are then clocked with the spine's, and the top-to-tile
 paths keep the half-period budgets of section 5. The top is balanced only to
 views written from the routed tile, one corner in each session.
 
-The SRAM clocks come from their per-access clock gates, which hang on the
-register tree like any other gate. The SRAMs are kept off the tree builder's
-macro tree, so that their clock arrives with the flip-flops that drive their
-inputs.
+The SRAM clocks come from their per-access clock gates and are scheduled
+ahead of the flip-flops that drive the SRAMs' inputs (run R15). The SRAM
+clock pins are taken off the tree before it is built, so that the tree
+builder gives them no macro tree of their own, and each gate is placed beside
+its SRAM. After the tree each pin is put back on its gate's net through a
+buffer beside the pin. The clock script then reads, for each SRAM clock pin,
+the worst hold slack at FF of the inputs that the pin checks and the worst
+setup slack at SS of those inputs and of the gate's enable. Where less than
+25 ps of hold is left, the gate's clock pin is moved from its leaf net to a
+tap buffer on a net higher in the tree. The script walks up the tree through
+buffers and stops where less than 120 ps of setup slack would be left, the
+reserve for global routing. Among the levels that give hold its 25 ps, it
+takes the lowest whose tap wire is within 10 um of the shortest. The tree
+itself is not rebuilt. In run R17, 14 of the 18 SRAM clock gates were moved
+to tap buffers, with tap wires of 11 to 59 um, and the gates of
+u_ingest_ram3 and u_ingest_ram7 stayed on their leaves with 45 to 87 ps of
+hold. These slacks rest on
+the SRAMs' typical-only views and are estimates.
 
 The port registers of every interface are held within 5% of the period,
 47 ps, of their mean arrival. clk_cfg enters beside clk_core and has a small
