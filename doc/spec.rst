@@ -708,26 +708,28 @@ top counted apart.
 The design has full scan. DFFHQNx1 flip-flops are swapped for SDFHx1 after
 the floorplan, and the chains are stitched by location after global
 placement. The chains are those of the Komarno-RCP interface specification,
-section 14, listed below.
+section 14, and their lengths as stitched in run R17 are listed below.
 
-.. table:: Scan chains
+.. table:: Scan chains, run R17
 
-   =================  ========  ================================================
-   Chains             Clock     Flip-flops
-   =================  ========  ================================================
-   2 in each tile     clk_core  The tile's own, balanced within one flip-flop
-   3 in the top       clk_core  The top's clk_core flip-flops, balanced
-   1 in the top       clk_cfg   The clk_cfg half of the register handshake
-   =================  ========  ================================================
+   =====================  ========  ==========================================  ====================  ========================
+   Chains                 Clock     Flip-flops                                  Length                scan_out
+   =====================  ========  ==========================================  ====================  ========================
+   0 and 1 in each tile   clk_core  The tile's own, balanced                    1,184 each            true
+   16, 17 and 18          clk_core  The top's clk_core flip-flops, balanced     2,551, 2,551, 2,552   inverted, inverted, true
+   19                     clk_cfg   The clk_cfg half of the register handshake  79                    inverted
+   =====================  ========  ==========================================  ====================  ========================
 
-Each chain holds flip-flops of one clock only. The eight flip-flops of the
-two reset synchronizers (two synchronizer and two plain stages each) are not
-scanned and are listed in the scan configuration. No chain ends on the first
-stage of a synchronizer. An SDFHx1 has only an inverted output, so a chain
-inverts where one flip-flop's QN feeds the next, and the shift simulation
-takes the polarity from the stitched netlist. At the estimate of section 6.1
-each tile chain holds about 850 flip-flops. The lengths are set from the
-stitched netlists.
+The 20 chains hold 26,677 flip-flops, 18,944 in the tiles and 7,733 in the
+top. Each chain holds flip-flops of one clock only. The four synchronizer
+stages of the two reset synchronizers have an asynchronous reset, for which
+ASAP7 has no scan flip-flop, so they stay plain and lie on no chain. The two
+plain stages that follow each synchronizer are scanned. No chain ends on the
+first stage of a synchronizer. An SDFHx1 has only an inverted output, so a
+chain inverts where one flip-flop's QN feeds the next, and a chain of odd
+length inverts at scan_out. The shift simulation takes the polarity from the
+stitched netlist. In run R16, whose chains have the same lengths, every
+chain returned its pattern.
 
 10.2 Testbench and reference model
 ----------------------------------
