@@ -22,6 +22,11 @@ of the Komarno-RCP interface specification and the Komarno-RCP block
 specification. Run names in the last column are those of the top-level
 testbench.
 
+The change of the sizing parameter from LAGS = 4 to LAGS = 6 was reviewed
+in the same way, against the six-lag sections of the interface specification
+(5.3, 6.1, 8 and 13) and the floorplan of the block specification (section
+6). It reported three cases (R11 to R13), and all three are fixed.
+
 The findings are listed below with their fix and the run or check that
 covers them.
 
@@ -116,6 +121,40 @@ covers them.
        latency does not enter them. The integration notes give that mean
        latency at each corner.
      - Sign-off port budgets and clocks
+   * - R11
+     - Partial last pass. Where L is not a multiple of six, the last pass of
+       a period has v = 2 or 4 valid bins, but the tile always delivers six.
+       The bins at or beyond v reach the collector and enter the bin FIFO,
+       so every later beat of the channel is shifted, and a credit of a full
+       pass keeps back a last pass that has its own v/2 beats of room.
+     - high
+     - v travels with the pass record to the collector, and bins at or beyond
+       v are dropped before the FIFOs. Each channel's credit for a pass is
+       its v/2 beats (interface specification, section 8).
+     - ``lastpass``, and every run's bins against the model
+   * - R12
+     - Tile outline from a stale figure. The plan's outline, sized from the
+       statement's 23,000 cells at 0.080 um2 (1,833 um2), is smaller than the
+       six-lag netlist's 2,047.6 um2. The routed six-lag cells of run R16
+       (2,378.4 um2) would fill 61% of it and 78% of the LAGS = 4 outline.
+     - medium
+     - The outline was first derived from the routed LAGS = 4 tile scaled by
+       the synthesized area, then from the six-lag netlist with the scan
+       swap and the 8% allowance (block specification, section 6.1).
+     - Own utilization measurement of the routed tile, 57.49% at 198 rows
+       (R16), and 57.9% at 196 rows (R17, count of the routed DEF);
+       floorplan check
+   * - R13
+     - Read of word L. When v + o = 4, the last pass of a period reads word
+       L in its last cycle, which is word 0 of input period P+4 and shares
+       its address with period P, while ingest may write that word. A read
+       and a write then meet on one word in one cycle.
+     - low
+     - No word beyond the last word of period P+3 is read. The feeder drives
+       zero lanes in its place, which reach only lags at or beyond v
+       (interface specification, section 6.1).
+     - Assertion in every ring SRAM wrapper that no word is read and written
+       in one cycle, active in every run; the sweep of ``rings``
    * - S1
      - RUN cleared between two passes of a period, after the earlier pass's
        last beat has left. No beat follows, so the stream ends without
