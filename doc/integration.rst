@@ -9,8 +9,8 @@ Komarno-RCP integration notes
 1 Design
 ========
 
-Komarno-RCP is the range processor of the radar SoC, a hard macro of about
-354.5 x 140.1 um on ASAP7 with its long side west to east. It takes the
+Komarno-RCP is the range processor of the radar SoC, a hard macro of
+359.64 x 143.64 um on ASAP7 with its long side west to east. It takes the
 front-end accumulator's sample stream on its west edge, sends range bins to
 the Doppler processor on its east edge, and carries the SoC's 256-bit
 data-cube bus across from west to east. Its behaviour at the ports and its
@@ -19,8 +19,10 @@ grid and clock structure are given in the Komarno-RCP block specification.
 
 The block uses every metal layer up to M9, with M8 and M9 for supply only, so
 no chip wiring may cross it. The outline and the pin spans below are those of
-the block specification's floorplan, which the first synthesis sets again.
-These notes follow any change.
+the routed top of run R17, built with six range lags a tile (LAGS = 6), and
+these notes follow any change. The outline grew from 319.03 x 128.52 um at
+LAGS = 4 (run R12), because each tile grew from 67.61 x 45.36 um to
+77.76 x 52.92 um.
 
 2 Ports and sides
 =================
@@ -29,28 +31,30 @@ The ports are grouped by edge as listed below. Every budget counts from the
 mean clock arrival at the block's port registers (section 3), and is the
 delay that the neighbour's side of the path may take.
 
-.. table:: Ports by edge
+.. table:: Ports by edge, run R17
 
    ==================  =====  ============================  ===================================  ========  ===============
    Interface           Edge   Span (um from the SW corner)  Ports                                Clock     Budget in, out
    ==================  =====  ============================  ===================================  ========  ===============
-   Ingest              west   y 51.03 to 89.10              in_valid, in_ready, in_last,         clk_core  380 ps, 380 ps
+   Ingest              west   y 65.92 to 79.07              in_valid, in_ready, in_last,         clk_core  380 ps, 380 ps
                                                             in_data[127:0]
-   Pass-through in     west   y 89.10 to 138.24             pt_in_valid, pt_in_data[255:0]       clk_core  420 ps
-   Output stream       east   y 51.03 to 89.10              out_valid, out_ready, out_last,      clk_core  510 ps, 510 ps
+   Pass-through in     west   y 90.78 to 138.59             pt_in_valid, pt_in_data[255:0]       clk_core  420 ps
+   Output stream       east   y 65.23 to 70.33              out_valid, out_ready, out_last,      clk_core  510 ps, 510 ps
                                                             out_data[63:0]
-   Pass-through out    east   y 89.10 to 138.24             pt_out_valid, pt_out_data[255:0]     clk_core  420 ps
-   Register port       north  x 169.06 to 185.46            cfg_req, cfg_write, cfg_addr[7:0],   clk_cfg   5 ns, 5 ns
+   Pass-through out    east   y 90.78 to 138.59             pt_out_valid, pt_out_data[255:0]     clk_core  420 ps
+   Register port       north  x 171.80 to 176.85            cfg_req, cfg_write, cfg_addr[7:0],   clk_cfg   5 ns, 5 ns
                                                             cfg_wdata[31:0], cfg_ack,
                                                             cfg_rdata[31:0]
-   Clocks and resets   north  centre of the above           clk_core, clk_cfg, rst_core_n,
+   Clocks and resets   north  x 177.81 to 181.84            clk_core, clk_cfg, rst_core_n,
                                                             rst_cfg_n
-   Test                south  under the tile columns        scan_en, test_mode, scan_in[19:0],   both
-                                                            scan_out[19:0]
+   Test                south  x 43.47 to 316.18, under the  scan_en, test_mode, scan_in[19:0],   both
+                              tile columns and the middle   scan_out[19:0]
+                              channel
    ==================  =====  ============================  ===================================  ========  ===============
 
-West and east pins are on M4, north and south pins on M5. Every output
-except scan_out is driven from a flip-flop.
+West and east pins are on M4 and M6, north pins on M5 and M7, and south pins
+on M7, apart from five of the top's own test pins on M5. Every output except
+scan_out is driven from a flip-flop.
 
 3 Clocks
 ========
@@ -71,20 +75,23 @@ every interface are held within 5% of the period (47 ps for clk_core) of
 their mean clock arrival. The neighbours must balance their own port
 registers to that mean latency, which is listed below for each corner.
 
-.. table:: Mean clock latency at the port registers
+.. table:: Mean clock latency at the port registers, run R16
 
    ========  =================  ===================================================
    Corner    Conditions         Mean latency of clk_core and of clk_cfg
    ========  =================  ===================================================
-   Slow      SS, 0.63 V, 100 C  401.3 ps and 179.6 ps (estimate)
-   Typical   TT, 0.70 V, 25 C   299.8 ps and 128.5 ps (estimate)
-   Fast      FF, 0.77 V, 0 C    244.1 ps and 100.9 ps (estimate)
+   Slow      SS, 0.63 V, 100 C  358.7 ps and 165.9 ps (estimate)
+   Typical   TT, 0.70 V, 25 C   261.0 ps and 118.5 ps (estimate)
+   Fast      FF, 0.77 V, 0 C    206.4 ps and 92.8 ps (estimate)
    ========  =================  ===================================================
 
 The figures were measured by the project's port-skew script (measure-skew)
-on the routed top of run R12, over 842 clk_core and 75 clk_cfg port
-registers, which lie within 19.4 ps and 6.2 ps of their means at SS. They are
-estimates, because paths into the SRAMs rest on typical-only views.
+on the routed top of run R16, over 842 clk_core and 75 clk_cfg port
+registers, which lie within 14.4 ps and 6.3 ps of their means at SS. The
+tiles of run R16 were two rows taller than those of run R17, whose
+measurements are not yet in. At LAGS = 4 the slow figures were 401.3 ps and 179.6 ps
+(run R12). The figures are estimates, because paths into the SRAMs rest on
+typical-only views.
 
 4 Resets
 ========
@@ -128,17 +135,21 @@ block's power figures.
 The block has one supply, VDD, and its ground VSS. Its static IR drop is held
 to the specification's 3%, of which 1% is in the tiles and 2% in the top. The
 drop is computed with the block fed at modelled bump sites on M9, on a 40 um
-grid for each net, listed below. The chip's bumps must feed the block at
-these sites or closer ones. Otherwise the drop must be computed again.
+grid for each net in three rows centred on the block's height, as listed
+below for the outline of run R17.
 
 .. table:: Modelled bump sites on M9
 
-   =====  =========================================  ==============  =====
-   Net    x (um)                                     y (um)          Sites
-   =====  =========================================  ==============  =====
-   VDD    17.3 + 40 k, for k = 0 to 8                30, 70, 110     27
-   VSS    37.3 + 40 k, for k = 0 to 7                30, 70, 110     24
-   =====  =========================================  ==============  =====
+   =====  =========================================  ======================  =====
+   Net    x (um)                                     y (um)                  Sites
+   =====  =========================================  ======================  =====
+   VDD    7.8 + 40 k, for k = 0 to 8                 31.82, 71.82, 111.82    27
+   VSS    25.0 + 40 k, for k = 0 to 8                31.82, 71.82, 111.82    27
+   =====  =========================================  ======================  =====
+
+Each site is a 16 um pad on an M9 strap of its net. The chip's bumps must
+feed the block at these sites or closer ones. Otherwise the drop must be
+computed again.
 
 The ten SRAMs are taken at 4 mW for each of the eight ring SRAMs and 2 mW for
 each of the two tap SRAMs at full rate, 36 mW in all. The kit gives them a
@@ -149,13 +160,26 @@ are estimates.
 ======
 
 The block has 20 scan chains, shifted with scan_en and test_mode at 1 and
-both clocks at 5 ns. scan_in[2t+c] and scan_out[2t+c] are chain c of tile t
-(t from 0 to 7, c of 0 or 1), chains 16 to 18 are the top's clk_core chains,
-and chain 19 is its clk_cfg chain. Each chain holds flip-flops of one clock.
-The eight flip-flops of the two reset synchronizers are not scanned. The scan
-flip-flops have an inverted output, so a chain can invert its pattern. The
-length and polarity of each chain are taken from the stitched netlist, with
-the measurement recorded in runs/.
+both clocks at 5 ns. Each chain holds flip-flops of one clock. The chains as
+stitched in run R17 are listed below.
+
+.. table:: Scan chains, run R17
+
+   ================  =====================  ========  ======  ==============
+   Chains            Flip-flops             Clock     Length  scan_out
+   ================  =====================  ========  ======  ==============
+   2t+c              chain c of tile t      clk_core  1,184   true
+   16 and 17         the top's own          clk_core  2,551   inverted
+   18                the top's own          clk_core  2,552   true
+   19                the top's own          clk_cfg   79      inverted
+   ================  =====================  ========  ======  ==============
+
+scan_in[n] and scan_out[n] are the ends of chain n, with t from 0 to 7 and c
+of 0 or 1. The scan flip-flops have an inverted output, so a chain of odd
+length returns its pattern inverted. The two synchronizer stages of each
+reset, which have an asynchronous reset, are not scanned, and the two plain
+stages after them are. The chains are stitched again with every layout, so their lengths and
+polarity are taken from the stitched netlist of the hand-off.
 
 8 Hand-off views
 ================
@@ -178,4 +202,7 @@ Liberty view is written in a session that loads only its own corner.
    ==================  =====================  ===============================================  ===================
 
 make handoff writes the block's views to build/handoff/, and make views
-writes the tile's to build/rcp_tile/views/.
+writes the tile's to build/rcp_tile/views/. The tile views are those of the
+six-lag tile, 77.76 x 52.92 um, with 172 pins on its south edge. Its input
+fd_offset, added at LAGS = 6, gives the lane of each pass's first sample
+(interface specification, section 13.1).
