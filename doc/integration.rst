@@ -85,13 +85,12 @@ registers to that mean latency, which is listed below for each corner.
    Fast      FF, 0.77 V, 0 C    206.4 ps and 92.8 ps (estimate)
    ========  =================  ===================================================
 
-The figures were measured by the project's port-skew script (measure-skew)
-on the routed top of run R16, over 842 clk_core and 75 clk_cfg port
-registers, which lie within 14.4 ps and 6.3 ps of their means at SS. The
-tiles of run R16 were two rows taller than those of run R17, whose
-measurements are not yet in. At LAGS = 4 the slow figures were 401.3 ps and 179.6 ps
-(run R12). The figures are estimates, because paths into the SRAMs rest on
-typical-only views.
+The figures were measured by the project's port-skew script (measure-skew) on
+the routed top of run R16, over 842 clk_core and 75 clk_cfg port registers,
+which lie within 14.4 ps and 6.3 ps of their means at SS. The tiles of run R16
+were two rows taller than those of run R17, whose measurements are not yet in.
+At LAGS = 4 the slow figures were 401.3 ps and 179.6 ps (run R12). The figures
+are estimates, because paths into the SRAMs rest on typical-only views.
 
 4 Resets
 ========
@@ -178,8 +177,9 @@ scan_in[n] and scan_out[n] are the ends of chain n, with t from 0 to 7 and c
 of 0 or 1. The scan flip-flops have an inverted output, so a chain of odd
 length returns its pattern inverted. The two synchronizer stages of each
 reset, which have an asynchronous reset, are not scanned, and the two plain
-stages after them are. The chains are stitched again with every layout, so their lengths and
-polarity are taken from the stitched netlist of the hand-off.
+stages after them are. The chains are stitched again with every layout, so
+their lengths and polarity are taken from the stitched netlist of the
+hand-off.
 
 8 Hand-off views
 ================

@@ -281,10 +281,10 @@ from south to north.
 
 Tile n and tile n+4 share column n, counted from the west, and every tile's
 pin edge faces the spine. The spine holds the 33.6 um ring SRAMs upright with
-2.18 um below and 2.02 um above them, which hold the SRAMs' clock
-buffers and the wires along their short edges. Its height is set by the
-SRAMs and by the tracks of section 6.4, not by area. The widths from west to
-east are listed below.
+2.18 um below and 2.02 um above them, which hold the SRAMs' clock buffers and
+the wires along their short edges. Its height is set by the SRAMs and by the
+tracks of section 6.4, not by area. The widths from west to east are listed
+below.
 
 .. table:: Top outline, west to east, run R17
 
@@ -337,14 +337,14 @@ in run R17.
    3       u_tile3, u_tile7  273.792     u_ingest_ram3     273.834     u_ingest_ram7     343.170
    ======  ================  ==========  ================  ==========  ================  ==========
 
-The north tiles stand R0 at y = 90.72 um and the south tiles MX at y = 0.
-The macro placer moves each tile by less than a track onto the M5 tracks
-(tiles 0, 1 and 3 by 12 to 24 nm), so that the tiles' pins stand on them.
-Every ring SRAM stands upright at y = 55.104 um. The west one is mirrored
-(MY) and serves the north tile, the east one is R0 and serves the south tile, and both pin edges face the column
-logic between them. That logic holds the column's copies of the ring
-addresses, the write fan-out, the two tiles' broadcast registers and the
-SRAMs' hold buffers.
+The north tiles stand R0 at y = 90.72 um and the south tiles MX at y = 0. The
+macro placer moves each tile by less than a track onto the M5 tracks (tiles 0,
+1 and 3 by 12 to 24 nm), so that the tiles' pins stand on them. Every ring
+SRAM stands upright at y = 55.104 um. The west one is mirrored (MY) and serves
+the north tile, the east one is R0 and serves the south tile, and both pin
+edges face the column logic between them. That logic holds the column's copies
+of the ring addresses, the write fan-out, the two tiles' broadcast registers
+and the SRAMs' hold buffers.
 
 The ring SRAMs' M4 pins are reached cleanly only where an M5 track lies a
 few nanometres beyond their pin edge. Each ring SRAM is moved toward its
