@@ -446,8 +446,9 @@ the west end and the second in the east end, and repeaters stand in both
 plain channels and in the middle channel.
 
 The routed top of run R17 was read at the ring SRAMs on either side of each
-cut, where nothing below M6 crosses the spine. The table below counts the
-nets with an M6 wire across the spine there and across the north row above.
+cut, where M1 to M4 are blocked but for the strips above and below the SRAMs.
+The table below counts the nets with an M6 wire across the spine there and
+across the north row above.
 
 .. table:: M6 nets across the cuts, run R17
 
@@ -463,11 +464,11 @@ nets with an M6 wire across the spine there and across the north row above.
    Cut C, u_ingest_ram3   365         52                    179         173
    =====================  ==========  ====================  ==========  ====================
 
-The router takes 50 to 72 bus nets through the spine, where 1,259 of the
-bus's repeaters stand, so the spine's M6 carries 365 to 381 nets, 83% to 86%
-of its usable tracks and more than the 274 to 348 counted above. Global
-route used the reserve on 53 M6 edges and left none short of tracks, and
-detailed route ended with no violation (run R17).
+The router takes 50 to 72 bus nets through the spine, where 1,259 of the bus's
+2,969 repeaters stand, so the spine's M6 carries 365 to 381 nets, 83% to 86%
+of its usable tracks and more than the 274 to 348 counted above. Global route
+used the reserve on 53 M6 edges and left none short of tracks, and detailed
+route ended with no violation (run R17).
 
 Between its two stages the bus has 3,221 nets in run R17. The plan holds
 every unrepeated segment to a tile and a channel, 77.76 + 16.2 = 93.96 um.
