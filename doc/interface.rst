@@ -669,6 +669,7 @@ cycles, and passes may follow each other with no idle cycle.
 scan_in[2t+c] and scan_out[2t+c] are chain c of tile t, for t from 0 to 7 and
 c of 0 or 1. scan_in[18:16] and scan_out[18:16] are the top's own clk_core
 chains, and scan_in[19] and scan_out[19] its clk_cfg chain. Each chain holds
-flip-flops of one clock only. The reset synchronizers' flip-flops are not
-scanned. In shift mode scan_en and test_mode are 1, both clocks run at 5 ns,
+flip-flops of one clock only. The two asynchronously reset stages of each
+reset synchronizer are not scanned, and the two plain stages after them are
+on the chains of their clock. In shift mode scan_en and test_mode are 1, both clocks run at 5 ns,
 and every clock gate is held open by scan_en.
