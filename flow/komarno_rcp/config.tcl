@@ -38,6 +38,8 @@ set macro_orient {
     fakeram7_256x32    {0 R0 1 R0}
 }
 set plain_channel_max 12.0
+# Depth of the band at each tile's pin edge whose metal the tile's abstract shows (its abstract_edge_detail)
+set tile_cut_keepout 1.0
 
 # Area budget
 # The top's own logic fills part of the spine and the channels, which are sized by the tiles and SRAMs.

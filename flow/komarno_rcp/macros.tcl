@@ -120,3 +120,29 @@ foreach inst [$block getInsts] {
     lappend placed $inst
 }
 puts "Macros placed: [llength $placed]"
+
+# Cut keep-out at the tiles' pin edges
+# The tile's abstract shows its real metal within a micron of the pin edge, where the top may reach in, but
+# none of its via cuts, so a V4 of the top stood 24 nm from one of the tile's at 113 places in run R17
+# (V4.S.1-2-3). The top places no cut below M5 in that band. The pin edge is the one nearest the pins.
+foreach tile [dict values $tiles] {
+    set box [$tile getBBox]
+    set pin_y 0
+    set pins 0
+    foreach iterm [$tile getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        set pin_box [$iterm getBBox]
+        set pin_y [expr {$pin_y + ([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        incr pins
+    }
+    set depth [expr {round($tile_cut_keepout * $dbu)}]
+    if {$pin_y / $pins < ([$box yMin] + [$box yMax]) / 2} {
+        set band [list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $depth}]]
+    } else {
+        set band [list [$box xMin] [expr {[$box yMax] - $depth}] [$box xMax] [$box yMax]]
+    }
+    foreach cut {V1 V2 V3 V4} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $cut] {*}$band
+    }
+}
+puts "Cut keep-outs at the tile pin edges: [dict size $tiles]"
