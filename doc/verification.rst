@@ -20,6 +20,16 @@ bench reads and writes no files, uses no DPI, sets no parameters and reaches
 nothing inside the design. The sign-off command's design check rejects a
 checker bound into a design module as well, which section 10 returns to.
 
+Every input is driven 20 % of its clock's period after the rising edge, where
+the output delay of a neighbouring block's flip-flop would place it. This
+drive slot lies 0.189 ns after a clk_core edge at the default period and 2 ns
+after a clk_cfg edge. The rule holds for the ingest stream, out_ready, the
+pass-through bus, the register port and both resets, and the monitors sample
+every port at the rising edge. An input that changed at the edge itself would
+race the design in simulation, because a flip-flop behind a clock gate is
+clocked a delta after the edge and can take the new value where silicon keeps
+the old one (section 10.2).
+
 A run is chosen with ``+test=NAME``, or with several names separated by
 commas, which then follow each other in one simulation, each from a power-up
 of its own. The sign-off command allows twelve runs, so the fourteen tests
@@ -185,16 +195,18 @@ runs use L = 128 as the power figures need.
    * - ``resets``
      - Inputs toggling before any reset, then both resets at their minimum
        lengths. Each reset alone and both together in mid-traffic at their
-       minimum lengths. A register write raised at the release of the last
-       reset, and an ingest beat offered from the release of rst_core_n. A
-       request raised during a core reset. A sweep that asserts the resets
-       0 to 79 clk_core cycles after cfg_req rises, for a write and a read
-       of PHASE_STEP and, with a core reset, a TAP_DATA write. A core reset
-       at its minimum length asserted 0 to 55 cycles after the beat that
-       releases a lone pass (L = 16, pass 0 of output period 1), which
-       covers the pass, its bins and its beats. Each of these resets is
-       followed by a new run whose output period 0 is checked in full (the
-       last by the run after the sweep).
+       minimum lengths. A register write raised in the first clk_cfg drive
+       slot from the last release, and an ingest beat offered from the release
+       of rst_core_n. A request raised during a core reset. A sweep that
+       asserts the resets 0 to 79 clk_core cycles after cfg_req rises, each in
+       the next drive slot of its own clock, so that rst_cfg_n falls in every
+       clk_cfg cycle of the transfer, for a write and a read of PHASE_STEP
+       and, with a core reset, a TAP_DATA write. A core reset at its minimum
+       length asserted 0 to 55 cycles after the beat that releases a lone pass
+       (L = 16, pass 0 of output period 1), which covers the pass, its bins
+       and its beats. Each of these resets is followed by a new run whose
+       output period 0 is checked in full (the last by the run after the
+       sweep).
      -
    * - ``control``
      - RUN cleared at pass 10 of a period with the source at one chip per
@@ -321,8 +333,8 @@ the fourth clock edge after each reset falls checks that in_ready, out_valid,
 out_last, pt_out_valid and cfg_ack are never unknown, that cfg_rdata is known
 with cfg_ack, and that out_data is known in every valid beat. It then loads 12
 tap words, swaps them in and runs five input periods at L = 16, which must
-give two output periods. It ends with ``BENCH PASS`` or ``BENCH FAIL``. It
-does not depend on LAGS and was not changed for six lags.
+give two output periods. It ends with ``BENCH PASS`` or ``BENCH FAIL``. Its
+inputs follow the drive rule of section 1, and it does not depend on LAGS.
 
 8 Results
 =========
@@ -331,41 +343,45 @@ does not depend on LAGS and was not changed for six lags.
 --------
 
 The runs below were made by the sign-off command's bench check (Verilator
-5.046, +period_ns=0.943) on commit 5b16b33, whose RTL is that of commit
-3f1d30f. The time is the wall-clock time of each run while other jobs loaded
-the machine (load average about 16 on 15 cores). The same runs also pass with
-seeds 2 to 8 and at periods of 0.5 and 2.0 ns, except ``resets`` at seed 2 and
-at 0.5 ns (section 10.2). The build takes about 25 s on three threads.
+5.046, +period_ns=0.943) on commit c7aa0c7, whose bench is that of commit
+c79f9aa and whose RTL is that of commit 5270422. The time is the simulator's
+CPU time for each run, while other jobs loaded the machine (load average about
+16 on 15 cores). The same 12 runs also pass at ``+seed=1`` to ``+seed=8`` and
+at periods of 0.5, 0.943 and 2.0 ns, 288 runs in all (section 10.2).
 
 .. table:: Results on the RTL at six lags
 
    =========================  ======  ========  ====================================================
    Run                        Result  Time (s)  Figures
    =========================  ======  ========  ====================================================
-   ``workload``               pass    0.56      cycles_per_period 2156
-   ``idle,partial``           pass    0.87      idle window 2.83 us (3000 cycles),
+   ``workload``               pass    0.24      cycles_per_period 2156
+   ``idle,partial``           pass    0.36      idle window 2.83 us (3000 cycles),
                                                 partial_cycles_per_period 2156
-   ``backpressure``           pass    0.48      cycles_per_period_l16 64, _l20 80, _l24 96
-   ``shortcodes``             pass    0.75
-   ``arith``                  pass    1.07
-   ``registers``              pass    1.38      cfg_request_to_ack_ns 50, cfg_request_to_idle_ns 70
-   ``taps``                   pass    0.46
-   ``framing,passthrough``    pass    0.23
-   ``resets``                 pass    6.04
-   ``control``                pass    0.50      stop_to_idle_ns 160
-   ``lastpass``               pass    0.33      channel_beats_held 11
-   ``rings``                  pass    0.39
-   Total                              13.1
+   ``backpressure``           pass    0.24      cycles_per_period_l16 64, _l20 80, _l24 96
+   ``shortcodes``             pass    0.44
+   ``arith``                  pass    0.90
+   ``registers``              pass    2.13      cfg_request_to_ack_ns 48, cfg_request_to_idle_ns 68
+   ``taps``                   pass    0.29
+   ``framing,passthrough``    pass    0.21
+   ``resets``                 pass    9.55
+   ``control``                pass    0.60      stop_to_idle_ns 160
+   ``lastpass``               pass    0.26      channel_beats_held 11
+   ``rings``                  pass    0.52
+   Total                              15.7
    =========================  ======  ========  ====================================================
 
-The four-state run passes on the same RTL.
+The register figures are taken from the rise of cfg_req in its drive slot,
+2 ns after the clk_cfg edge, so they are 2 ns shorter than the 50 and 70 ns
+of the bench before commit c79f9aa. The four-state run passes on the same
+RTL.
 
 8.2 Checks seen to fail
 -----------------------
 
 The checks of the six-lag runs were seen to fail on copies of the RTL of
-commit 3f1d30f, each made by one change and built in a scratch folder. The
-changes and the runs that failed are listed below.
+commit 3f1d30f, each made by one change and built in a scratch folder, with
+the bench as it was before the drive rule of section 1. The changes and the
+runs that failed are listed below.
 
 .. table:: Checks seen to fail at six lags
 
@@ -378,33 +394,30 @@ changes and the runs that failed are listed below.
    CH_EN taken at every pass                                     ``control``
    Ingest's rule 2 margin one word larger                        all 12
    No wait for a free pass record                                ``rings`` (12 passes start, not 8 or 9)
-   Zero lanes replaced by a read of word L, with the ring        ``rings``: the assertion fails at 5,145 ns
-   access assertion below added to the top                       on word 96 of channel 2
    ============================================================  ==============================================
 
-The ring access assertion (R13) was written for the top, where the ring
-ports of all eight SRAMs are at hand with the core reset:
+The ring access assertion (R13) is part of the RTL. It is placed in the top
+module (rtl/komarno_rcp.sv) outside synthesis, where the ring ports of all
+eight SRAMs and the core reset are at hand, and it fails when a ring SRAM is
+read and written at the same word in one cycle. It checks from the first core
+reset on, because the enables are undefined before it, and not while scan_en
+is 1. It was first placed in each ring SRAM wrapper (commit 7c7b50a), where it
+fired before any reset in every gate-level run of the tile from an all-ones
+start, and commit 5270422 moved it to the top. It is therefore active in every
+RTL run of the bench and in the gate-level runs of the tile, whose top is RTL,
+but not in those of the top, whose netlist leaves it out.
 
-.. code-block:: systemverilog
+The assertion was seen to fail on a copy of the RTL of commit 5270422 in which
+the feeder reads word L from the ring in the zero-lane cycle of a last pass.
+The tiles still get zero lanes, so no bin changes. ``rings`` then stops at
+5,156 ns with the message below, the collision that the earlier probe found at
+5,145 ns before the drive rule of section 1. On the RTL as committed all 12
+runs pass with the assertion active.
 
-   always @(posedge clk_core) begin
-     if (rst_core) begin
-       ring_check_on <= 1'b1;
-     end
-     for (int c = 0; c < 8; c++) begin
-       if (ring_check_on && !rst_core && ram_write[c] && ram_read[c]) begin
-         assert (ram_write_addr[c] != ram_read_addr[c])
-         else $error("ingest word %0d of channel %0d read and written in one cycle",
-                     ram_write_addr[c], c);
-       end
-     end
-   end
+.. code-block:: text
 
-ring_check_on is a bit for the simulation alone that is set at the first core
-reset, because the state before it is undefined. With the assertion and
-without the change, all 12 runs pass. Without the assertion, the read of word
-L changes no bin, because the tiles still get zero lanes, and every run
-passes. The assertion is not part of the RTL yet (section 10.1).
+   [5156000] %Error: komarno_rcp.sv:590: Assertion failed in komarno_rcp_tb.dut.unnamedblk1:
+   ring word 96 of channel 2 read and written in one cycle
 
 The changes below were made on the four-lag RTL and were not repeated at six
 lags.
@@ -442,9 +455,9 @@ condition, constant or register of the RTL, or removes a reset, and counts the
 mutant as caught when a run of the bench fails or hangs. It draws 30 mutants
 over all modules and 20 more in control logic, and replaces a drawn mutant
 that it proves to change no output. The figures below come from the check run
-with lock, design, bench, coverage and mutants on commit 5b16b33. A run on
-commit e56a0c8, with the RTL of commit c07764b, also caught 30 of 30 and 20 of
-20.
+with lock, design, bench, coverage and mutants on commit c7aa0c7, with the
+bench of commit c79f9aa and the RTL of commit 5270422. The earlier runs on
+commits 5b16b33 and e56a0c8 also caught 30 of 30 and 20 of 20.
 
 .. table:: Mutant and coverage figures
 
@@ -455,8 +468,8 @@ commit e56a0c8, with the RTL of commit c07764b, also caught 30 of 30 and 20 of
              proved equivalent
    control   20 of 20 caught (100 %), one more replaced as       70 %
              proved equivalent
-   lines     795 of 795 (100 %)                                  90 %
-   branches  295 of 296 (99.7 %)                                 90 %
+   lines     800 of 800 (100 %)                                  90 %
+   branches  298 of 299 (99.7 %)                                 90 %
    ========  ==================================================  ======
 
 The two mutants proved equivalent are 5 (``write_pointer == LAST_ENTRY``
@@ -466,6 +479,55 @@ the test_mode arm of the reset synchronizer's bypass, because test_mode is
 held at 0. No mutant survived, so no run was added for the bars. The runs
 added at four lags for the survivors of that draw (the lone-pass reset sweep
 in ``resets`` and the lone pass in ``control``) are kept.
+
+The tile's sign-off draws its mutants in the tile's RTL and judges them with
+the same bench, which reaches the tiles only through the top's ports. Its run
+with lock, design, bench and mutants on commit c30eeb4, with the bench of
+commit c79f9aa, gave the figures below.
+
+.. table:: Mutant figures of the tile
+
+   ========  ==================================================  ======
+   Check     Result                                              Bar
+   ========  ==================================================  ======
+   all       30 of 30 caught (100 %), three more replaced as     85 %
+             proved equivalent
+   control   16 of 20 caught (80 %), one more set aside by the   70 %
+             check's own rule (98)
+   ========  ==================================================  ======
+
+The same four control mutants survived as before the drive rule. Each is
+listed below with what it changes.
+
+.. table:: Surviving control mutants of the tile
+
+   ======  ========================================  ==============================================
+   Mutant  Change                                    Effect
+   ======  ========================================  ==============================================
+   94      rtl/rcp_tile.sv:194, reset stuck at 1 in  u_bin_gate is always open, so bin_data follows
+           the enable of u_bin_gate                  the rotator also while bin_valid is 0. Every
+                                                     bin still leaves with its own value.
+   96      rtl/rcp_tile.sv:110, reset stuck at 0 in  The pass's phase and shift registers, which
+           the enable of u_pass_gate                 have no reset value, are not loaded during
+                                                     reset. Every pass loads them in its cycle 0,
+                                                     before any of its bins uses them.
+   103     rtl/rcp_rotator.sv:123, busy stuck at 1   The tile's root clock gate stays open while
+                                                     the tile is idle.
+   106     rtl/rcp_correlator.sv:242, product_valid  As 103.
+           stuck at 1 in the correlator's busy
+   ======  ========================================  ==============================================
+
+None of the four has a consequence that the specifications define at a port,
+so no check can be written for them and they stay listed. The interface
+specification (section 13) defines bin_data only while bin_valid is 1, and
+fd_cos, fd_sin and fd_shift only in a pass's cycle 0. Mutant 94 changes no
+bin that leaves the tile with bin_valid, and no run shows it at out_data. The
+clock gates of mutants 103 and 106 serve the power targets of the block
+specification (section 9), and a gate held open costs clock power but changes
+no value. The four-state run of section 7 also passes with each of the four
+in a copy of the RTL of commit 5270422, so none of them leaves an unknown
+value on a control output or in a valid beat. The design was not changed for
+them.
 
 10 Not covered and misses
 =========================
@@ -479,11 +541,10 @@ The following are not checked by the testbench:
   a FRAME_ERR clear in the cycle of a new frame error. Neither cycle can be
   hit from the ports with certainty; the outcomes of the neighbouring cycles
   are covered.
-- The ring access assertion (R13). The bench may not reach inside the
-  design, and the sign-off command's design check also rejects a checker bound
-  to the SRAM model. The assertion of section 8.2 must be placed in the RTL to
-  be active in every run. Until then only the bins show a fault of rule 1 or
-  2, and a read of word L in place of the zero lanes is not seen at all.
+- The ring access assertion (R13) in the gate-level runs of the top. The
+  assertion is part of the top's RTL outside synthesis (section 8.2), so the
+  top's netlist does not contain it, and there only the bins show a fault of
+  rule 1 or 2. A read of word L in place of the zero lanes is not seen there.
 - The exact cycle in which in_ready rises after the read that frees a word,
   which lies inside the design. A copy of the bench with a probe bound to the
   ring SRAMs, outside the project, found in_ready first sampled high at the
@@ -496,6 +557,9 @@ The following are not checked by the testbench:
   register after the FIFO. The exact-credit cases therefore use the measured
   figure and one channel. With eight channels only the stall levels of the
   rule 2 runs and the bins are checked.
+- A register other than PHASE_STEP and CH_EN in the sweep of resets over a
+  transfer. Only these two are read back after each reset, so a write carried
+  out with wrong fields to another register would not be seen there.
 - scan_en and test_mode, which are held at 0. The scan chains are checked by
   the scan shift simulation.
 - A random power-up state in the RTL runs. Verilator starts from zeros; the
@@ -509,28 +573,52 @@ The following are not checked by the testbench:
 10.2 Misses
 -----------
 
-``resets`` fails at ``+seed=2`` and at ``+period_ns=0.5``, in the sweep of
-rst_cfg_n over a register transfer. The register port is not changed at six
-lags, and the original bench on the four-lag RTL of commit 6319f07 fails in
-the same way once its master keeps cfg_write and cfg_addr through its own
-reset. The case is listed below.
+No run fails. The miss of the previous revision, ``resets`` at ``+seed=2``
+and at ``+period_ns=0.5`` in the sweep of rst_cfg_n over a register transfer,
+was a drive race of the testbench and not a fault of the register port.
 
-.. table:: Misses
+The port takes cfg_write, cfg_addr and cfg_wdata in flip-flops behind a clock
+gate, at the clk_cfg edge at which it accepts cfg_req (interface
+specification, section 4.1). The master changed cfg_req and the fields with
+non-blocking assignments at that same edge. Once rst_cfg_n had fallen, the
+master dropped cfg_req at the next edge and drove random fields, while the
+port, whose flip-flops were not yet in reset, accepted the request at that
+edge. In simulation the gated flip-flops are clocked a delta after the edge,
+so they took the new fields and the port carried out a write that no master
+had made. At seed 2 it wrote 0x3210 to PHASE_STEP, the low half of the random
+data that the master drives once cfg_req is low. In silicon the flip-flops
+keep the old values through their hold time, and the request is carried out as
+raised. The gate-level run of the tile failed in the same way at seed 2 ("cfg
+reset 7 cycles into a write: CH_EN read in the first cycle after reset gave
+00000066, expected 0000003c"), because the clock tree of a netlist without
+delays adds further deltas.
 
-   ===============  ========================================  ===================================
-   Run              Case                                      Expected and got
-   ===============  ========================================  ===================================
-   ``resets``,      rst_cfg_n falls 8 clk_core cycles after   PHASE_STEP 0x00C3 or 0x3C5A
-   +seed=2          cfg_req rises for a write of 0x3C5A to    (interface specification, sections
-                    PHASE_STEP. The master drops cfg_req at   3.2 and 4.1); got 0x3210 at
-                    the next clk_cfg edge and drives new      132,708 ns, the low half of the
-                    fields, which by chance are a write to    master's data after its reset
-                    PHASE_STEP.
-   ``resets``,      The same, 9 cycles into a read            PHASE_STEP 0x00C3; got 0x8DE1 at
-   +period_ns=0.5                                             131,768 ns
-   ===============  ========================================  ===================================
+Since commit c79f9aa every input is driven in the slot of section 1, so that
+no input changes at an edge. No check was removed or widened. The reset sweep
+now places each reset in a drive slot of its own clock, so rst_cfg_n still
+falls in every clk_cfg cycle of a transfer, but no longer at arbitrary points
+inside one, which the port cannot tell apart. The RTL was not changed for
+this. The old bench still fails on the RTL of commit 5270422 and the new bench
+passes on it, so the bench's drive race alone caused the miss. The runs
+before and after the change are compared below.
 
-The port takes the fields one clk_cfg edge after it has seen cfg_req, while
-rst_cfg_n has not yet reached its flip-flops, so an interrupted request is
-carried out with whatever the master drives after its reset. The bench checks
-PHASE_STEP and CH_EN alone, so such a write to another register is not seen.
+.. table:: Runs before and after the drive rule
+
+   ===============================================  ===============================  ==================================
+   Runs                                             Bench before commit c79f9aa      Bench of commit c79f9aa
+   ===============================================  ===============================  ==================================
+   12 runs at ``+seed=1`` to ``8`` and at 0.5,      286 of 288, ``resets`` fails at  288 of 288
+   0.943 and 2.0 ns, RTL of commit 5270422          seed 2 (0.943 ns) and at seed 1
+                                                    (0.5 ns)
+   Sign-off bench, coverage and mutants, commit     not run                          pass: 12 of 12 runs, section 9
+   c7aa0c7
+   Sign-off gate-level runs of the tile,            ``resets`` fails from seed 2     24 of 24 (12 runs on each netlist,
+   synthesized and final netlists                   (earlier run of the tile)        three random starts and all ones)
+   Sign-off gate-level runs of the top,             not run                          24 of 24 (as for the tile)
+   synthesized and final netlists
+   ===============================================  ===============================  ==================================
+
+The gate-level runs read the netlists in build/ as they stood on commit
+c30eeb4 and were not rebuilt for this. Of the checks of section 8.2 that
+were seen to fail on changed RTL, only the ring access assertion was seen to
+fail again with the new bench. The mutants of section 9 were judged with it.
