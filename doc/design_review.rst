@@ -153,8 +153,9 @@ covers them.
      - No word beyond the last word of period P+3 is read. The feeder drives
        zero lanes in its place, which reach only lags at or beyond v
        (interface specification, section 6.1).
-     - Assertion in every ring SRAM wrapper that no word is read and written
-       in one cycle, active in every run; the sweep of ``rings``
+     - Assertion in the top's RTL that no ring SRAM word is read and written
+       in one cycle, active in every RTL run from the first core reset; the
+       sweep of ``rings``
    * - S1
      - RUN cleared between two passes of a period, after the earlier pass's
        last beat has left. No beat follows, so the stream ends without
