@@ -157,7 +157,39 @@ The taps load the upper tree a little. After the clock tree stage of R15 the flo
 inputs (2,830 against 2,670). In trial 1 such a shift changed the register that the port budgets count
 from, which read the port inputs about 7 ps earlier at FF.
 
-5 Risks and what was not run
+5 At six lags
+=============
+
+The same script ran at LAGS = 6 on the layout of run R17 (tile 1,440 x 196, top 359.64 x 143.64 um). For
+the column before, the top was built once more from the same netlist and placement with the clock script
+and settings of commit 0d956f1, which hang each SRAM clock pin on its gate's leaf. Hold buffers are counted
+by name in the routed DEF, and those at SRAM inputs by walking back from each SRAM input pin through hold
+buffers. Power is the project's own measurement (measure-power) at TT with the workload's activity, and the
+SRAM share rests on typical-only views, so the totals are estimates.
+
+.. table:: Before and after at LAGS = 6
+
+   ================================================  ================  ================
+   Figure                                            Gate leaf         Scheduled (R17)
+   ================================================  ================  ================
+   Hold buffers after the tree                       3,092             2,529
+   Hold buffers added at global route                2,830             2,931
+   Hold buffers added by the routed repair           182               105
+   Hold buffers in the routed top                    6,104             5,566
+   \... of which end at SRAM inputs                  638               11
+   Top placed cells, routed                          35,222            34,774
+   Setup SS, hold FF, final flow stage               +38.29, +10.66    +37.95, +10.45
+   Full-load power, standard cells                   89.19 mW          89.28 mW
+   Full-load power, total (estimate)                 107.51 mW         107.61 mW
+   ================================================  ================  ================
+
+The schedule removes nearly every hold buffer at the SRAM inputs, 627 of 638, but the top keeps most of its
+hold repair, which sits at the pass-through and ingest port inputs and on scan inputs as at LAGS = 4. Global
+route added about 100 more buffers with the schedule than without, on flop inputs. The saving is 538 hold
+buffers and 448 placed cells, about 1.3% of the top's cells, and the measured power does not change within
+0.1 mW.
+
+6 Risks and what was not run
 ============================
 
 - The outcome at global route moves by tens of picoseconds with small changes in the taps, through the
@@ -170,6 +202,6 @@ from, which read the port inputs about 7 ps earlier at FF.
 - Only the slack, electrical and clocks checks of sign-off were run, each with its own output folder. No
   whole sign-off, DRC, LVS, IR drop, equivalence, gate-level simulation, flat timing or the project's own
   measurements were run, and the views of the top were not written.
-- The trial ran at LAGS = 4 on the R12 layout. The script reads nothing of the outline, but LAGS = 6 was
-  not run.
-- Section 8 of the specification still describes the SRAM clocks as hung on their gates' leaves.
+- Sections 1 to 4 ran at LAGS = 4 on the R12 layout. Section 5 repeats the comparison at LAGS = 6 without
+  the level trials.
+- Section 8 of the specification describes the schedule since run R17.
