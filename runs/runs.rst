@@ -36,6 +36,14 @@ timing model (from R8 on, the routed tile's), so they are estimates. Cells count
    R12  top, SRAM pins off tracks  detailed route    \-        \-       \-       0         1,223  \-      \-
    R12  top, bus stages freed      sign-off (PASS)   +29.17    0.00     +6.49    0         0      33,285  5,124
    R13  top, scripted clock trunk  clock tree        -80.21    -1514.8  -136.26  \-        \-     \-      \-
+   R14  RTL at six lags, tile      synthesis         \-        \-       \-       \-        \-     13,519  2,048
+   R14  RTL at six lags, top       synthesis         \-        \-       \-       \-        \-     15,918  \-
+   R15  SRAM clocks, LAGS 4 trial  sign-off, part    +26.93    0.00     +4.87    0         \-     31,702  \-
+   R16  tile 1,440 x 198           sign-off (FAIL)   +26.79    0.00     +7.89    0         0      15,239  2,378
+   R16  top, first six-lag layout  final             -76.99    -350.95  +11.50   0         0      \-      \-
+   R16  top, FIFO head register    sign-off (FAIL)   +49.52    0.00     +8.51    0         0      36,571  5,603
+   R17  tile 1,440 x 196           sign-off (FAIL)   +23.07    0.00     +8.35    0         0      15,210  2,373
+   R17  top, SRAM clocks ahead     sign-off (FAIL)   +27.63    0.00     +7.87    0         113    34,774  5,469
    ===  =========================  ================  ========  =======  =======  ========  =====  ======  ==========
 
 For R1 to R6, overflow is the global placer's final density overflow, and no run reached routing ("n/a").
@@ -43,6 +51,7 @@ From R7 on, the figures of a routed run are sign-off's: setup at the slow corner
 each corner in its own session on extracted wires, overflow as the global router's edges over their real
 capacity, and DRC as sign-off's router markers. Cells and area are the placed standard cells without
 fill, taps or macros. A dash means the column does
-not apply to that run or was not measured. Two rows stopped before sign-off and give the flow's own figures:
-the first R12 top, whose DRC count is the detailed router's, and R13, read at the clock tree stage with
-both corners in one session.
+not apply to that run or was not measured. Three rows stopped before sign-off and give the flow's own
+figures: the first R12 top, whose DRC count is the detailed router's, R13, read at the clock tree stage with
+both corners in one session, and the first R16 top, read after the routed repair. R15 ran only the slack,
+electrical and clocks checks of sign-off.
