@@ -44,6 +44,8 @@ timing model (from R8 on, the routed tile's), so they are estimates. Cells count
    R16  top, FIFO head register    sign-off (FAIL)   +49.52    0.00     +8.51    0         0      36,571  5,603
    R17  tile 1,440 x 196           sign-off (FAIL)   +23.07    0.00     +8.35    0         0      15,210  2,373
    R17  top, SRAM clocks ahead     sign-off (FAIL)   +27.63    0.00     +7.87    0         113    34,774  5,469
+   R18  tile, as R17               sign-off (PASS)   +23.07    0.00     +8.35    0         0      15,210  2,373
+   R18  top, cuts off tile edges   sign-off (PASS)   +29.19    0.00     +7.95    0         0      34,775  5,469
    ===  =========================  ================  ========  =======  =======  ========  =====  ======  ==========
 
 For R1 to R6, overflow is the global placer's final density overflow, and no run reached routing ("n/a").

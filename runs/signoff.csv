@@ -1,52 +1,56 @@
 name,figure,value
-komarno_rcp,bench_cfg_request_to_ack_ns,50
-komarno_rcp,bench_cfg_request_to_idle_ns,70
-komarno_rcp,bench_cycles_per_period,3072
+komarno_rcp,bench_cfg_request_to_ack_ns,48
+komarno_rcp,bench_cfg_request_to_idle_ns,68
+komarno_rcp,bench_channel_beats_held,11
+komarno_rcp,bench_cycles_per_period,2156
 komarno_rcp,bench_cycles_per_period_l16,64
-komarno_rcp,bench_cycles_per_period_l24,108
-komarno_rcp,bench_idle_end_ns,14779.2
-komarno_rcp,bench_idle_start_ns,11950.2
-komarno_rcp,bench_partial_cycles_per_period,3072
-komarno_rcp,bench_partial_end_ns,14759.4
-komarno_rcp,bench_partial_start_ns,11862.5
-komarno_rcp,bench_stop_to_idle_ns,80
-komarno_rcp,bench_workload_end_ns,17667.6
-komarno_rcp,bench_workload_start_ns,11873.8
-komarno_rcp,cell_area_um2,5123.54
-komarno_rcp,core_area_um2,41002
-komarno_rcp,die_area_um2,41002
+komarno_rcp,bench_cycles_per_period_l20,80
+komarno_rcp,bench_cycles_per_period_l24,96
+komarno_rcp,bench_idle_end_ns,13919.2
+komarno_rcp,bench_idle_start_ns,11090.2
+komarno_rcp,bench_partial_cycles_per_period,2156
+komarno_rcp,bench_partial_end_ns,27112.7
+komarno_rcp,bench_partial_start_ns,25079.6
+komarno_rcp,bench_stop_to_idle_ns,160
+komarno_rcp,bench_workload_end_ns,15080.9
+komarno_rcp,bench_workload_start_ns,11014.7
+komarno_rcp,cell_area_um2,5468.78
+komarno_rcp,core_area_um2,51658.7
+komarno_rcp,die_area_um2,51658.7
 komarno_rcp,excepted_endpoints,328
 komarno_rcp,exceptions,14
-komarno_rcp,hold_slack_ns,0.006494
+komarno_rcp,hold_slack_ns,0.007951
 komarno_rcp,max_delays_ns,0.943
 komarno_rcp,period_ns,0.943
-komarno_rcp,power_mw,86.1527
-komarno_rcp,setup_slack_ns,0.02917
-komarno_rcp,synth_cells,14221
-komarno_rcp,timed_endpoints,34314
-komarno_rcp,wire_length_um,401653
-rcp_tile,bench_cfg_request_to_ack_ns,50
-rcp_tile,bench_cfg_request_to_idle_ns,70
-rcp_tile,bench_cycles_per_period,3072
+komarno_rcp,power_mw,90.2126
+komarno_rcp,setup_slack_ns,0.029188
+komarno_rcp,synth_cells,16633
+komarno_rcp,timed_endpoints,36756
+komarno_rcp,wire_length_um,405848
+rcp_tile,bench_cfg_request_to_ack_ns,48
+rcp_tile,bench_cfg_request_to_idle_ns,68
+rcp_tile,bench_channel_beats_held,11
+rcp_tile,bench_cycles_per_period,2156
 rcp_tile,bench_cycles_per_period_l16,64
-rcp_tile,bench_cycles_per_period_l24,108
-rcp_tile,bench_idle_end_ns,14779.2
-rcp_tile,bench_idle_start_ns,11950.2
-rcp_tile,bench_partial_cycles_per_period,3072
-rcp_tile,bench_partial_end_ns,14759.4
-rcp_tile,bench_partial_start_ns,11862.5
-rcp_tile,bench_stop_to_idle_ns,80
-rcp_tile,bench_workload_end_ns,17667.6
-rcp_tile,bench_workload_start_ns,11873.8
-rcp_tile,cell_area_um2,1776.85
-rcp_tile,core_area_um2,3066.7
-rcp_tile,die_area_um2,3066.7
+rcp_tile,bench_cycles_per_period_l20,80
+rcp_tile,bench_cycles_per_period_l24,96
+rcp_tile,bench_idle_end_ns,13919.2
+rcp_tile,bench_idle_start_ns,11090.2
+rcp_tile,bench_partial_cycles_per_period,2156
+rcp_tile,bench_partial_end_ns,27112.7
+rcp_tile,bench_partial_start_ns,25079.6
+rcp_tile,bench_stop_to_idle_ns,160
+rcp_tile,bench_workload_end_ns,15080.9
+rcp_tile,bench_workload_start_ns,11014.7
+rcp_tile,cell_area_um2,2372.47
+rcp_tile,core_area_um2,4115.06
+rcp_tile,die_area_um2,4115.06
 rcp_tile,excepted_endpoints,0
 rcp_tile,exceptions,2
-rcp_tile,hold_slack_ns,0.008971
+rcp_tile,hold_slack_ns,0.008347
 rcp_tile,period_ns,0.943
-rcp_tile,power_mw,3.49072
-rcp_tile,setup_slack_ns,0.022275
-rcp_tile,synth_cells,10118
-rcp_tile,timed_endpoints,7088
-rcp_tile,wire_length_um,52380.2
+rcp_tile,power_mw,4.23364
+rcp_tile,setup_slack_ns,0.023065
+rcp_tile,synth_cells,13519
+rcp_tile,timed_endpoints,9568
+rcp_tile,wire_length_um,72777.5
