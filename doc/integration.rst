@@ -19,7 +19,7 @@ grid and clock structure are given in the Komarno-RCP block specification.
 
 The block uses every metal layer up to M9, with M8 and M9 for supply only, so
 no chip wiring may cross it. The outline and the pin spans below are those of
-the routed top of run R17, built with six range lags a tile (LAGS = 6), and
+the routed top of run R18, built with six range lags a tile (LAGS = 6), and
 these notes follow any change. The outline grew from 319.03 x 128.52 um at
 LAGS = 4 (run R12), because each tile grew from 67.61 x 45.36 um to
 77.76 x 52.92 um.
@@ -31,7 +31,7 @@ The ports are grouped by edge as listed below. Every budget counts from the
 mean clock arrival at the block's port registers (section 3), and is the
 delay that the neighbour's side of the path may take.
 
-.. table:: Ports by edge, run R17
+.. table:: Ports by edge, run R18
 
    ==================  =====  ============================  ===================================  ========  ===============
    Interface           Edge   Span (um from the SW corner)  Ports                                Clock     Budget in, out
@@ -75,21 +75,21 @@ every interface are held within 5% of the period (47 ps for clk_core) of
 their mean clock arrival. The neighbours must balance their own port
 registers to that mean latency, which is listed below for each corner.
 
-.. table:: Mean clock latency at the port registers, run R16
+.. table:: Mean clock latency at the port registers, run R18
 
    ========  =================  ===================================================
    Corner    Conditions         Mean latency of clk_core and of clk_cfg
    ========  =================  ===================================================
-   Slow      SS, 0.63 V, 100 C  358.7 ps and 165.9 ps (estimate)
-   Typical   TT, 0.70 V, 25 C   261.0 ps and 118.5 ps (estimate)
-   Fast      FF, 0.77 V, 0 C    206.4 ps and 92.8 ps (estimate)
+   Slow      SS, 0.63 V, 100 C  377.0 ps and 156.0 ps (estimate)
+   Typical   TT, 0.70 V, 25 C   278.1 ps and 111.4 ps (estimate)
+   Fast      FF, 0.77 V, 0 C    223.3 ps and 87.4 ps (estimate)
    ========  =================  ===================================================
 
 The figures were measured by the project's port-skew script (measure-skew) on
-the routed top of run R16, over 842 clk_core and 75 clk_cfg port registers,
-which lie within 14.4 ps and 6.3 ps of their means at SS. The tiles of run R16
-were two rows taller than those of run R17, whose measurements are not yet in.
-At LAGS = 4 the slow figures were 401.3 ps and 179.6 ps (run R12). The figures
+the routed top of run R18, over 842 clk_core and 75 clk_cfg port registers,
+which lie within 16.4 ps and 1.9 ps of their means at SS. Sign-off's own count
+of 848 clk_core port registers gives a mean of 371.2 ps at SS and a skew of
+15.3 ps on the same layout. At LAGS = 4 the slow figures were 401.3 ps and 179.6 ps (run R12). The figures
 are estimates, because paths into the SRAMs rest on typical-only views.
 
 4 Resets
@@ -135,7 +135,7 @@ The block has one supply, VDD, and its ground VSS. Its static IR drop is held
 to the specification's 3%, of which 1% is in the tiles and 2% in the top. The
 drop is computed with the block fed at modelled bump sites on M9, on a 40 um
 grid for each net in three rows centred on the block's height, as listed
-below for the outline of run R17.
+below for the outline of run R18.
 
 .. table:: Modelled bump sites on M9
 
@@ -160,9 +160,9 @@ are estimates.
 
 The block has 20 scan chains, shifted with scan_en and test_mode at 1 and
 both clocks at 5 ns. Each chain holds flip-flops of one clock. The chains as
-stitched in run R17 are listed below.
+stitched in run R18 are listed below.
 
-.. table:: Scan chains, run R17
+.. table:: Scan chains, run R18
 
    ================  =====================  ========  ======  ==============
    Chains            Flip-flops             Clock     Length  scan_out
