@@ -217,7 +217,8 @@ confirms the sum at the slow and fast corners.
 Section 6.1 derives the tile outline from the six-lag netlist of run R14.
 Sections 6.2 to 6.5 give the top as built in run R17, whose layout is the
 source of every position below, and section 6.6 sets the outlines against
-the plan.
+the plan. Run R18, the signed-off layout, has the same floorplan and
+placement and differs only in the detailed route (section 6.6).
 
 6.1 Tile outline
 ----------------
@@ -251,9 +252,9 @@ of 4,154.8 / 53.46 = 77.72 um, which rounds up to 1,440 sites. Run R16
 routed that outline with 2,378.4 um2 of cells at 57.49% of the core less the
 taps (own measurement). Layout had added 7.1% to the scan-mapped area, less
 than the allowance, so run R17 takes two rows off. On 196 rows the core less
-the taps is 4,095.0 um2, and the routed tile of R17 holds 2,372.5 um2 of
-cells, 57.9% (count of the routed DEF; the own measurement of R17 is not yet
-in). The core fills the outline with no margin.
+the taps is 4,095.0 um2, and the routed tile of R17 and R18 holds
+2,372.5 um2 of cells, 57.94% by the own measurement of run R18. The core fills
+the outline with no margin.
 
 The tile has 172 pins, fd_offset included, all on M5 on the edge that faces
 the spine. The pin placer spreads them from x = 2.03 to 75.37 um of the
@@ -560,6 +561,15 @@ the allowance became 8%, and the tile of 67.61 x 45.36 um in a top of
 319.03 x 128.52 um routed at 58.2% and was signed off (run R12). The
 six-lag tile of run R16, 77.76 x 53.46 um, routed at 57.49%, and run R17
 takes it to 196 rows.
+
+The tile's abstract keeps its real metal within a micron of the pin edge, so
+that the top can reach the pins from the spine, but it carries none of the
+tile's via cuts. In run R17 the top's router reached into that band on M4 and
+left 113 V4 cuts closer than 33 nm to the tile's own (V4.S.1-2-3). From run
+R18 on, the floorplan script puts obstructions on V1 to V4 over a band of
+one micron at each tile's pin edge, found from the tile's pins, so the top
+reaches the M5 pins on M5. Placement, the clock tree and global route are
+unchanged by it.
 
 7 Power grid
 ============
