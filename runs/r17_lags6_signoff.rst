@@ -79,6 +79,12 @@ chains and the four-state run.
 4 Not run or left open
 ======================
 
-- The DRC deck ran on the sign-off's own draw of windows, not on the whole die.
+- The DRC deck runs on a draw of windows, not on the whole die: 108 of the top's 540 and 36 of the tile's
+  48. Two more draws of the top (``--seed 2`` and ``--seed 3``) and one of the tile (``--seed 2``) on the
+  layout of R18 passed as well, each in its own output folder. The windows that no draw reached were not
+  checked.
+- ``make signoff`` on a fresh checkout of commit 9c51d2c with an empty build folder rebuilt both levels to
+  the same DEFs as R18 and gave ``SIGNOFF PASS`` at both levels, with the own measurements and the
+  floorplan check passing, in 26 minutes.
 - Eleven pass-through bus nets have an unrepeated segment of up to 101.1 um, against the 93.96 um that
   the block specification, section 6.4, plans; they meet timing (doc/spec.rst, section 6.4).
