@@ -220,6 +220,18 @@ source of every position below, and section 6.6 sets the outlines against
 the plan. Run R18, the signed-off layout, has the same floorplan and
 placement and differs only in the detailed route (section 6.6).
 
+The outlines are fixed, and the specification's limits hold them as goals on
+the die area, as listed below. Every later layout keeps them.
+
+.. table:: Fixed outlines
+
+   ===========  ==================  ===============  ====================
+   Level        Outline             Die area (um2)   Goal, at most (um2)
+   ===========  ==================  ===============  ====================
+   rcp_tile     77.76 x 52.92 um    4,115.1          4,120
+   komarno_rcp  359.64 x 143.64 um  51,658.7         51,700
+   ===========  ==================  ===============  ====================
+
 6.1 Tile outline
 ----------------
 
