@@ -22,6 +22,7 @@ import argparse
 import csv
 import glob
 import math
+import multiprocessing
 import os
 import statistics
 import sys
@@ -64,6 +65,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--csv", required=True)
     parser.add_argument("--boundary", default="235/0", help="layer of the die boundary (the platform's map)")
+    parser.add_argument("--jobs", type=int, default=4, help="files read in parallel")
     parser.add_argument("draws", nargs="+", help="LABEL=FOLDER")
     args = parser.parse_args()
 
@@ -77,8 +79,9 @@ def main():
         if not files:
             raise SystemExit(f"error: {folder}: no drc/window*.gds")
         seen = set()
-        for path in files:
-            die, x, y = window_place(path, args.boundary)
+        with multiprocessing.Pool(args.jobs) as pool:
+            places = pool.starmap(window_place, [(path, args.boundary) for path in files])
+        for path, (die, x, y) in zip(files, places):
             width, height = die.width(), die.height()
             this_grid = (round(width, 3), round(height, 3), math.ceil(width / 10.0 - 1e-9),
                          math.ceil(height / 10.0 - 1e-9))
