@@ -30,6 +30,11 @@ import sys
 import klayout.db as db
 
 
+def fail(message):
+    print(f"error: {message}", file=sys.stderr)
+    sys.exit(2)
+
+
 def window_place(path, boundary):
     layout = db.Layout()
     layout.read(path)
@@ -73,11 +78,11 @@ def main():
     covered = {}
     for item in args.draws:
         if "=" not in item:
-            raise SystemExit(f"error: {item}: expected LABEL=FOLDER")
+            fail(f"{item}: expected LABEL=FOLDER")
         label, folder = item.split("=", 1)
         files = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
         if not files:
-            raise SystemExit(f"error: {folder}: no drc/window*.gds")
+            fail(f"{folder}: no drc/window*.gds")
         seen = set()
         with multiprocessing.Pool(args.jobs) as pool:
             places = pool.starmap(window_place, [(path, args.boundary) for path in files])
@@ -88,14 +93,14 @@ def main():
             if grid is None:
                 grid = this_grid
             elif grid != this_grid:
-                raise SystemExit(f"error: {path}: die {width} x {height} differs from the first draw's")
+                fail(f"{path}: die {width} x {height} differs from the first draw's")
             columns, rows = grid[2], grid[3]
             column = int((x - die.left) / (width / columns))
             row = int((y - die.bottom) / (height / rows))
             if not (0 <= column < columns and 0 <= row < rows):
-                raise SystemExit(f"error: {path}: place {x:.2f}, {y:.2f} lies off the die")
+                fail(f"{path}: place {x:.2f}, {y:.2f} lies off the die")
             if (column, row) in seen:
-                raise SystemExit(f"error: {path}: window {column},{row} twice in draw {label}")
+                fail(f"{path}: window {column},{row} twice in draw {label}")
             seen.add((column, row))
             covered.setdefault((column, row), []).append(label)
         print(f"{label}: {len(seen)} windows from {folder}")
