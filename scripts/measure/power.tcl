@@ -204,25 +204,37 @@ while {$changed} {
 # ---------------------------------------------------------------------------
 # Power by class
 # ---------------------------------------------------------------------------
+# The database escapes the brackets of bus bits in instance names and the timer does not, so the stages
+# are looked up by the timer's form of each name.
+set passthrough_cells [dict create]
+foreach name [dict keys $passthrough] {
+    dict set passthrough_cells [string map {\\ {}} $name] 1
+}
+
 # The SRAMs' own Liberty power is replaced by the specification's full-rate figure, scaled by the access
 # rate of the run.
 set scene [sta::cmd_scene]
 set stdcell 0.0
 set stdcell_leakage 0.0
 set excluded 0.0
+set excluded_cells 0
 set cells 0
 foreach inst [leaf_cells] {
     set name [get_full_name $inst]
     set master [get_property $inst ref_name]
     if {[dict exists $sram_mw $master]} continue
     lassign [sta::instance_power $inst $scene] internal switching leakage total
-    if {[dict exists $passthrough $name]} {
+    if {[dict exists $passthrough_cells $name]} {
         set excluded [expr {$excluded + $total}]
+        incr excluded_cells
         continue
     }
     set stdcell [expr {$stdcell + $total}]
     set stdcell_leakage [expr {$stdcell_leakage + $leakage}]
     incr cells
+}
+if {$excluded_cells != [dict size $passthrough_cells]} {
+    cannot_run "[dict size $passthrough_cells] pass-through cells found, but only $excluded_cells of them in the timer"
 }
 
 proc pin_density {name} {
@@ -262,7 +274,7 @@ puts "access rates of the SRAMs, as a share of full rate"
 foreach line $accesses {
     puts "  $line"
 }
-puts [format "%d pass-through cells excluded, %d standard cells counted" [dict size $passthrough] $cells]
+puts [format "%d pass-through cells excluded, %d standard cells counted" $excluded_cells $cells]
 
 set output [open $result w]
 foreach {name value} [list \
@@ -271,6 +283,7 @@ foreach {name value} [list \
         stdcell_mw [format %.4f $stdcell_mw] \
         stdcell_leakage_mw [format %.4f [expr {1000.0 * $stdcell_leakage}]] \
         passthrough_mw [format %.4f $excluded_mw] \
+        passthrough_cells $excluded_cells \
         sram_mw_estimate [format %.4f $sram_total] \
         total_mw_estimate [format %.4f $total_mw]] {
     figure power_${load}_$name $value

@@ -14,7 +14,7 @@ foreach load {workload partial idle} {
     set file [open $path]
     set power($load) [dict create {*}[read $file]]
     close $file
-    foreach key {stdcell_mw total_mw_estimate} {
+    foreach key {stdcell_mw total_mw_estimate passthrough_mw} {
         if {![dict exists $power($load) $key]} { cannot_run "$path has no $key" }
     }
 }
@@ -27,6 +27,10 @@ proc share {load key} {
 
 # The SRAMs' figures rest on their typical-only views and on the specification's full-rate power, so every
 # total that includes them is an estimate.
+# Both sides of every ratio leave the pass-through stages out.
+puts [format "note: pass-through stages left out of the ratios: %.2f mW at full load, %.2f mW at two channels, %.2f mW idle" \
+    [dict get $power(workload) passthrough_mw] [dict get $power(partial) passthrough_mw] [dict get $power(idle) passthrough_mw]]
+
 set idle [share idle stdcell_mw]
 set partial [share partial stdcell_mw]
 set partial_total [share partial total_mw_estimate]
