@@ -48,6 +48,9 @@ spef_at = $(subst CORNER,$(2),$(MEASURE_$(1)_SPEF))
 
 MEASURE_TILES := u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7
 
+# The tile whose power is reported by group beside the top's
+MEASURE_REPORT_TILE := u_tile0
+
 # Ports with a budget of the specification, whose registers are held to the skew limit
 MEASURE_PORTS := in_* pt_* out_* cfg_*
 
@@ -160,7 +163,8 @@ measure-power: $(MEASURE_CELLS)/physical.v
 	$(call measure_run,power,$(SIM_WORDS) MEASURE_BENCH="$(MEASURE_BENCH)" MEASURE_BENCH_TOP=$(MEASURE_BENCH_TOP) \
 	    MEASURE_PERIOD_NS=$(MEASURE_PERIOD_NS) MEASURE_TOP_SPEF=$(call spef_at,TOP,typical) \
 	    MEASURE_TILE_SPEF=$(call spef_at,TILE,typical) MEASURE_TOP_SDC=$(MEASURE_TOP_SDC) \
-	    MEASURE_TILES="$(MEASURE_TILES)" MEASURE_EXCLUDE=u_passthrough MEASURE_SRAM_MW="$(SRAM_FULL_RATE_MW)" \
+	    MEASURE_TILES="$(MEASURE_TILES)" MEASURE_REPORT_TILE=$(MEASURE_REPORT_TILE) MEASURE_EXCLUDE=u_passthrough \
+	    MEASURE_SRAM_MW="$(SRAM_FULL_RATE_MW)" \
 	    MEASURE_MIN_ANNOTATED_PCT=$(MIN_ANNOTATED_PCT) MEASURE_IDLE_MAX_PCT=$(IDLE_MAX_PCT) \
 	    MEASURE_PARTIAL_MAX_PCT=$(PARTIAL_MAX_PCT) MEASURE_ACTIVITY_workload=$(MEASURE_ACTIVITY_workload) \
 	    MEASURE_ACTIVITY_partial=$(MEASURE_ACTIVITY_partial) MEASURE_ACTIVITY_idle=$(MEASURE_ACTIVITY_idle) \

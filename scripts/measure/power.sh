@@ -12,11 +12,16 @@ cannot_run() {
 here=$(dirname "$(realpath "$0")")
 for name in MEASURE_OUT MEASURE_LAYOUT MEASURE_SIM MEASURE_TCL MEASURE_CELLS MEASURE_MODELS MEASURE_BENCH \
         MEASURE_BENCH_TOP MEASURE_PERIOD_NS MEASURE_TOP_NETLIST MEASURE_TILE_NETLIST MEASURE_TOP_SPEF \
-        MEASURE_TILE_SPEF MEASURE_IDLE_MAX_PCT MEASURE_PARTIAL_MAX_PCT; do
+        MEASURE_TILE_SPEF MEASURE_IDLE_MAX_PCT MEASURE_PARTIAL_MAX_PCT MEASURE_REPORT_TILE; do
     [ -n "${!name:-}" ] || cannot_run "$name is not set"
 done
 out=$MEASURE_OUT/power
 mkdir -p "$out"
+
+# Results of an earlier run must not outlive a failed one
+for load in workload partial idle; do
+    rm -f "$out/$load.txt" "$out/$load.groups.txt" "$out/$load.report_power.txt"
+done
 for file in "$MEASURE_TOP_NETLIST" "$MEASURE_TILE_NETLIST" "$MEASURE_TOP_SPEF" "$MEASURE_TILE_SPEF" \
         $MEASURE_MODELS $MEASURE_BENCH; do
     [ -r "$file" ] || cannot_run "missing file $file"
@@ -38,6 +43,7 @@ for load in workload partial idle; do
     override=MEASURE_ACTIVITY_$load
     saif=${!override:-}
     window=""
+    from=""
 
     # Activity over the bench's window for this load
     # A first run checks that the bench passes on the netlists and prints the window. The second stops at
@@ -63,7 +69,8 @@ for load in workload partial idle; do
 
     # Power of the load
     MEASURE_LOAD=$load MEASURE_SAIF=$saif MEASURE_SAIF_SCOPE=$scope MEASURE_WINDOW_PS=$window \
-        MEASURE_RESULT=$out/$load.txt $MEASURE_LAYOUT "$here/power.tcl" > "$out/$load.power.log" 2>&1
+        MEASURE_WINDOW_START_PS=$from MEASURE_RESULT=$out/$load.txt \
+        $MEASURE_LAYOUT "$here/power.tcl" > "$out/$load.power.log" 2>&1
     status=$?
     grep -E '^(FIGURE|ERROR|activity)' "$out/$load.power.log"
     if [ $status -ne 0 ]; then

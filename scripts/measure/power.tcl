@@ -202,7 +202,7 @@ while {$changed} {
 }
 
 # ---------------------------------------------------------------------------
-# Power by class
+# Power by group
 # ---------------------------------------------------------------------------
 # The database escapes the brackets of bus bits in instance names and the timer does not, so the stages
 # are looked up by the timer's form of each name.
@@ -211,8 +211,40 @@ foreach name [dict keys $passthrough] {
     dict set passthrough_cells [string map {\\ {}} $name] 1
 }
 
-# The SRAMs' own Liberty power is replaced by the specification's full-rate figure, scaled by the access
-# rate of the run.
+# The timer's own order: macros and memories, pads, cells whose every output is a clock, cells with
+# sequential elements, the rest. Pads are not told apart here; the comparison with the timer's sums below
+# fails if the design has any.
+proc power_group {inst} {
+    set cell [get_property $inst liberty_cell]
+    if {$cell eq "" || $cell eq "NULL"} { return none }
+    if {[get_property $cell is_memory] || [get_property $cell is_macro]} { return macro }
+    set clock 1
+    foreach pin [get_pins -of_objects $inst] {
+        if {[get_property $pin direction] in {output tristate bidirect} && ![sta::is_clock $pin]} {
+            set clock 0
+            break
+        }
+    }
+    if {$clock} { return clock }
+    if {[get_property $cell is_sequential]} { return sequential }
+    return combinational
+}
+
+set groups {sequential combinational clock macro pad}
+set report_tile [setting MEASURE_REPORT_TILE]
+if {$report_tile ni $tiles} { cannot_run "$report_tile is not one of the tiles $tiles" }
+foreach scope {all top tile} {
+    foreach group [concat $groups passthrough] {
+        set sums($scope,$group) {0 0.0 0.0 0.0 0.0}
+    }
+}
+proc add_power {scope group powers} {
+    lassign $::sums($scope,$group) cells internal switching leakage total
+    lassign $powers add_internal add_switching add_leakage add_total
+    set ::sums($scope,$group) [list [incr cells] [expr {$internal + $add_internal}] \
+        [expr {$switching + $add_switching}] [expr {$leakage + $add_leakage}] [expr {$total + $add_total}]]
+}
+
 set scene [sta::cmd_scene]
 set stdcell 0.0
 set stdcell_leakage 0.0
@@ -222,20 +254,38 @@ set cells 0
 foreach inst [leaf_cells] {
     set name [get_full_name $inst]
     set master [get_property $inst ref_name]
-    if {[dict exists $sram_mw $master]} continue
-    lassign [sta::instance_power $inst $scene] internal switching leakage total
+    set powers [sta::instance_power $inst $scene]
+    set group [power_group $inst]
+    if {$group eq "none"} { cannot_run "no Liberty cell for $name ($master)" }
+    add_power all $group $powers
+    if {[string match $report_tile/* $name]} { add_power tile $group $powers }
     if {[dict exists $passthrough_cells $name]} {
-        set excluded [expr {$excluded + $total}]
+        add_power top passthrough $powers
+        set excluded [expr {$excluded + [lindex $powers 3]}]
         incr excluded_cells
         continue
     }
-    set stdcell [expr {$stdcell + $total}]
-    set stdcell_leakage [expr {$stdcell_leakage + $leakage}]
+    add_power top $group $powers
+    if {[dict exists $sram_mw $master]} continue
+    set stdcell [expr {$stdcell + [lindex $powers 3]}]
+    set stdcell_leakage [expr {$stdcell_leakage + [lindex $powers 2]}]
     incr cells
 }
 if {$excluded_cells != [dict size $passthrough_cells]} {
     cannot_run "[dict size $passthrough_cells] pass-through cells found, but only $excluded_cells of them in the timer"
 }
+
+# The sums by group must be the timer's own, cell for cell.
+set design [sta::design_power $scene]
+foreach group $groups index {1 2 3 4 5} {
+    foreach column {internal switching leakage total} value [lrange $design [expr {4 * $index}] [expr {4 * $index + 3}]] \
+            sum [lrange $sums(all,$group) 1 4] {
+        if {abs($value - $sum) > 1e-9 + 1e-6 * abs($value)} {
+            cannot_run [format "%s %s power sums to %.6g W, the timer gives %.6g W" $group $column $sum $value]
+        }
+    }
+}
+report_power -digits 6 > [file rootname $result].report_power.txt
 
 proc pin_density {name} {
     set pin [sta::find_pin $name]
@@ -245,8 +295,11 @@ proc pin_density {name} {
     return $density
 }
 
-# A ring SRAM at full rate reads and writes in every cycle; a tap SRAM makes one access in every cycle.
+# The SRAMs' own Liberty power stays in the group report, and the ratios take the specification's
+# full-rate figure in its place, scaled by the access rate of the run. A ring SRAM at full rate reads and
+# writes in every cycle; a tap SRAM makes one access in every cycle.
 set sram_total 0.0
+set sram_tile 0.0
 set accesses {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -262,6 +315,9 @@ foreach inst [$block getInsts] {
         default { cannot_run "no access rule for $master" }
     }
     set sram_total [expr {$sram_total + $rate * [dict get $sram_mw $master]}]
+    if {[string match $report_tile/* $name]} {
+        set sram_tile [expr {$sram_tile + $rate * [dict get $sram_mw $master]}]
+    }
     lappend accesses [format "%s %.4f" $name $rate]
 }
 if {![llength $accesses]} { cannot_run "no SRAM of [dict keys $sram_mw] in the design" }
@@ -288,6 +344,51 @@ foreach {name value} [list \
         total_mw_estimate [format %.4f $total_mw]] {
     figure power_${load}_$name $value
     puts $output "$name $value"
+}
+close $output
+
+# ---------------------------------------------------------------------------
+# Group report
+# ---------------------------------------------------------------------------
+# Conditions of the typical libraries, from the header of the first one read
+set header [open [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_*.lib]] 0]]
+set conditions [read $header 20000]
+close $header
+if {![regexp {nom_voltage\s*:\s*([0-9.]+)} $conditions -> voltage]
+        || ![regexp {nom_temperature\s*:\s*(-?[0-9.]+)} $conditions -> temperature]} {
+    cannot_run "no nominal voltage or temperature in the typical libraries"
+}
+
+if {[info exists ::env(MEASURE_WINDOW_START_PS)] && $::env(MEASURE_WINDOW_START_PS) ne ""} {
+    set activity_source bench
+    set window_start [format %.3f [expr {$::env(MEASURE_WINDOW_START_PS) / 1000.0}]]
+} else {
+    set activity_source given
+    set window_start none
+}
+
+set output [open [file rootname $result].groups.txt w]
+puts $output "load $load"
+puts $output "corner typical [dict get $corner_tags typical]"
+puts $output "voltage_v $voltage"
+puts $output "temperature_c $temperature"
+puts $output "activity_source $activity_source"
+puts $output "saif $saif"
+puts $output "window_start_ns $window_start"
+puts $output [format "window_ns %.3f" [expr {$window_ps / 1000.0}]]
+puts $output [format "annotated_pct %.2f" $annotated_pct]
+puts $output "top_netlist $::env(MEASURE_TOP_NETLIST)"
+puts $output "tile_netlist $::env(MEASURE_TILE_NETLIST)"
+puts $output "sram_views typical_only [lsort [dict keys $sram_mw]]"
+puts $output "sram_full_rate_mw $sram_mw"
+foreach scope {top tile} instance [list [current_design] $report_tile] sram [list $sram_total $sram_tile] {
+    puts $output "scope $scope $instance"
+    foreach group [concat $groups passthrough] {
+        lassign $sums($scope,$group) count internal switching leakage total
+        puts $output [format "group %-13s %7d %10.4f %10.4f %10.4f %10.4f" $group $count \
+            [expr {1000.0 * $internal}] [expr {1000.0 * $switching}] [expr {1000.0 * $leakage}] [expr {1000.0 * $total}]]
+    }
+    puts $output [format "sram_rate_mw %.4f" $sram]
 }
 close $output
 exit 0
