@@ -95,7 +95,7 @@ FLAT_CORNERS := slow fast
 SCAN_LEVELS  := rcp_tile komarno_rcp
 
 .PHONY: measure $(MEASURE_TARGETS) $(addprefix measure-skew-,$(SKEW_CORNERS)) \
-	$(addprefix measure-flat-,$(FLAT_CORNERS)) $(addprefix measure-scan-,$(SCAN_LEVELS)) measure-selftest
+	$(addprefix measure-flat-,$(FLAT_CORNERS)) $(addprefix measure-scan-,$(SCAN_LEVELS)) measure-selftest power-excerpts
 
 measure:
 	@$(call each,$(MEASURE_TARGETS))
@@ -170,6 +170,14 @@ measure-power: $(MEASURE_CELLS)/physical.v
 	    MEASURE_ACTIVITY_partial=$(MEASURE_ACTIVITY_partial) MEASURE_ACTIVITY_idle=$(MEASURE_ACTIVITY_idle) \
 	    bash $(MEASURE_SCRIPTS)/power.sh)
 
+# Excerpts of the group reports for runs/, from the last measure-power, which this target does not run.
+# LABEL names the build that the reports come from.
+POWER_EXCERPTS_OUT ?= runs
+
+power-excerpts:
+	@test -n "$(LABEL)" || { echo "ERROR name the build of the power reports with LABEL=..."; exit 2; }
+	@$(PYTHON) scripts/power_excerpts.py --reports $(MEASURE_OUT)/power --label "$(LABEL)" --out $(POWER_EXCERPTS_OUT)
+
 measure-scan:
 	@$(call each,$(addprefix measure-scan-,$(SCAN_LEVELS)))
 
@@ -188,8 +196,8 @@ measure-xcheck:
 # Each measurement runs once more on an input with a known fault, and must report a MISS there. The spoiled
 # inputs and their logs stay in $(SELFTEST).
 SELFTEST := $(MEASURE_OUT)/selftest
-SELFTEST_TARGETS := selftest-util selftest-vt selftest-gated selftest-power selftest-skew selftest-flat \
-	selftest-scan selftest-xcheck
+SELFTEST_TARGETS := selftest-util selftest-vt selftest-gated selftest-power selftest-excerpts selftest-skew \
+	selftest-flat selftest-scan selftest-xcheck
 .PHONY: $(SELFTEST_TARGETS)
 
 measure-selftest:
@@ -240,6 +248,27 @@ selftest-power:
 	$(call expect_miss,power,measure-power MEASURE_ACTIVITY_workload=$(abspath $(MEASURE_OUT)/power/workload.saif) \
 	    MEASURE_ACTIVITY_partial=$(abspath $(MEASURE_OUT)/power/workload.saif) \
 	    MEASURE_ACTIVITY_idle=$(abspath $(MEASURE_OUT)/power/workload.saif))
+
+# The clock row of the full-load group report renamed, which the excerpt generator must refuse
+EXCERPT_REPORTS := $(addprefix $(MEASURE_OUT)/power/,$(foreach load,workload partial idle,$(load).txt $(load).groups.txt))
+
+selftest-excerpts:
+	@echo "self-test of excerpts"
+	@mkdir -p $(SELFTEST)/excerpts/power
+	@cp $(EXCERPT_REPORTS) $(SELFTEST)/excerpts/power/ \
+	    || { echo "ERROR no power reports in $(MEASURE_OUT)/power; run measure-power first"; exit 2; }
+	@sed -i -e 's/^group clock /group clock_tree /' $(SELFTEST)/excerpts/power/workload.groups.txt
+	@! cmp -s $(MEASURE_OUT)/power/workload.groups.txt $(SELFTEST)/excerpts/power/workload.groups.txt \
+	    || { echo "ERROR the clock row of $(MEASURE_OUT)/power/workload.groups.txt was not found"; exit 2; }
+	@$(PYTHON) scripts/power_excerpts.py --reports $(SELFTEST)/excerpts/power --label self-test \
+	    --out $(SELFTEST)/excerpts > $(SELFTEST)/excerpts.log 2>&1; status=$$?; \
+	sed -e 's/^/  /' $(SELFTEST)/excerpts.log; \
+	if [ $$status -ne 0 ] && grep -q 'unparsed line' $(SELFTEST)/excerpts.log; then \
+	    echo "PASS selftest_excerpts the generator fails on the spoiled report"; \
+	else \
+	    echo "MISS selftest_excerpts the generator took the spoiled report; see $(SELFTEST)/excerpts.log"; \
+	    exit 1; \
+	fi
 
 # Sixteen buffers ahead of one port register's clock
 selftest-skew:
