@@ -155,6 +155,44 @@ each of the two tap SRAMs at full rate, 36 mW in all. The kit gives them a
 typical view only, so these figures and every power figure that includes them
 are estimates.
 
+6.1 Power at the three loads
+----------------------------
+
+The block's power was measured on the routed netlists of run R18 at TT,
+0.70 V, 25 C, with extracted parasitics and the activity of the testbench's
+runs over each load's window (make measure-power). The loads are those of the
+Komarno-RCP block specification, section 9. The runs have no cell delays, so
+glitch power is not included. The figures are listed below in mW, each the
+mean over its window, with the pass-through stages left out and given apart.
+
+.. table:: Power of run R18 at TT, 0.70 V, 25 C (mW)
+
+   ==============  ========  ==============  ===============  ===============  =======  ============
+   Load            Window    Standard cells  SRAMs by rate    Total            u_tile0  Pass-through
+   ==============  ========  ==============  ===============  ===============  =======  ============
+   Full load       4,066 ns  88.69           18.32 estimate   107.02 estimate  10.27    4.17
+   Partial load    2,033 ns  24.57           5.92 estimate    30.49 estimate   10.28    4.20
+   Idle            2,829 ns  2.25            0.00 estimate    2.25 estimate    0.08     4.16
+   ==============  ========  ==============  ===============  ===============  =======  ============
+
+Idle standard-cell power is 2.54% of full load and partial load 27.71%, or
+28.49% of the total (estimate), against the specification's limits of 15% and
+40%. Tile u_tile0 stays enabled at partial load, so its figure is that of full
+load. Each SRAM is taken at its full-rate figure scaled by its access rate in
+the run. The SRAMs' typical Liberty views give 27.68 mW at full load instead,
+and 1.29 mW of leakage when idle, which the rate figures leave out. The
+pass-through stages take about 4.2 mW at every load, and that power is counted
+as the neighbour's (section 5).
+
+The reports by group (sequential, combinational, clock network, SRAMs and
+pads, with internal, switching and leakage power) of the top and of u_tile0
+are kept in runs/power_full.txt, runs/power_partial.txt and
+runs/power_idle.txt. make power-excerpts writes them from the reports of the
+last make measure-power. Sign-off's power check gives 90.21 mW for the top on
+another basis: the whole workload run of 15,248 ns rather than its window,
+each tile at the 4.23 mW of its own run, and the SRAMs at their Liberty
+power.
+
 7 Scan
 ======
 
