@@ -263,7 +263,7 @@ check-floorplan-test: $(BUILD)/rcp_tile/5_1_stitch.odb
 	@echo "check_floorplan failed on the spoiled floorplan, as it must"
 
 # ---------------------------------------------------------------------------
-# Sign-off and hand-off
+# Sign-off
 # ---------------------------------------------------------------------------
 # Every level is rebuilt to GDS, the routed repair included, and signed off, tile first. Both levels run even
 # when the tile fails, and the target fails at the end. The project's own measurements come from
@@ -288,9 +288,20 @@ signoff: $(SIGNOFF_INPUTS)
 	@$(MAKE) check-floorplan || echo 1 > $(SIGNOFF_STATUS)
 	@exit $$(cat $(SIGNOFF_STATUS))
 
-HANDOFF := $(BUILD)/handoff
+# ---------------------------------------------------------------------------
+# Hand-off
+# ---------------------------------------------------------------------------
+# GDS, netlist, SPEF, abstract and timing models of both levels, with each mode's constraints written back
+# from the routed database so that they load without the sign-off installation. The folder is written
+# afresh, and files.txt lists what it holds.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_LOGS    := $(BUILD)/handoff_logs
+HANDOFF_MODES   := func shift
+HANDOFF_THREADS ?= 4
 
 handoff: $(SIGNOFF_INPUTS) views-komarno_rcp
+	@rm -rf $(HANDOFF) $(HANDOFF_LOGS)
+	@mkdir -p $(HANDOFF_LOGS)
 	@for level in $(LEVELS); do \
 	    mkdir -p $(HANDOFF)/$$level; \
 	    cp $(BUILD)/$$level/final/final.gds $(HANDOFF)/$$level/$$level.gds; \
@@ -298,11 +309,18 @@ handoff: $(SIGNOFF_INPUTS) views-komarno_rcp
 	    cp $(BUILD)/$$level/final/final.spef $(HANDOFF)/$$level/$$level.spef; \
 	    cp $(BUILD)/$$level/views/$$level.lef $(HANDOFF)/$$level/; \
 	    cp $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
-	    cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	    for mode in $(HANDOFF_MODES); do \
+	        FLOW_LEVEL=$$level FLOW_THREADS=$(HANDOFF_THREADS) FLOW_IN=$(BUILD)/$$level/final/final.odb \
+	        FLOW_SDC=constraints/$$level.$$mode.sdc FLOW_OUT=$(HANDOFF)/$$level/$$level.$$mode.sdc \
+	        FLOW_TILE_VIEWS=$(TILE_VIEWS) $(call layout_plain,flow/handoff_sdc.tcl,$(HANDOFF_THREADS)) \
+	        > $(HANDOFF_LOGS)/sdc_$${level}_$$mode.log 2>&1 \
+	        || { tail -20 $(HANDOFF_LOGS)/sdc_$${level}_$$mode.log; exit 1; }; \
+	    done; \
 	done
-	@ls -1 $(HANDOFF)/*
+	@bash scripts/handoff/list_files.sh $(HANDOFF) > $(HANDOFF)/files.txt
+	@cat $(HANDOFF)/files.txt
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS)) $(HANDOFF)
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS)) $(HANDOFF) $(HANDOFF_LOGS)
 
 FORCE:
