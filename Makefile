@@ -16,7 +16,7 @@ THREADS_komarno_rcp ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all synth floorplan place route eco gds pictures views signoff handoff ci ci-flow equiv check-floorplan check-floorplan-gpl check-floorplan-test early clean FORCE
+.PHONY: all synth floorplan place route eco gds pictures views signoff handoff handoff-check ci ci-flow equiv check-floorplan check-floorplan-gpl check-floorplan-test early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -320,7 +320,21 @@ handoff: $(SIGNOFF_INPUTS) views-komarno_rcp
 	@bash scripts/handoff/list_files.sh $(HANDOFF) > $(HANDOFF)/files.txt
 	@cat $(HANDOFF)/files.txt
 
+# Every view read back from a copy of the folder with the kit alone. Each level's netlist, SPEF and SDC are
+# timed at the slow and fast corners in both modes, one session each, the top with the tile's models, and
+# held to sign-off's worst slacks. The GDS of each level must open with one top cell and its tiles and
+# SRAMs as instances. The tolerance allows for the hand-off SPEF, which is the flow's extraction and not
+# sign-off's, and for the SDC's one reference register a clock for all corners, and run R18 read up to
+# 4.1 ps from sign-off.
+HANDOFF_CHECK        := $(BUILD)/handoff_check
+HANDOFF_TOLERANCE_PS := 5.0
+HANDOFF_WORDS = HANDOFF_TIMER="$(call layout_plain,,$(HANDOFF_THREADS))" HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+    KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) PYTHON=$(PYTHON)
+
+handoff-check:
+	@$(HANDOFF_WORDS) bash scripts/handoff/check.sh $(HANDOFF) $(HANDOFF_CHECK) $(BUILD)/signoff
+
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS)) $(HANDOFF) $(HANDOFF_LOGS)
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS)) $(HANDOFF) $(HANDOFF_LOGS) $(HANDOFF_CHECK)
 
 FORCE:
