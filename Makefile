@@ -16,7 +16,7 @@ THREADS_komarno_rcp ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all synth floorplan place route eco gds pictures views signoff handoff handoff-check ci ci-flow equiv check-floorplan check-floorplan-gpl check-floorplan-test early clean FORCE
+.PHONY: all synth floorplan place route eco gds pictures views signoff handoff handoff-check handoff-check-test handoff-models ci ci-flow equiv check-floorplan check-floorplan-gpl check-floorplan-test early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -329,12 +329,47 @@ handoff: $(SIGNOFF_INPUTS) views-komarno_rcp
 HANDOFF_CHECK        := $(BUILD)/handoff_check
 HANDOFF_TOLERANCE_PS := 5.0
 HANDOFF_WORDS = HANDOFF_TIMER="$(call layout_plain,,$(HANDOFF_THREADS))" HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
-    KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) PYTHON=$(PYTHON)
+    HANDOFF_MODEL_LIMIT_PS=$(HANDOFF_MODEL_LIMIT_PS) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) PYTHON=$(PYTHON)
 
 handoff-check:
 	@$(HANDOFF_WORDS) bash scripts/handoff/check.sh $(HANDOFF) $(HANDOFF_CHECK) $(BUILD)/signoff
 
+# The tile's model at each corner against the routed tile at its ports, with the tile's SPEF and the
+# hand-off SDC, first without the port drivers, as the model was written, then with them. Then the worst
+# paths of the top at the slow and fast corners, flat and with the models, by where they start and end.
+HANDOFF_MODELS         := $(BUILD)/handoff_models
+HANDOFF_MODEL_LIMIT_PS := 2.0
+
+handoff-models:
+	@$(HANDOFF_WORDS) bash scripts/handoff/models.sh $(HANDOFF) $(HANDOFF_MODELS)
+
+# Both checks on a spoiled copy, with the top's SPEF cut in half, the top's fast model removed and the
+# tile's fast model replaced by its slow one, pass only if they then miss all three.
+HANDOFF_SPOILED := $(BUILD)/handoff_spoiled
+
+handoff-check-test:
+	@rm -rf $(HANDOFF_SPOILED)
+	@mkdir -p $(HANDOFF_SPOILED)
+	@cp -r $(HANDOFF) $(HANDOFF_SPOILED)/views
+	@spef=$(HANDOFF_SPOILED)/views/komarno_rcp/komarno_rcp.spef; \
+	    head -c $$(( $$(stat -c %s $$spef) / 2 )) $$spef > $$spef.cut && mv $$spef.cut $$spef
+	@rm $(HANDOFF_SPOILED)/views/komarno_rcp/komarno_rcp_fast.lib
+	@sed 's/rcp_tile_slow/rcp_tile_fast/' $(HANDOFF)/rcp_tile/rcp_tile_slow.lib > $(HANDOFF_SPOILED)/views/rcp_tile/rcp_tile_fast.lib
+	@if $(HANDOFF_WORDS) bash scripts/handoff/check.sh $(HANDOFF_SPOILED)/views $(HANDOFF_SPOILED)/check $(BUILD)/signoff \
+	    > $(HANDOFF_SPOILED)/check.log 2>&1; \
+	then echo "the hand-off check passed a spoiled hand-off"; exit 1; fi
+	@if $(HANDOFF_WORDS) bash scripts/handoff/models.sh $(HANDOFF_SPOILED)/views $(HANDOFF_SPOILED)/models \
+	    > $(HANDOFF_SPOILED)/models.log 2>&1; \
+	then echo "the model comparison passed a spoiled model"; exit 1; fi
+	@grep -h '^MISS' $(HANDOFF_SPOILED)/check.log $(HANDOFF_SPOILED)/models.log | sort | uniq -c
+	@for miss in 'spef .*komarno_rcp.spef' 'view .*komarno_rcp_fast.lib' 'conditions .*rcp_tile_fast at 0.63' \
+	    'model .*rcp_tile: clock to output' 'boundary fast'; do \
+	    grep -h "^MISS $$miss" $(HANDOFF_SPOILED)/check.log $(HANDOFF_SPOILED)/models.log > /dev/null \
+	        || { echo "the spoiled hand-off passed: $$miss"; exit 1; }; \
+	done
+	@echo "the hand-off checks failed on the spoiled hand-off, as they must"
+
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS)) $(HANDOFF) $(HANDOFF_LOGS) $(HANDOFF_CHECK)
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS)) $(HANDOFF) $(HANDOFF_LOGS) $(HANDOFF_CHECK) $(HANDOFF_MODELS) $(HANDOFF_SPOILED)
 
 FORCE:
