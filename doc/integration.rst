@@ -222,25 +222,230 @@ hand-off.
 8 Hand-off views
 ================
 
-The views are built by make from a clean checkout and are listed below. Each
-Liberty view is written in a session that loads only its own corner.
+The hand-off holds the views of both levels of run R18, the top komarno_rcp
+and the tile rcp_tile. make handoff writes them afresh to build/handoff/, in
+one folder a level, and lists them in build/handoff/files.txt. The views of
+each level are listed below.
 
-.. table:: Hand-off views
+.. table:: Hand-off views of each level (LEVEL is komarno_rcp or rcp_tile)
 
-   ==================  =====================  ===============================================  ===================
-   View                Corners or modes       Content                                          Built by
-   ==================  =====================  ===============================================  ===================
-   GDS                                        Merged layout of the top, tiles and SRAMs        make handoff
-   LEF                                        Abstract with pins and blockages                 make handoff
-   Liberty             slow, typical, fast    Timing model of the routed top                   make handoff
-   Netlist                                    Routed netlists of the top and the tile          make handoff
-   SPEF                slow, typical, fast    Parasitics of the top and the tile               make handoff
-   SDC                 func, shift            Constraints of the routed top                    make handoff
-   Tile LEF, Liberty   slow, typical, fast    Views of rcp_tile that the top is built with     make views
-   ==================  =====================  ===============================================  ===================
+   ========  ===================  ===================  ================================================
+   View      Files                Corners or modes     Content
+   ========  ===================  ===================  ================================================
+   GDS       LEVEL.gds                                 Routed layout merged with the cells' layouts
+   Netlist   LEVEL.v                                   Routed netlist, without tap and filler cells
+   SPEF      LEVEL.spef           one for all corners  Parasitics of the flow's final extraction
+   LEF       LEVEL.lef                                 Abstract with pins and blockages
+   Liberty   LEVEL_slow.lib,      slow, typical, fast  Timing model of the routed level, one a corner
+             LEVEL_typical.lib,
+             LEVEL_fast.lib
+   SDC       LEVEL.func.sdc,      func, shift          Constraints of the routed level, for every corner
+             LEVEL.shift.sdc
+   List      files.txt                                 Each file with its size and SHA-256
+   ========  ===================  ===================  ================================================
 
-make handoff writes the block's views to build/handoff/, and make views
-writes the tile's to build/rcp_tile/views/. The tile views are those of the
-six-lag tile, 77.76 x 52.92 um, with 172 pins on its south edge. Its input
-fd_offset, added at LAGS = 6, gives the lane of each pass's first sample
-(interface specification, section 13.1).
+The corners are those of section 3. The top is timed with the tile's Liberty
+and LEF from the tile's folder. Its GDS holds the eight tiles as instances of
+the tile's routed layout and the ten SRAMs as empty cells, because the kit
+has no layout for them, so the SRAMs' own layouts must be merged at the chip.
+The tile views are those of the six-lag tile, 77.76 x 52.92 um, with 172 pins
+on its south edge. Its input fd_offset, added at LAGS = 6, gives the lane of
+each pass's first sample (interface specification, section 13.1).
+
+8.1 Timing models, parasitics and constraints
+---------------------------------------------
+
+Each Liberty view is written by flow/views.tcl in a session that loads only
+its own corner's libraries, and from the constraints without their
+set_driving_cell lines, because a model would otherwise count the port driver
+into every arc. The logs of run R18 show one corner's libraries in each of
+the three sessions of each level, and the read-back check (section 8.2)
+finds every output's clock-to-output delay slower at slow than at typical,
+and slower at typical than at fast, in both levels' models.
+
+Each level has one SPEF, which serves every corner. The flow extracts each
+routed level once, in its final stage, with the kit's only set of extraction
+rules, which describe a single process corner, and reads that file at every
+corner. Sign-off extracts the layout again with the same rules and likewise
+times all corners on one extraction. The two extractions differ slightly.
+Sign-off's has 9.8% less wire capacitance on the tile (10.83 pF against
+11.90 pF) and 6.6% less on the top (64.31 pF against 68.55 pF), and about 2%
+more resistance, so the hand-off SPEF reads setup a few ps pessimistic
+(section 8.2).
+
+The source constraints (constraints/LEVEL.MODE.sdc) count each port budget
+from the mean clock arrival at the port registers with a helper of the
+sign-off installation, which an integrator does not have. The hand-off SDC is
+generated instead by flow/handoff_sdc.tcl, which reads the source SDC on the
+routed database with the flow's SPEF at all three corners and writes the
+constraints back with write_sdc. The file names its generator in its header
+and sources nothing. Every port delay counts from the clock pin of one
+register (-reference_pin), the one nearest the mean clock arrival at the
+three corners together. The driving cells are written without their library,
+so that the file loads at any corner. The reference registers are listed
+below with their offset from sign-off's mean latency, midway between early
+and late arrival.
+
+.. table:: Reference registers of the hand-off SDC, run R18
+
+   ===========  ========  ================================================  ===================
+   Level        Clock     Register                                          Offset SS, TT, FF
+   ===========  ========  ================================================  ===================
+   rcp_tile     clk_core  u_correlator.accumulator_imag[2][10]              +1.7, +1.0, +0.6 ps
+   komarno_rcp  clk_core  u_collector.g_channel[1].u_fifo.g_entry[3]        -1.5, -1.8, -1.7 ps
+                          .even_bin[11]
+   komarno_rcp  clk_cfg   u_cfg_port.cfg_rdata[1]                           -1.8, -1.0, -0.7 ps
+   ===========  ========  ================================================  ===================
+
+Sign-off picks its register at each corner alone, so a port path can read a
+few ps apart from sign-off's where the two registers differ.
+
+8.2 Read-back check
+-------------------
+
+make handoff-check (scripts/handoff/check.sh) copies build/handoff/ to
+build/handoff_check/views/ and from then on reads only that copy and the
+kit. For each level, mode (func, shift) and corner (slow, fast), one timing
+session (scripts/handoff/read_back.tcl) reads the kit's cells at that corner,
+the SRAMs' typical views, the tile's LEF and Liberty of that corner for the
+top, and then the level's netlist, SPEF and SDC. Recovery, removal and clock
+gating checks are timed, as at sign-off. The check fails on any of the
+following:
+
+- a view that is missing or empty, or that a reader rejects
+- a listed file whose size or checksum differs from files.txt, or a file
+  that is not listed
+- a cell left without a timing view after linking
+- a driver with loads that the SPEF leaves unannotated
+- an SDC that sources another file
+- any warning of check_setup (unclocked registers, unconstrained endpoints,
+  several clocks on a register, loops, unconnected generated clocks)
+- a worst setup or hold slack more than 5.0 ps from sign-off's
+- a Liberty or LEF view whose pins differ from the netlist's ports, or a
+  Liberty view whose conditions are not its corner's
+- a GDS that KLayout cannot open, or that does not hold one top cell of the
+  level's name with 8 rcp_tile and 10 SRAM instances in the top's and none in
+  the tile's
+- a model whose clock-to-output delays are not in corner order
+
+The read-back of run R18 passed every check. Its slacks are listed below
+against sign-off's (build/signoff/LEVEL/report.json) in ps. The top's figures
+are estimates, because paths into the SRAMs rest on typical-only views.
+
+.. table:: Worst slack read back from the hand-off of run R18 against sign-off (ps)
+
+   ===========  =====  ======  =======  ========  ==========  =====  ========  ==========
+   Level        Mode   Corner  Setup    Sign-off  Difference  Hold   Sign-off  Difference
+   ===========  =====  ======  =======  ========  ==========  =====  ========  ==========
+   rcp_tile     func   slow    18.97    23.07     -4.09       27.06  26.56     +0.50
+   rcp_tile     func   fast    225.41   226.48    -1.07       8.37   8.35      +0.02
+   rcp_tile     shift  slow    1951.14  1951.92   -0.79       27.06  26.56     +0.50
+   rcp_tile     shift  fast    2132.20  2133.27   -1.07       8.37   8.35      +0.02
+   komarno_rcp  func   slow    28.94    29.19     -0.25       22.61  24.28     -1.67
+   komarno_rcp  func   fast    193.09   189.62    +3.47       7.96   7.95      +0.01
+   komarno_rcp  shift  slow    696.87   700.44    -3.57       22.61  24.28     -1.67
+   komarno_rcp  shift  fast    827.37   828.17    -0.81       7.96   7.95      +0.01
+   ===========  =====  ======  =======  ========  ==========  =====  ========  ==========
+
+Every difference is within 4.1 ps, and the largest is the tile's setup at
+the slow corner, on the path from u_correlator.product_imag[4][0][0] to
+u_correlator.tree_imag[4][16]. With sign-off's own SPEF in place of the
+hand-off's, the same sessions gave sign-off's figures within 0.1 ps wherever
+the worst path lies inside the level, so these differences come from the
+extraction (section 8.1). The top's worst setup path at the slow corner runs
+from out_ready to the clock gate u_collector.u_main_gate. It counts from the
+reference register, whose late arrival at SS is 4.7 ps after that of the
+register sign-off picks there, and with sign-off's SPEF it read 3.15 ps below
+sign-off's figure. With the hand-off SPEF the two effects nearly cancel
+(-0.25 ps). The typical corner was not read back. Its models are checked
+for conditions and corner order, and the tile's is compared with the layout
+in section 8.3.
+
+make handoff-check-test runs the check and the model comparison of section
+8.3 on a copy with the top's SPEF cut in half, the top's fast model removed
+and the tile's fast model replaced by its slow one, and passes only if they
+miss all three. On the hand-off of run R18 both failed as they must, with
+these lines among others::
+
+   MISS spef                     komarno_rcp/komarno_rcp.spef not read: STA-1670
+   MISS view                     missing or empty: komarno_rcp/komarno_rcp_fast.lib
+   MISS conditions               rcp_tile_fast at 0.63 V, 100.0 C
+   MISS model    rcp_tile: clock to output of 35 pins, 35 out of corner order bin_data[0] ...
+   MISS boundary fast: largest difference 191.64 ps, limit 2.0 ps, over 656 port figures
+
+A cut of the tile's SPEF that the reader took without an error left 4,214
+drivers unannotated, which the spef check also misses.
+
+8.3 Tile models against the routed tile
+---------------------------------------
+
+make handoff-models (scripts/handoff/models.sh) compares each corner's tile
+model with the routed tile at the tile's ports. The model is placed in a
+netlist whose ports are wired straight to it, and both it and the tile's
+netlist with its SPEF are timed under the hand-off tile SDC, with every input
+and output delay at 0 against the clock edge at the port. For every fd_*
+input and data edge the setup and hold slacks are compared, and for every
+bin_* output and edge the latest and earliest clock-to-output arrival. The
+comparison is made first without the port drivers, as the models were
+written, and again with them, which gives the models the input and clock
+slews that the top presents. The largest differences of run R18 are listed
+below, a positive figure being the model's optimism, and the limit is 2.0 ps.
+
+.. table:: Largest difference between the tile's models and its layout, run R18
+
+   =======  ============================  ============================
+   Corner   Without port drivers          With port drivers
+   =======  ============================  ============================
+   slow     -0.58 ps, bin_data[18] rise   -1.25 ps, bin_data[24] rise
+   typical  -0.42 ps, bin_data[3] fall    -1.05 ps, bin_data[28] fall
+   fast     -0.29 ps, bin_data[30] rise   -0.91 ps, bin_data[21] rise
+   =======  ============================  ============================
+
+Each largest difference is a latest clock-to-output arrival that the model
+gives slightly late. The setup and hold figures of the fd_* inputs agree
+within 0.01 ps without the drivers and within 0.67 ps with them.
+
+8.4 Flat timing against the models
+----------------------------------
+
+The flat timing of run R18 (make measure, build/measure/flat_top_*.figures)
+gave +19.0 ps of setup at the slow corner and +8.0 ps of hold at the fast,
+where sign-off, timing the top with the tile models, gave +29.2 ps and
++8.0 ps. make handoff-models also finds the worst path of each kind in the
+top from the hand-off views, flat and with the models, as listed below in ps.
+
+.. table:: Worst paths of the top, flat and with the tile models, run R18 (ps)
+
+   ============  ==========================================================  ======  ============
+   Check         Path                                                        Flat    With models
+   ============  ==========================================================  ======  ============
+   Setup, slow   inside a tile, u_correlator.product_imag[4][0][0] to        18.97   not modelled
+                 u_correlator.tree_imag[4][16]
+   Setup, slow   the top's own, out_ready to u_collector.u_main_gate         28.94   28.94
+   Setup, slow   out of a tile, a tile chain to scan_out[7]                  45.98   45.08
+   Setup, slow   into a tile, scan_in[12] to u_tile6                         76.75   76.87
+   Hold, fast    the top's own, cfg_wdata[0] to u_cfg_port.held_wdata[0]     7.96    7.96
+   Hold, fast    inside a tile, scan shift between two product_imag          8.37    not modelled
+                 registers
+   Hold, fast    out of a tile, u_tile6 bin_data[31] to the collector        35.07   35.30
+   Hold, fast    into a tile, scan_in[15] to u_tile7                         45.29   44.85
+   ============  ==========================================================  ======  ============
+
+The flat setup figure is set by a register-to-register path inside the tile,
+which a timing model does not hold, because the model keeps only the arcs at
+the tile's ports. The same path sets the tile's own figure, 18.97 ps with the
+flow's SPEF and 23.07 ps at sign-off, so it is signed off at the tile level.
+The top's +29.2 ps is that of its own path from out_ready, which reads the
+same flat. The paths that cross a tile edge agree within 0.9 ps. The hold
+figure is the top's own clk_cfg path from cfg_wdata[0] in both views, and the
+tile's worst inside hold path lies 0.4 ps above it.
+
+8.5 Layout and file list
+------------------------
+
+KLayout opens both GDS files of run R18 with one top cell each. The top's,
+komarno_rcp, holds 8 instances of rcp_tile and 10 SRAM instances (8
+fakeregfile_128x64 and 2 fakeram7_256x32, all empty), and the tile's,
+rcp_tile, holds neither. scripts/handoff/list_files.sh writes
+build/handoff/files.txt, which gives each hand-off file with its size in
+bytes and its SHA-256 and can be quoted in a release record.
