@@ -140,7 +140,10 @@ GDS_CELLS_rcp_tile    := $(CELL_GDS)
 GDS_CELLS_komarno_rcp := $(BUILD)/rcp_tile/final/final.gds $(CELL_GDS)
 
 define gds_rules
-$(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/final/final.odb scripts/merge_gds.py $(GDS_CELLS_$(1))
+$(BUILD)/$(1)/gds.sha: $(BUILD)/$(1)/final/final.odb $(GDS_CELLS_$(1)) FORCE
+	$$(call input_hash,$$@,$(BUILD)/$(1)/final/final.def scripts/merge_gds.py $(GDS_CELLS_$(1)) $(GDS_LEFS_$(1)),gds)
+
+$(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/gds.sha
 	@echo "GDS of $(1)"
 	@$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(BUILD)/$(1)/final/final.def --lyt $(PLATFORM)/KLayout/asap7.lyt \
 	    --lef $(GDS_LEFS_$(1)) --gds $(GDS_CELLS_$(1)) --allow-empty 'fake(ram|regfile).*' --out $$@ \
