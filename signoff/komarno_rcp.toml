@@ -39,6 +39,19 @@ gds  = "build/rcp_tile/final/final.gds"
 lib  = { slow = "build/rcp_tile/views/rcp_tile_slow.lib", typical = "build/rcp_tile/views/rcp_tile_typical.lib", fast = "build/rcp_tile/views/rcp_tile_fast.lib" }
 
 # ---------------------------------------------------------------------------
+# Bound checks
+# ---------------------------------------------------------------------------
+# The testbench again with the assertions that are bound into the design, which
+# the main bench may not hold: in_ready after a rule 2 wait, and the tiles' root
+# clock gates and bin_data hold. Coverage and mutants run it; the gate-level runs
+# do not.
+[[extra_bench]]
+top       = "komarno_rcp_tb"
+timescale = "1ns/1ps"
+files     = ["tb/rcp_model.sv", "tb/komarno_rcp_tb.sv", "tb/komarno_rcp_checks.sv"]
+plusargs  = ["+test=rings", "+test=backpressure"]
+
+# ---------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # ---------------------------------------------------------------------------
 # Scan ports are static in func; they get half the period like a tile port.

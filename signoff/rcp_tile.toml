@@ -75,3 +75,21 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "the tile has no reset synchronizer to bypass; the port keeps the tile's pin list uniform with the top"
+
+# ---------------------------------------------------------------------------
+# Bound checks
+# ---------------------------------------------------------------------------
+# The testbench again with the assertions that are bound into the design, which
+# the main bench may not hold: the tile's root clock gate and bin_data hold, and
+# in_ready after a rule 2 wait. Coverage and mutants run it; the gate-level runs
+# do not.
+[[extra_bench]]
+top       = "komarno_rcp_tb"
+timescale = "1ns/1ps"
+files     = ["rtl/rcp_sync.sv", "rtl/rcp_reset_sync.sv", "rtl/rcp_ingest_ram.sv", "rtl/rcp_tap_ram.sv",
+             "rtl/rcp_quarter_wave.sv", "rtl/rcp_oscillator.sv", "rtl/rcp_run_control.sv", "rtl/rcp_ingest.sv",
+             "rtl/rcp_tap_store.sv", "rtl/rcp_feeder.sv", "rtl/rcp_bin_fifo.sv", "rtl/rcp_collector.sv",
+             "rtl/rcp_cfg_port.sv", "rtl/rcp_registers.sv", "rtl/rcp_passthrough.sv", "rtl/komarno_rcp.sv",
+             "models/fakeregfile_128x64.sv", "models/fakeram7_256x32.sv",
+             "tb/rcp_model.sv", "tb/komarno_rcp_tb.sv", "tb/komarno_rcp_checks.sv"]
+plusargs  = ["+test=rings", "+test=backpressure"]
