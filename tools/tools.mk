@@ -48,6 +48,12 @@ CHECKS_views     := clocked timed
 # Layout without checks, for views and pictures
 layout_plain = $(LAYOUT_TOOL) -exit -no_splash -threads $(2) $(1)
 
+# Testbench run with the design's registers and memories in two states from a chosen start, the testbench
+# itself in four: $(call simulate_start,state,design module,file list,top,plusargs), where state is zero or the
+# seed of random values.
+simulate_start = $(SIM_TOOL) sim --timescale 1ns/1ps --threads 2 -f $(3) --top $(4) \
+    --two-state=$$(if [ "$(1)" = zero ]; then echo 0; else echo random:$(1); fi) --two-state-module $(2) $(5)
+
 # Equivalence: $(call equivalence,job)
 equivalence = $(EQUIV_TOOL) --config $(1)
 
