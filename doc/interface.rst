@@ -318,10 +318,20 @@ read.
 At L = 128 the last pass needs the same word as pass 20, because both end
 their reads in word 127.
 
-While rule 2 holds a beat back, that beat waits in the skid buffer and
-in_ready is 0. in_ready rises again in the second or third cycle after the
-read that frees the word, as seen by a probe of the ring SRAMs in the
-testbench's ``rings`` run. No beat is ever dropped during a run.
+While rule 2 holds a beat back, that beat waits in the skid buffer, and
+in_ready is 0 once the buffer is full. in_ready is 1 again at a fixed time
+after the read that frees the ring word to which the oldest held beat is
+written. Where the SRAM takes that read at rising edge n of clk_core, in_ready
+is 1 from edge n+1, so edge n+2 is the first edge that accepts a beat, and the
+held beat is written to the ring at edge n+2. The freeing read is one of the
+two priming reads of the freeing pass (rule 2), so in_ready is 1 again in
+cycle 0 of that pass where the beat's word is its word b, and in cycle 1
+where it is word b+1. A beat that needs several words, such as the first
+beat of an input period after an early in_last (section 5.2), waits for the
+last of them, which is always the word it is written to. In a period with no
+channel enabled the priming reads read no SRAM but keep their cycles, and the
+rule holds from those cycles. A stop or a core reset during a wait leaves
+in_ready at 0. No beat is ever dropped during a run.
 
 6 Correlation
 =============
@@ -662,6 +672,12 @@ pass's cycle 0. It delivers all six even where v is below 6. The latency
 from fd_last to the first bin is fixed for a given netlist and is not
 otherwise specified. A pass, its priming reads included, lasts at least 14
 cycles, and passes may follow each other with no idle cycle.
+
+bin_data changes only at an edge after which bin_valid is 1, and holds its
+value while bin_valid is 0, so the bin wires stay still between passes. The
+one exception is a reset. At the rising edge that follows the edge at which
+rst_n is sampled 0, bin_data becomes 0 together with bin_valid, and it stays
+0 until the first bin after the reset.
 
 14 Test ports
 =============

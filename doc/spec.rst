@@ -697,6 +697,14 @@ The gating below serves those two ratios.
   flag of its pipeline is set, so a disabled tile still drains its last pass.
   Every stage (window, operands, products, tree, accumulators, unload, scaler,
   rotator and output) has its own gate, enabled by the stage's valid.
+- The root gate (u_root_gate) is closed in every idle cycle of its tile. A
+  clk_core cycle is idle when rst_n was 1 in the cycle before it and fd_enable
+  is 0 in it and in the 15 cycles before it. The last bin of a pass leaves on
+  bin_valid in the 15th cycle after the pass's fd_last, so the pipeline is
+  then empty. In an idle cycle the enable of the root gate, the logical OR of
+  fd_enable, the stage flags and the tile's reset, must be 0, so no clock edge
+  reaches the tile's registers. The bin output registers behind u_bin_gate
+  hold bin_data while bin_valid is 0 (interface specification, section 13.2).
 - Operand isolation comes from the gated operand registers, which hold still
   when their stage is idle. Nothing is added between the adder tree and the
   accumulator loop.
