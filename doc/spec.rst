@@ -88,6 +88,10 @@ of the pipeline then follow in the order below.
    12     top    Collector           Bins below v in the channel's FIFO, then the output register
    =====  =====  ==================  ===============================================================
 
+A pass's six bins leave the tile on bin_valid in the 10th to the 15th cycle
+after its fd_last, one in each. The interface specification leaves this
+latency open (section 13.2), so the top depends only on bin_valid.
+
 The accumulator loop cannot be pipelined, because each cycle adds to the
 previous cycle's sum. Nothing is placed between the adder tree register and
 that loop, including operand isolation (section 9). The select of the nine
@@ -706,8 +710,10 @@ The gating below serves those two ratios.
   reaches the tile's registers. The bin output registers behind u_bin_gate
   hold bin_data while bin_valid is 0 (interface specification, section 13.2).
 - Operand isolation comes from the gated operand registers, which hold still
-  when their stage is idle. Nothing is added between the adder tree and the
-  accumulator loop.
+  when their stage is idle. They load only for a pass cycle, so the gate of
+  the operand registers (u_operand_gate) is open only at edges at which the
+  window's gate (u_history_gate) is open too, and never while the tile drains
+  a pass. Nothing is added between the adder tree and the accumulator loop.
 - The broadcast registers of each tile are gated by that tile's enable. The
   bus stages are gated by their valid.
 - Every SRAM port's clock is gated for each access.
