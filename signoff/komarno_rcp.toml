@@ -51,6 +51,14 @@ timescale = "1ns/1ps"
 files     = ["tb/rcp_model.sv", "tb/komarno_rcp_tb.sv", "tb/komarno_rcp_checks.sv"]
 plusargs  = ["+test=rings", "+test=backpressure"]
 
+# In the top as the mutant check flattens it, the select logic on the reset
+# synchronizer's reset net made its asynchronous assertion take effect only at
+# the next clk_cfg edge, and resets failed there with no mutant on (a cfg reset
+# meeting a write, seed 7 draw). Kept as written it asserts at once, as in the RTL.
+[[mutants.keep]]
+module = "rcp_reset_sync"
+reason = "asynchronous assertion, one clk_cfg edge late when flattened with the mutant select on its reset net"
+
 # ---------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # ---------------------------------------------------------------------------
