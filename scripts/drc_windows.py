@@ -117,6 +117,9 @@ def main():
                                  " ".join(covered.get((c, r), []))])
     print(f"die {width} x {height} um: {columns} x {rows} = {total} windows, "
           f"{total - len(missing)} covered, {len(missing)} not covered")
+    print("map, north row first (x covered, . not covered):")
+    for r in range(rows - 1, -1, -1):
+        print(f"  {r:2d} " + "".join("x" if (c, r) in covered else "." for c in range(columns)))
     if missing:
         print("not covered: " + " ".join(f"{c},{r}" for c, r in missing))
         return 1
