@@ -228,10 +228,11 @@ include mk/ci.mk
 
 ci: ci-function ci-flow ci-early measure-xcheck
 
-# Constraint checks before routing: the tile on its placed DEF, the top on its synthesized netlist.
+# Constraint checks before routing: the tile on its placed DEF, the top on its synthesized netlist. The reports
+# go to the sign-off command's own folder for an early run, under BUILD.
 early: $(BUILD)/rcp_tile/5_gpl.odb $(BUILD)/komarno_rcp/synth/netlist.v
-	signoff run signoff/rcp_tile.toml --early $(BUILD)/rcp_tile/5_gpl.def
-	signoff run signoff/komarno_rcp.toml --early $(BUILD)/komarno_rcp/synth/netlist.v
+	signoff run signoff/rcp_tile.toml --early $(BUILD)/rcp_tile/5_gpl.def --out $(BUILD)/signoff/rcp_tile.early
+	signoff run signoff/komarno_rcp.toml --early $(BUILD)/komarno_rcp/synth/netlist.v --out $(BUILD)/signoff/komarno_rcp.early
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan targets
