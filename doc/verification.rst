@@ -17,8 +17,10 @@ at the period given by ``+period_ns`` (0.943 ns by default) and clk_cfg at
 10 ns with an offset, so the two clocks drift against each other. Stimulus is
 drawn in the bench from ``$urandom``, seeded by ``+seed=N`` where given. The
 bench reads and writes no files, uses no DPI, sets no parameters and reaches
-nothing inside the design. The sign-off command's design check rejects a
-checker bound into a design module as well, which section 10 returns to.
+nothing inside the design. The sign-off command's design check enforces this
+and refuses a checker bound into a design module as well. The checks that
+must see inside the design are therefore kept in tb/komarno_rcp_checks.sv and
+run as a bench of their own (section 3.2).
 
 Every input is driven 20 % of its clock's period after the rising edge, where
 the output delay of a neighbouring block's flip-flop would place it. This
@@ -87,8 +89,11 @@ A sample that no beat of the current run has written is marked unknown. The
 runs are laid out so that no expected bin reads one, and a run that did
 would fail.
 
-3 Checks in every run
-=====================
+3 Checks
+========
+
+3.1 Checks in every run
+-----------------------
 
 The checks below are active in every run from the end of the first reset.
 
@@ -119,6 +124,61 @@ The checks below are active in every run from the end of the first reset.
    End of a run            BUSY clears within a bound after RUN = 0, and the last beat of the
                            run carried out_last.
    ======================  ====================================================================
+
+3.2 Bound checks
+----------------
+
+tb/komarno_rcp_checks.sv binds the five checks below into the design. The
+sign-off configuration of each level runs them as an extra bench, which is
+the main bench's file list with this file added, in the runs ``rings`` and
+``backpressure``. The sign-off command runs an extra bench in its coverage
+and mutant checks only. Its bench check and its gate-level runs build the
+main bench alone, so they are unchanged by the bound checks, and at a
+release the mutants are counted by the main bench alone. ``make
+ci-start-state`` runs the bound checks in ``resets``, ``rings`` and
+``backpressure`` from several start states (section 8.3).
+
+.. table:: Bound checks
+
+   ===================  ==================================  ===============================================
+   Check                Bound to                            Fails when
+   ===================  ==================================  ===============================================
+   in_ready after a     ring SRAM macros                    in_ready rises after a wait at an edge at which
+   rule 2 wait          (fakeregfile_128x64), testbench     no ring write is made, or the word written
+                                                            there was not read at the second edge before
+                                                            (interface specification, section 5.3)
+   bin_data hold        ports of rcp_tile                   bin_data changes at an edge after which
+                                                            bin_valid is 0, other than to 0 at the edge
+                                                            after rst_n is sampled 0 (interface
+                                                            specification, section 13.2)
+   Bin latency          ports of rcp_tile                   bin_valid is not 1 in exactly the 10th to 15th
+                                                            cycle after each fd_last of a pass (block
+                                                            specification, section 2)
+   Root gate closed     ports of rcp_tile, clock gate cell  the enable of u_root_gate is 1 in an idle cycle,
+   when idle            of u_root_gate, and in a flattened  with rst_n 1 in the cycle before and fd_enable 0
+                        top the feeder's gate for the tile  in the cycle and the 15 before it (block
+                                                            specification, section 9)
+   Operand gate         clock gate cells of                 the operand registers' gate is open at an edge
+                        u_operand_gate and u_history_gate   at which the window's gate is closed (block
+                                                            specification, section 9)
+   ===================  ==================================  ===============================================
+
+Each bind names a module that keeps its name and ports where the mutant check
+flattens a level into one module: the tile's ports, the ring SRAM macros, the
+testbench, and the clock gate cell, whose instance names such as
+``u_root_gate.u_icg`` remain in a flattened level. The gate checks find their
+tile by those names. Where the top is flattened, the tiles have no ports, and
+the root gate check takes a cycle as idle when the feeder's gate for that
+tile (``u_feeder.g_tile[N].u_control_gate``) has been closed for 16 cycles.
+Its enable covers the tile's fd_enable and the core reset, so such a cycle is
+idle by the rule above. A wait starts where in_ready falls while the
+bench knows a run to be in progress, and ends at the next edge that samples
+in_ready high. A wait that ends with no ring SRAM read at all at the second
+edge before, which only a period with no channel enabled can give, is counted
+apart and not judged. The checks at the tile's ports start two edges after
+the first edge that samples rst_n low, and the operand gate check 16 edges
+after the bench's first reset has acted. With ``+checks_report`` the checks
+print their counts when the simulation ends.
 
 4 Runs
 ======
@@ -169,7 +229,9 @@ runs use L = 128 as the power figures need.
      - Impulse filters (bins equal samples), taps all -128, all +127 and
        mixed, samples at the extremes, saturation both ways in the
        correlator and in the rotator, ties at SHIFT 9 and 10, SHIFT 0,
-       rotator ties at bit 11 (phase 0x2000), random taps at every SHIFT,
+       rotator ties at bit 11 (phase 0x2000), rotator results of 32767.72
+       in I and in Q at phase 0x0100, which must round up into saturation,
+       random taps at every SHIFT,
        PHASE_STEP 0 and 0x4000 (the four axis phases), and a walk through
        all 256 quadrant and table positions.
      -
@@ -201,7 +263,16 @@ runs use L = 128 as the power figures need.
        asserts the resets 0 to 79 clk_core cycles after cfg_req rises, each in
        the next drive slot of its own clock, so that rst_cfg_n falls in every
        clk_cfg cycle of the transfer, for a write and a read of PHASE_STEP
-       and, with a core reset, a TAP_DATA write. A core reset at its minimum
+       and, with a core reset, a TAP_DATA write. Every register is set away
+       from its reset value before each transfer (BANK 1 among them), and
+       all nine are read back after each reset and compared with the
+       interface specification's outcome: reset values after a core reset,
+       old values after a reset of the register port alone, and for the
+       transfer's own register the old, written or reset value that section
+       3.2 of the interface specification allows. A read that meets a core
+       reset must return the value captured before the reset when it is
+       acknowledged within the 63 cycles of hold-off after the release, and
+       the reset value when acknowledged later. A core reset at its minimum
        length asserted 0 to 55 cycles after the beat that releases a lone pass
        (L = 16, pass 0 of output period 1), which covers the pass, its bins
        and its beats. Each of these resets is followed by a new run whose
@@ -343,32 +414,40 @@ inputs follow the drive rule of section 1, and it does not depend on LAGS.
 --------
 
 The runs below were made by the sign-off command's bench check (Verilator
-5.046, +period_ns=0.943) on commit c7aa0c7, whose bench is that of commit
-c79f9aa and whose RTL is that of commit 5270422. The time is the simulator's
-CPU time for each run, while other jobs loaded the machine (load average about
-16 on 15 cores). The same 12 runs also pass at ``+seed=1`` to ``+seed=8`` and
-at periods of 0.5, 0.943 and 2.0 ns, 288 runs in all (section 10.2).
+5.046, +period_ns=0.943) of both levels on commit 227fffc, whose RTL is that
+of commit 5270422, as the first step of the seed 7 draws of section 9. The
+time is the simulator's CPU time for each run while other jobs loaded the
+machine (load average 11 to 15 on 15 cores), in the top's run and in the
+tile's. The sum stays within the 40 s that design.json gives the bench, but
+``resets`` now takes most of it, because its sweep reads back every register
+after each of its 640 resets (section 4).
 
 .. table:: Results on the RTL at six lags
 
-   =========================  ======  ========  ====================================================
-   Run                        Result  Time (s)  Figures
-   =========================  ======  ========  ====================================================
-   ``workload``               pass    0.24      cycles_per_period 2156
-   ``idle,partial``           pass    0.36      idle window 2.83 us (3000 cycles),
-                                                partial_cycles_per_period 2156
-   ``backpressure``           pass    0.24      cycles_per_period_l16 64, _l20 80, _l24 96
-   ``shortcodes``             pass    0.44
-   ``arith``                  pass    0.90
-   ``registers``              pass    2.13      cfg_request_to_ack_ns 48, cfg_request_to_idle_ns 68
-   ``taps``                   pass    0.29
-   ``framing,passthrough``    pass    0.21
-   ``resets``                 pass    9.55
-   ``control``                pass    0.60      stop_to_idle_ns 160
-   ``lastpass``               pass    0.26      channel_beats_held 11
-   ``rings``                  pass    0.52
-   Total                              15.7
-   =========================  ======  ========  ====================================================
+   =========================  ======  ===========  ===========  ===============================================
+   Run                        Result  Top (s)      Tile (s)     Figures
+   =========================  ======  ===========  ===========  ===============================================
+   ``workload``               pass    0.41         0.43         cycles_per_period 2156
+   ``idle,partial``           pass    0.77         0.71         idle window 2.83 us (3000 cycles),
+                                                                partial_cycles_per_period 2156
+   ``backpressure``           pass    0.25         0.46         cycles_per_period_l16 64, _l20 80, _l24 96
+   ``shortcodes``             pass    0.25         0.51
+   ``arith``                  pass    0.64         1.09
+   ``registers``              pass    1.08         1.41         cfg_request_to_ack_ns 48,
+                                                                cfg_request_to_idle_ns 68
+   ``taps``                   pass    0.19         0.29
+   ``framing,passthrough``    pass    0.09         0.14
+   ``resets``                 pass    12.87        20.24
+   ``control``                pass    0.34         0.76         stop_to_idle_ns 160
+   ``lastpass``               pass    0.32         0.27         channel_beats_held 11
+   ``rings``                  pass    0.22         0.39
+   Total                              17.4         26.7
+   =========================  ======  ===========  ===========  ===============================================
+
+The bench before this revision (commit c7aa0c7) took 15.7 s under a similar
+load, 9.55 s of it in ``resets``. The same 12 runs passed at ``+seed=1`` to
+``+seed=8`` and at periods of 0.5, 0.943 and 2.0 ns with that bench, 288 runs
+in all (section 10.2). They were not repeated with this one.
 
 The register figures are taken from the rise of cfg_req in its drive slot,
 2 ns after the clk_cfg edge, so they are 2 ns shorter than the 50 and 70 ns
@@ -377,6 +456,55 @@ RTL.
 
 8.2 Checks seen to fail
 -----------------------
+
+The checks added in this revision were seen to fail on copies of the RTL,
+unchanged since commit 5270422, each made by one change and built in a
+scratch folder with the bench and bound checks as they stood when the check
+was added (commits 444e9c1 to 227fffc). The changes, the check that failed
+and its first message are listed below. The mutant numbers are those of the
+draws in section 9.
+
+.. table:: Checks of this revision seen to fail
+
+   ===============================================  =====================  ==============================================
+   Change to the RTL                                Check                  Runs that failed, first message
+   ===============================================  =====================  ==============================================
+   A core reset that meets a register request       Read-back after each   ``resets``: "core reset 7 cycles into a read:
+   leaves PHASE_INIT unchanged                      reset                  register 04 reads 00009d1e, expected
+                                                                           00000000". The bench before commit 444e9c1
+                                                                           passes.
+   complete in every state for a request other      Read that meets a      ``resets``: "core reset 16 cycles into a read:
+   than TAP_DATA (top mutant 26)                    core reset             read acknowledged 24.6 ns after the release
+                                                                           gave 00000000, expected the value captured
+                                                                           before the reset, 000000c3"
+   Bit 6 inverted in the saturation test of every   ``arith``              "got bin0 (-32768, -115) ..., expected bin0
+   rounding (top mutant 9 is one instance)                                 (32767, -115)" in the new rotator case
+   u_bin_gate always open (tile mutant 94)          bin_data hold          ``rings`` from all ones at 3,215 ns,
+                                                                           ``resets`` from zeros at 5,759 ns. ``rings``
+                                                                           from zeros passes, because the rotator then
+                                                                           holds zeros.
+   Rotator busy at 1 (tile mutant 103)              Root gate              ``rings`` and ``backpressure`` at 78.3 ns
+   Correlator busy with product_valid at 1 (tile    Root gate              ``rings`` and ``backpressure`` at 78.3 ns
+   mutant 106)
+   As tile mutant 103, with the checks at the       Root gate, idle        ``rings`` at 103.7 ns
+   tile's ports taken out                           cycles from the
+                                                    feeder's gate
+   Operand gate always open (top mutant 99)         Operand gate           ``rings`` at 3,232 ns
+   operand_valid reset to 1 in every tile (top      Root gate              ``rings`` at 78.3 ns, just after the first
+   mutant 110 in one tile)                                                 reset
+   Root gate clocked on the falling edge (tile      Bin latency, root      ``rings``: bins one cycle early in every
+   mutant 5)                                        gate                   tile
+   in_ready one cycle late after a wait, with       in_ready after a       ``rings`` at 7,176 ns: "ring word 1 written,
+   the skid buffer's registered occupancy below     wait                   which was last read at 7172.930 ns, not at
+   2 as a second condition                                                 the second edge before (7173.873 ns)";
+                                                                           ``backpressure`` at 8,802 ns
+   None; the checker's idle window cut from 16      Root gate              ``rings`` at 3,267 ns, ``workload`` at
+   cycles to 15                                                            15,077 ns, so the window is exact
+   ===============================================  =====================  ==============================================
+
+``make ci-start-state START_TESTS="resets rings"`` was run on the copy with
+tile mutant 94 and failed, ``resets`` from every start and ``rings`` from
+every random start. Only ``rings`` from zeros passed there.
 
 The checks of the six-lag runs were seen to fail on copies of the RTL of
 commit 3f1d30f, each made by one change and built in a scratch folder, with
@@ -447,19 +575,109 @@ lags.
    (mutant 97)
    ============================================================  ==============================================
 
+8.3 Start states
+----------------
+
+``make ci-start-state`` (mk/ci.mk), which ``make ci-function`` runs first,
+simulates ``resets``, ``rings`` and ``backpressure`` with the bound checks of
+section 3.2, with the design's registers and memories at zero and at the
+random values of seeds 1 to 6, 21 runs in all. The testbench itself stays
+four-state, and the simulator's command line is kept in tools/. The logs go
+to BUILD/start_state/, so ``make ci-start-state BUILD=DIR`` keeps them out of
+build/. A run passes when the simulator exits 0 and the bench printed ``BENCH
+PASS``. With ``+checks_report`` the bound checks then print their counts,
+which the target repeats for each run.
+
+The run on commit 42dfb29 below passed in all 21 runs. The in_ready counts
+are the same from every start, because the bench's stimulus does not depend
+on the design's start state. The other counts differ slightly between starts,
+by a few hundred cycles and by up to three timed passes, and the table gives
+those from zeros.
+
+.. table:: Runs from zero and random start states, commit 42dfb29
+
+   ==================  ========  ======  ===========  ===========  ===========  ============
+   Run                 Starts    Result  in_ready     Idle cycles  bin_data     Passes with
+                                         waits        judged       held cycles  timed bins
+   ==================  ========  ======  ===========  ===========  ===========  ============
+   ``resets``          zero, 1   pass    39           8,639,680    8,673,800    2,088 to
+                       to 6                                                     2,091
+   ``rings``           zero, 1   pass    65           114,100      127,300      658
+                       to 6
+   ``backpressure``    zero, 1   pass    90           124,248      140,520      944
+                       to 6
+   ==================  ========  ======  ===========  ===========  ===========  ============
+
+``resets`` was also run in Verilator with the extra bench of section 3.2,
+from the random values of ``+verilator+rand+reset+2`` at
+``+verilator+seed+1`` to ``+verilator+seed+4``, which also draw the bench's
+own stimulus afresh. All four passed, with 41, 38, 40 and 39 in_ready waits.
+
+The random starts found no fault of the design. They do show a fault that a
+start from zeros hides: with tile mutant 94 in a copy of the RTL, ``rings``
+passes from zeros, because the rotator's registers then hold zeros when
+bin_data is reset, and fails from every random start (section 8.2).
+
+8.4 in_ready after a rule 2 wait
+--------------------------------
+
+A wait ends as the interface specification (section 5.3) now gives it. The
+skid buffer's head beat may leave when ingest's write margin is not negative,
+and the feeder raises the margin by one in the cycle of each priming read
+that frees a word (pass_freeing). The margin is registered, so the head
+leaves in the cycle after that read, in_ready is registered again from it,
+and the beat is written to the ring one cycle later. Counted from the edge
+at which the SRAM takes the read of the beat's own word, in_ready is
+therefore first sampled high at the second edge, in every wait, and the beat
+is written at that edge. The bound check of section 3.2 holds every wait to
+this, and found no other case in any run.
+
+.. table:: Rule 2 waits judged by the in_ready check
+
+   ==================  ================================  ==============================
+   Run                 Waits, all at the second edge     Simulator
+   ==================  ================================  ==============================
+   ``rings``           65                                Verilator and the simulator
+   ``backpressure``    91                                Verilator (90 in the
+                                                         simulator, whose random
+                                                         stream differs)
+   ``arith``           865                               Verilator
+   ``lastpass``        97                                Verilator
+   ``shortcodes``      76                                Verilator
+   other seven runs    194 together                      Verilator
+   ==================  ================================  ==============================
+
+The earlier figure of the second or third cycle (17 and 30 of 47 waits of
+``rings``) came from a probe outside the project, which is not kept, so its
+count cannot be repeated. Two other ways of counting give a later cycle. An
+odd pass frees two words, the second in the cycle after the first, and in 20
+of the 65 waits of ``rings`` the held beat needs the first of them. Counted
+from the last freeing read before the rise, at the edge that launches it,
+those 20 waits end at the second edge and the other 45 at the third, near
+the probe's split, which may be how it counted. And a beat that needs several
+words, as the first beat of an input period after an early in_last, waits
+for the last of them. In ``framing`` two such waits end 28 and 42 edges after
+their first freeing read, and two edges after the read of the beat's own
+word.
+
 9 Mutants and coverage
 ======================
 
+9.1 Default draw
+----------------
+
 The sign-off command's mutant check changes one bit of an operator,
 condition, constant or register of the RTL, or removes a reset, and counts the
-mutant as caught when a run of the bench fails or hangs. It draws 30 mutants
-over all modules and 20 more in control logic, and replaces a drawn mutant
-that it proves to change no output. The figures below come from the check run
-with lock, design, bench, coverage and mutants on commit c7aa0c7, with the
-bench of commit c79f9aa and the RTL of commit 5270422. The earlier runs on
-commits 5b16b33 and e56a0c8 also caught 30 of 30 and 20 of 20.
+mutant as caught when a run of the bench or of the extra bench of section 3.2
+fails or hangs. It draws 30 mutants over all modules and 20 more in control
+logic, and replaces a drawn mutant that it proves to change no output, or
+sets aside one that changes only an SRAM's idle pins. At a release it counts
+the main bench alone. The top's figures below come from the check run with
+lock, design, bench, coverage and mutants on commit c7aa0c7, with the bench
+of commit c79f9aa and the RTL of commit 5270422. The earlier runs on commits
+5b16b33 and e56a0c8 also caught 30 of 30 and 20 of 20.
 
-.. table:: Mutant and coverage figures
+.. table:: Mutant and coverage figures of the top, default draw
 
    ========  ==================================================  ======
    Check     Result                                              Bar
@@ -476,58 +694,129 @@ The two mutants proved equivalent are 5 (``write_pointer == LAST_ENTRY``
 stuck at 0 in the bin FIFO of channel 0) and 92 (``occupancy == 2'd1`` stuck
 at 1 in the enable of ingest's first skid entry). The branch not reached is
 the test_mode arm of the reset synchronizer's bypass, because test_mode is
-held at 0. No mutant survived, so no run was added for the bars. The runs
-added at four lags for the survivors of that draw (the lone-pass reset sweep
-in ``resets`` and the lone pass in ``control``) are kept.
+held at 0. The runs added at four lags for the survivors of that draw (the
+lone-pass reset sweep in ``resets`` and the lone pass in ``control``) are
+kept. The same draw, run by ``make ci`` on commit 42dfb29 with the bench and
+bound checks of this revision and rcp_reset_sync kept as written (section
+9.2), gave the same figures: 30 of 30 and 20 of 20 caught by the main bench
+alone, the same two mutants proved equivalent, and the same coverage.
 
 The tile's sign-off draws its mutants in the tile's RTL and judges them with
-the same bench, which reaches the tiles only through the top's ports. Its run
-with lock, design, bench and mutants on commit c30eeb4, with the bench of
-commit c79f9aa, gave the figures below.
+the same benches, which reach the tiles only through the top's ports and the
+bound checks. Its run with lock, design, bench and mutants on commit 42dfb29
+gave the figures below, as did the first run with the bound checks on commit
+cd5adf4. In the run on commit c30eeb4, before the bound checks, mutants 94,
+103 and 106 survived beside 96.
 
-.. table:: Mutant figures of the tile
+.. table:: Mutant figures of the tile, default draw
 
    ========  ==================================================  ======
    Check     Result                                              Bar
    ========  ==================================================  ======
    all       30 of 30 caught (100 %), three more replaced as     85 %
              proved equivalent
-   control   16 of 20 caught (80 %), one more set aside by the   70 %
-             check's own rule (98)
+   control   19 of 20 caught (95 %), one more set aside (98).    70 %
+             94, 103 and 106 are caught by the bound checks
+             only, so the main bench alone catches 16 (80 %)
    ========  ==================================================  ======
 
-The same four control mutants survived as before the drive rule. Each is
-listed below with what it changes.
+9.2 Draw at seed 7
+------------------
 
-.. table:: Surviving control mutants of the tile
+A further draw was made at each level with ``--seed 7``, the top first and
+the tile after it, with lock, design, bench and mutants. The first draw of
+the top could not start: with no mutant on, ``resets`` failed on the RTL as
+the check flattens it ("cfg_ack and cfg_rdata must be 0 in rst_cfg_n" at
+369,758 ns). In the flattened top the check's select logic lies on the reset
+net of rcp_reset_sync's second stage, and Verilator then took that stage's
+asynchronous reset only at the next clk_cfg edge, one edge later than in the
+RTL. A write that meets a reset of the register port then found the port
+still out of reset when the core's acknowledge arrived. With that net taken
+straight from rst_cfg_n in a copy of the mutated netlist the run passes, so
+the RTL is not at fault. The top's configuration therefore keeps
+rcp_reset_sync as written in the mutant check (commit de4e4f5), and no
+mutant is drawn inside it. The reset sweep of commit 444e9c1 met this
+window, where the sweep before it did not.
 
-   ======  ========================================  ==============================================
-   Mutant  Change                                    Effect
-   ======  ========================================  ==============================================
-   94      rtl/rcp_tile.sv:194, reset stuck at 1 in  u_bin_gate is always open, so bin_data follows
-           the enable of u_bin_gate                  the rotator also while bin_valid is 0. Every
-                                                     bin still leaves with its own value.
-   96      rtl/rcp_tile.sv:110, reset stuck at 0 in  The pass's phase and shift registers, which
-           the enable of u_pass_gate                 have no reset value, are not loaded during
-                                                     reset. Every pass loads them in its cycle 0,
-                                                     before any of its bins uses them.
-   103     rtl/rcp_rotator.sv:123, busy stuck at 1   The tile's root clock gate stays open while
-                                                     the tile is idle.
-   106     rtl/rcp_correlator.sv:242, product_valid  As 103.
-           stuck at 1 in the correlator's busy
-   ======  ========================================  ==============================================
+The figures of both levels are listed below, for the first complete draw and
+for the same draw again after the tests that the survivors called for.
 
-None of the four has a consequence that the specifications define at a port,
-so no check can be written for them and they stay listed. The interface
-specification (section 13) defines bin_data only while bin_valid is 1, and
-fd_cos, fd_sin and fd_shift only in a pass's cycle 0. Mutant 94 changes no
-bin that leaves the tile with bin_valid, and no run shows it at out_data. The
-clock gates of mutants 103 and 106 serve the power targets of the block
-specification (section 9), and a gate held open costs clock power but changes
-no value. The four-state run of section 7 also passes with each of the four
-in a copy of the RTL of commit 5270422, so none of them leaves an unknown
-value on a control output or in a valid beat. The design was not changed for
-them.
+.. table:: Mutant figures at seed 7
+
+   =====  ==================  =================================  =================================
+   Level  Draw                First draw                         Again on commit 227fffc
+   =====  ==================  =================================  =================================
+   top    all                 27 of 30, survivors 9, 12, 26      30 of 30 (29 by the main bench)
+   top    control             16 of 20, survivors 98, 99, 109,   18 of 20 (16 by the main bench),
+                                110                              survivors 98, 110
+   tile   all                 29 of 30, survivor 5               30 of 30 (29 by the main bench)
+   tile   control             19 of 20, survivor 110             19 of 20 (15 by the main bench),
+                                                                 survivor 110
+   =====  ==================  =================================  =================================
+
+The first draws ran the bench of commit 02e144c. Mutants proved equivalent or
+set aside by the check's rule are not counted: at the top 108 was proved
+equivalent and 19, 100 and 105 were set aside, in the tile 9 and 29 were
+proved equivalent and 98 and 107 set aside. The survivors of the first draws
+and what answered them are listed below.
+
+.. table:: Survivors of the first draws at seed 7
+
+   ==========  ===========================================  ===============================================
+   Mutant      Change                                       Answer
+   ==========  ===========================================  ===============================================
+   top 9       Bit 6 inverted in the saturation test of     ``arith`` drives bins that the rotator turns
+               tile 0's rotator rounding (Q)                into 32767.72, in I and in Q (commit 6c67c46)
+   top 12      Tile 1's rotator busy at 1 in the root       Root gate check with idle cycles from the
+               gate's enable                                feeder's gate, for the flattened top (cf73da1)
+   top 26      complete in every state for a request        A read that meets a core reset must return the
+               other than TAP_DATA                          captured value or the reset value by the time
+                                                            of its acknowledge (6c67c46)
+   top 99      Tile 2's operand gate always open            Operand gate check (cf73da1)
+   top 109     Tile 7's edge_valid at 1                     Root gate and operand gate checks (cf73da1)
+   tile 5      Root gate clocked on the falling edge        Bin latency check (cf73da1)
+   top 98,     see the table below                          Listed
+   top 110,
+   tile 110
+   ==========  ===========================================  ===============================================
+
+9.3 Surviving mutants
+---------------------
+
+The mutants below survive in the draws that drew them, with the bench and
+bound checks of commit 227fffc, and no check can show them. Each is listed
+with what it changes.
+
+.. table:: Surviving mutants
+
+   ===============  ========================================  ==============================================
+   Mutant           Change                                    Effect
+   ===============  ========================================  ==============================================
+   tile 96,         rtl/rcp_tile.sv:110, reset stuck at 0 in  The pass's phase and shift registers, which
+   default draw     the enable of u_pass_gate                 have no reset value, are not loaded during
+                                                              reset. Every pass loads them in its cycle 0,
+                                                              before any of its bins uses them.
+   tile 110,        rtl/rcp_tile.sv:128, edge_valid stuck at  The copy of phase and shift is also taken for
+   seed 7           1 in the enable of u_copy_gate            fd_last without fd_valid, which the feeder
+                                                              never drives (interface specification, section
+                                                              13.2).
+   top 98, seed 7   rtl/rcp_feeder.sv:342, !pre_valid stuck   A swap while stopped can take effect one
+                    at 1 in taps_idle                         clk_core cycle earlier, where a stop has
+                                                              cancelled a pass that was decided but had made
+                                                              no read. The interface specification allows
+                                                              the swap in that cycle (section 10.4), and the
+                                                              register port cannot see one cycle.
+   top 110, seed 7  rtl/rcp_correlator.sv:223, operand_valid  Tile 3 takes a stray valid flag from each reset,
+                    reset to 1 in tile 3                      which runs through three stages with no
+                                                              fd_last and leaves no bin. The root gate stays
+                                                              open for those cycles, within the 16 after the
+                                                              reset that the flattened top cannot judge, since
+                                                              the feeder's gate is open in reset. In a copy of
+                                                              the RTL with the change in every tile, the check
+                                                              at the tiles' ports catches it in ``rings``.
+   ===============  ========================================  ==============================================
+
+The design was not changed for any mutant.
 
 10 Not covered and misses
 =========================
@@ -545,26 +834,28 @@ The following are not checked by the testbench:
   assertion is part of the top's RTL outside synthesis (section 8.2), so the
   top's netlist does not contain it, and there only the bins show a fault of
   rule 1 or 2. A read of word L in place of the zero lanes is not seen there.
-- The exact cycle in which in_ready rises after the read that frees a word,
-  which lies inside the design. A copy of the bench with a probe bound to the
-  ring SRAMs, outside the project, found in_ready first sampled high at the
-  second edge after the edge that takes the freeing read in 17 of 47 waits of
-  ``rings`` and at the third edge in the other 30. The interface
-  specification (section 5.3) gives the second cycle after the read, so a
-  fixed number.
+- The bound checks of section 3.2 in the sign-off command's bench check and
+  in its gate-level runs, which build the main bench alone. They run in its
+  coverage and mutant checks, and from several start states in ``make
+  ci-start-state``. At a release the mutant check counts the main bench
+  alone, so the mutants that only the bound checks catch count as survivors
+  there (section 9).
+- A rule 2 wait in a period with no channel enabled. Its freeing read reads
+  no SRAM, so the in_ready check counts such a wait apart and does not judge
+  it. None of the runs has one.
 - What one channel holds with out_ready low is 11 beats, the nine of its FIFO
   and two more after it, where the block specification names only the output
   register after the FIFO. The exact-credit cases therefore use the measured
   figure and one channel. With eight channels only the stall levels of the
   rule 2 runs and the bins are checked.
-- A register other than PHASE_STEP and CH_EN in the sweep of resets over a
-  transfer. Only these two are read back after each reset, so a write carried
-  out with wrong fields to another register would not be seen there.
 - scan_en and test_mode, which are held at 0. The scan chains are checked by
   the scan shift simulation.
-- A random power-up state in the RTL runs. Verilator starts from zeros; the
-  gate-level runs of the sign-off command start from random states
-  and all ones. The ``resets`` run toggles the inputs before the first reset.
+- A random power-up state in runs other than ``resets``, ``rings`` and
+  ``backpressure``. The sign-off command's bench check starts from zeros, its
+  mutant check from all ones and zeros, and its gate-level runs from random
+  states and all ones (section 8.3).
+- Mutants inside rcp_reset_sync in the top's mutant check, which keeps that
+  module as written (section 9).
 - In the four-state run, a clock gate whose enable is unknown during reset.
   A transition from 0 to unknown counts as a rising edge, so the flip-flops
   behind such a gate are reset in simulation. Only gates with an enable that
