@@ -46,6 +46,9 @@ timing model (from R8 on, the routed tile's), so they are estimates. Cells count
    R17  top, SRAM clocks ahead     sign-off (FAIL)   +27.63    0.00     +7.87    0         113    34,774  5,469
    R18  tile, as R17               sign-off (PASS)   +23.07    0.00     +8.35    0         0      15,210  2,373
    R18  top, cuts off tile edges   sign-off (PASS)   +29.19    0.00     +7.95    0         0      34,775  5,469
+   R19  release tests, seed 7      bench, mutants    \-        \-       \-       \-        \-     \-      \-
+   R20  tile, release 1.0          release (PASS)    +23.07    0.00     +8.35    0         0      15,210  2,372
+   R20  top, release 1.0           release (PASS)    +29.19    0.00     +7.95    0         0      34,775  5,469
    ===  =========================  ================  ========  =======  =======  ========  =====  ======  ==========
 
 For R1 to R6, overflow is the global placer's final density overflow, and no run reached routing ("n/a").
@@ -56,4 +59,5 @@ fill, taps or macros. A dash means the column does
 not apply to that run or was not measured. Three rows stopped before sign-off and give the flow's own
 figures: the first R12 top, whose DRC count is the detailed router's, R13, read at the clock tree stage with
 both corners in one session, and the first R16 top, read after the routed repair. R15 ran only the slack,
-electrical and clocks checks of sign-off.
+electrical and clocks checks of sign-off. R19 changed the testbench only. R20 is the clean build of release 1.0,
+whose layout equals that of R18, with the release run of the sign-off command at both levels.
