@@ -20,7 +20,9 @@ grid and clock structure are given in the Komarno-RCP block specification.
 The block uses every metal layer up to M9, with M8 and M9 for supply only, so
 no chip wiring may cross it. The outline and the pin spans below are those of
 the routed top of run R18, built with six range lags a tile (LAGS = 6), and
-these notes follow any change. The outline grew from 319.03 x 128.52 um at
+these notes follow any change. Release 1.0 (commit a7854ce, run R20) rebuilt
+that layout from a clean checkout, and its DEF and GDS files equal those of
+R18. The outline grew from 319.03 x 128.52 um at
 LAGS = 4 (run R12), because each tile grew from 67.61 x 45.36 um to
 77.76 x 52.92 um.
 

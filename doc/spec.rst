@@ -221,7 +221,8 @@ confirms the sum at the slow and fast corners.
 Section 6.1 derives the tile outline from the six-lag netlist of run R14.
 Sections 6.2 to 6.5 give the top as built in run R17, whose layout is the
 source of every position below, and section 6.6 sets the outlines against
-the plan. Run R18, the signed-off layout, has the same floorplan and
+the plan. Run R18, the signed-off layout, which release 1.0 (run R20)
+rebuilt byte for byte from a clean checkout, has the same floorplan and
 placement and differs only in the detailed route (section 6.6).
 
 The outlines are fixed, and the specification's limits hold them as goals on
