@@ -292,6 +292,9 @@ signoff: $(SIGNOFF_INPUTS)
 	@$(MAKE) check-floorplan || echo 1 > $(SIGNOFF_STATUS)
 	@exit $$(cat $(SIGNOFF_STATUS))
 
+# Further DRC draws and the windows that they cover
+include mk/drc.mk
+
 # ---------------------------------------------------------------------------
 # Hand-off
 # ---------------------------------------------------------------------------
