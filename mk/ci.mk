@@ -46,3 +46,45 @@ ci-start-state:
 	    done; \
 	done; \
 	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Seed and period sweep of the main bench
+# ---------------------------------------------------------------------------
+# Each of the bench's runs (design.json, bench plusargs) at every seed and period below, from zeros and without the
+# bound checks, as the sign-off command's bench check builds it. Each run is a target of its own, so make -j N runs
+# N at once (each simulator run takes two threads). bench-sweep fails while any run fails, and lists the failures.
+SWEEP_SEEDS   := 1 2 3 4 5 6 7 8
+SWEEP_PERIODS := 0.5 0.943 2.0
+SWEEP_OUT     := $(BUILD)/sweep
+SWEEP_FILES    = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+    models/fakeregfile_128x64.sv models/fakeram7_256x32.sv models/cells/ICGx1_ASAP7_75t_R.sv \
+    $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+SWEEP_RUNS    := $(shell $(PYTHON) -c 'import json; print(len(json.load(open("design.json"))["bench"]["plusargs"]))')
+SWEEP_LOGS    := $(foreach run,$(shell seq 1 $(SWEEP_RUNS)),$(foreach seed,$(SWEEP_SEEDS),$(foreach period,$(SWEEP_PERIODS),\
+    $(SWEEP_OUT)/run$(run).seed$(seed).p$(period).log)))
+
+.PHONY: bench-sweep
+bench-sweep: $(SWEEP_LOGS)
+	@total=0; failed=0; \
+	for log in $(SWEEP_LOGS); do \
+	    total=$$((total + 1)); \
+	    if ! grep -qx 'SWEEP STATUS 0' $$log || ! grep -qx 'BENCH PASS' $$log || grep -q 'BENCH FAIL' $$log; then \
+	        failed=$$((failed + 1)); echo "FAIL $$log: $$(grep -m1 -E 'Error|FAIL|fail' $$log)"; \
+	    fi; \
+	done; \
+	echo "bench sweep: $$((total - failed)) of $$total runs pass"; \
+	[ $$failed -eq 0 ]
+
+$(SWEEP_OUT)/files.f: design.json
+	@mkdir -p $(SWEEP_OUT)
+	@printf '%s\n' $(abspath $(SWEEP_FILES)) > $@
+
+# The log of one run holds its plusargs, the simulator's output and its exit status; a run that fails still writes
+# its log, so that bench-sweep lists it.
+$(SWEEP_OUT)/run%.log: $(SWEEP_OUT)/files.f
+	@run=$$(echo $* | cut -d. -f1); seed=$$(echo $* | sed 's/.*\.seed\([0-9]*\)\..*/\1/'); \
+	period=$$(echo $* | sed 's/.*\.p//'); \
+	plusarg=$$($(PYTHON) -c "import json; print(json.load(open('design.json'))['bench']['plusargs'][$$run - 1])"); \
+	echo "SWEEP $$plusarg +seed=$$seed +period_ns=$$period" > $@.tmp; \
+	$(call simulate_start,zero,komarno_rcp,$(SWEEP_OUT)/files.f,komarno_rcp_tb,$$plusarg +seed=$$seed \
+	    +period_ns=$$period) >> $@.tmp 2>&1; echo "SWEEP STATUS $$?" >> $@.tmp; mv $@.tmp $@
