@@ -2,9 +2,9 @@
 # drc.mk: further draws of sign-off's DRC windows, and the windows that they cover
 # ---------------------------------------------------------------------------
 # Sign-off's DRC runs the deck on a drawn subset of 10 um windows (36 of the tile's 48, 108 of the top's 540),
-# and --seed draws others. The seeds below are those of runs R20 and R21 on the release layout; with the
-# default draw of `make signoff` in build/signoff/LEVEL they cover the windows that runs/r21_drc_windows.rst
-# lists, not yet every window of the top. Each draw is a target of its own with its own output folder, so
+# and --seed draws others. The seeds below are those of runs R20, R21 and R22 on the release layout; with the
+# default draw of `make signoff` in build/signoff/LEVEL they cover every window of both levels
+# (runs/r22_drc_windows.rst). Each draw is a target of its own with its own output folder, so
 # `make -j N drc-draws` runs N draws side by side, DRC_CORES cores each; a top draw took 52 minutes on one
 # core in run R21, a tile draw about 3.5 minutes on ten. drc-map then places every drawn window on the
 # die's grid, lists the windows not covered, and fails while there is one.
@@ -13,7 +13,7 @@ DRC_SEEDS_rcp_tile    := 2 3 4 5 6
 DRC_SEEDS_komarno_rcp := 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 28 37 39 41 49 50 55 63 65 68 71 72 74 \
     76 78 87 92 93 100 101 102 103 104 105 106 109 114 117 122 125 130 136 147 148 149 154 155 159 \
     162 172 173 176 180 182 183 184 191 194 201 213 216 222 224 226 230 236 238 240 249 251 254 255 \
-    256 257 260 261 267
+    256 257 260 261 267 291 302 335
 DRC_CORES ?= 5
 DRC_MAP_JOBS ?= 8
 DRC_OUT   := $(BUILD)/signoff/drc
