@@ -50,6 +50,7 @@ timing model (from R8 on, the routed tile's), so they are estimates. Cells count
    R20  tile, release 1.0          release (PASS)    +23.07    0.00     +8.35    0         0      15,210  2,372
    R20  top, release 1.0           release (PASS)    +29.19    0.00     +7.95    0         0      34,775  5,469
    R21  top, 60 more DRC draws     DRC draws (pass)  \-        \-       \-       \-        0      \-      \-
+   R22  top, last 3 DRC windows    DRC draws (pass)  \-        \-       \-       \-        0      \-      \-
    ===  =========================  ================  ========  =======  =======  ========  =====  ======  ==========
 
 For R1 to R6, overflow is the global placer's final density overflow, and no run reached routing ("n/a").
@@ -63,4 +64,5 @@ both corners in one session, and the first R16 top, read after the routed repair
 electrical and clocks checks of sign-off. R19 changed the testbench only. R20 is the clean build of release 1.0,
 whose layout equals that of R18, with the release run of the sign-off command at both levels. R21 ran
 further draws of sign-off's DRC on the top's release layout; its DRC figure is the judged markers of all
-its draws.
+its draws. R22 drew the top's last three windows the same way, so that every window of both levels has been
+checked, and repeated the bench's 288-run seed and period sweep (all pass).
