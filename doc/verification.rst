@@ -447,7 +447,10 @@ after each of its 640 resets (section 4).
 The bench before this revision (commit c7aa0c7) took 15.7 s under a similar
 load, 9.55 s of it in ``resets``. The same 12 runs passed at ``+seed=1`` to
 ``+seed=8`` and at periods of 0.5, 0.943 and 2.0 ns with that bench, 288 runs
-in all (section 10.2). They were not repeated with this one.
+in all (section 10.2). ``make bench-sweep`` repeats them with this bench (each
+run from zeros, without the bound checks, as the sign-off command's bench check
+builds it): on the RTL and bench of commit 227fffc all 288 runs passed, in
+236 s with two runs side by side (run R22).
 
 The register figures are taken from the rise of cfg_req in its drive slot,
 2 ns after the clk_cfg edge, so they are 2 ns shorter than the 50 and 70 ns
