@@ -328,7 +328,7 @@ handoff: $(SIGNOFF_INPUTS) views-komarno_rcp
 	@cat $(HANDOFF)/files.txt
 
 # Every view read back from a copy of the folder with the kit alone. Each level's netlist, SPEF and SDC are
-# timed at the slow and fast corners in both modes, one session each, the top with the tile's models, and
+# timed at the slow, typical and fast corners in both modes, one session each, the top with the tile's models, and
 # held to sign-off's worst slacks. The GDS of each level must open with one top cell and its tiles and
 # SRAMs as instances. The tolerance allows for the hand-off SPEF, which is the flow's extraction and not
 # sign-off's, and for the SDC's one reference register a clock for all corners, and run R18 read up to

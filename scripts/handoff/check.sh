@@ -16,7 +16,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 
 levels="rcp_tile komarno_rcp"
 modes="func shift"
-corners="slow fast"
+corners="slow typical fast"
 status=0
 
 fail() { [ "$status" -lt "$1" ] && status=$1; }
