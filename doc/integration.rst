@@ -307,7 +307,7 @@ few ps apart from sign-off's where the two registers differ.
 
 make handoff-check (scripts/handoff/check.sh) copies build/handoff/ to
 build/handoff_check/views/ and from then on reads only that copy and the
-kit. For each level, mode (func, shift) and corner (slow, fast), one timing
+kit. For each level, mode (func, shift) and corner (slow, typical, fast), one timing
 session (scripts/handoff/read_back.tcl) reads the kit's cells at that corner,
 the SRAMs' typical views, the tile's LEF and Liberty of that corner for the
 top, and then the level's netlist, SPEF and SDC. Recovery, removal and clock
@@ -330,24 +330,32 @@ following:
   the tile's
 - a model whose clock-to-output delays are not in corner order
 
-The read-back of run R18 passed every check. Its slacks are listed below
-against sign-off's (build/signoff/LEVEL/report.json) in ps. The top's figures
-are estimates, because paths into the SRAMs rest on typical-only views.
+The read-back of run R18 passed every check at the slow and fast corners,
+and that of run R22, with the typical corner added, passed every check at all
+three. R22 read the hand-off of the release build (run R20), whose files.txt,
+with every file's size and checksum, equals that of R18, and gave the same
+slow and fast figures. The slacks are listed below against sign-off's
+(build/signoff/LEVEL/report.json) in ps. The top's figures are estimates,
+because paths into the SRAMs rest on typical-only views.
 
-.. table:: Worst slack read back from the hand-off of run R18 against sign-off (ps)
+.. table:: Worst slack read back from the hand-off against sign-off (ps), slow and fast of runs R18 and R22, typical of R22
 
-   ===========  =====  ======  =======  ========  ==========  =====  ========  ==========
-   Level        Mode   Corner  Setup    Sign-off  Difference  Hold   Sign-off  Difference
-   ===========  =====  ======  =======  ========  ==========  =====  ========  ==========
-   rcp_tile     func   slow    18.97    23.07     -4.09       27.06  26.56     +0.50
-   rcp_tile     func   fast    225.41   226.48    -1.07       8.37   8.35      +0.02
-   rcp_tile     shift  slow    1951.14  1951.92   -0.79       27.06  26.56     +0.50
-   rcp_tile     shift  fast    2132.20  2133.27   -1.07       8.37   8.35      +0.02
-   komarno_rcp  func   slow    28.94    29.19     -0.25       22.61  24.28     -1.67
-   komarno_rcp  func   fast    193.09   189.62    +3.47       7.96   7.95      +0.01
-   komarno_rcp  shift  slow    696.87   700.44    -3.57       22.61  24.28     -1.67
-   komarno_rcp  shift  fast    827.37   828.17    -0.81       7.96   7.95      +0.01
-   ===========  =====  ======  =======  ========  ==========  =====  ========  ==========
+   ===========  =====  =======  =======  ========  ==========  =====  ========  ==========
+   Level        Mode   Corner   Setup    Sign-off  Difference  Hold   Sign-off  Difference
+   ===========  =====  =======  =======  ========  ==========  =====  ========  ==========
+   rcp_tile     func   slow     18.97    23.07     -4.09       27.06  26.56     +0.50
+   rcp_tile     func   typical  159.60   161.09    -1.49       16.35  15.79     +0.57
+   rcp_tile     func   fast     225.41   226.48    -1.07       8.37   8.35      +0.02
+   rcp_tile     shift  slow     1951.14  1951.92   -0.79       27.06  26.56     +0.50
+   rcp_tile     shift  typical  2066.39  2067.88   -1.49       16.35  15.79     +0.57
+   rcp_tile     shift  fast     2132.20  2133.27   -1.07       8.37   8.35      +0.02
+   komarno_rcp  func   slow     28.94    29.19     -0.25       22.61  24.28     -1.67
+   komarno_rcp  func   typical  136.53   132.98    +3.55       13.46  13.32     +0.13
+   komarno_rcp  func   fast     193.09   189.62    +3.47       7.96   7.95      +0.01
+   komarno_rcp  shift  slow     696.87   700.44    -3.57       22.61  24.28     -1.67
+   komarno_rcp  shift  typical  781.16   783.18    -2.02       13.46  13.32     +0.13
+   komarno_rcp  shift  fast     827.37   828.17    -0.81       7.96   7.95      +0.01
+   ===========  =====  =======  =======  ========  ==========  =====  ========  ==========
 
 Every difference is within 4.1 ps, and the largest is the tile's setup at
 the slow corner, on the path from u_correlator.product_imag[4][0][0] to
@@ -359,9 +367,9 @@ from out_ready to the clock gate u_collector.u_main_gate. It counts from the
 reference register, whose late arrival at SS is 4.7 ps after that of the
 register sign-off picks there, and with sign-off's SPEF it read 3.15 ps below
 sign-off's figure. With the hand-off SPEF the two effects nearly cancel
-(-0.25 ps). The typical corner was not read back. Its models are checked
-for conditions and corner order, and the tile's is compared with the layout
-in section 8.3.
+(-0.25 ps). At the typical corner every difference is within 3.6 ps; the
+typical models are also checked for conditions and corner order, and the
+tile's is compared with the layout in section 8.3.
 
 make handoff-check-test runs the check and the model comparison of section
 8.3 on a copy with the top's SPEF cut in half, the top's fast model removed

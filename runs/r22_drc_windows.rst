@@ -1,17 +1,17 @@
 .. ---------------------------------------------------------------------------
-.. r22_drc_windows.rst: the last DRC windows of the top, and the bench sweep
+.. r22_drc_windows.rst: the last DRC windows of the top, the bench sweep, the typical read-back
 .. ---------------------------------------------------------------------------
 
-==================================================
-R22 The last DRC windows of the top; bench sweep
-==================================================
+=======================================================================
+R22 The last DRC windows of the top; bench sweep; typical read-back
+=======================================================================
 
 Run R21 left three of the top's 540 DRC windows undrawn: (14, 2), (15, 14) and (34, 1), over tiles. This
 run found seeds that draw them, ran their whole draws on the release layout of commit a7854ce (the GDS
 files' SHA-256, 6e9c7f59... for the top and 4e8270b3... for the tile, are those of runs R18, R20 and R21),
 and so brought the top to 540 of 540 windows. It also repeated the main bench's seed and period sweep,
-which had not been run since run R19. The RTL, the bench, the layout and the sign-off configuration are
-unchanged.
+which had not been run with the bench of run R19, and read the hand-off views back at the typical corner.
+The RTL, the bench, the layout and the sign-off configuration are unchanged.
 
 1 Probes
 ========
@@ -90,7 +90,27 @@ since, it gave:
 in 236 s with two runs side by side, while DRC probes loaded the machine. The sweep of run R17 was made
 with the bench before commit 227fffc; this is the first with the current bench.
 
-5 Not run
+5 Hand-off read-back at the typical corner
+==========================================
+
+``make handoff-check`` read the hand-off views at the slow and fast corners only. It now times each
+level and mode at the typical corner as well (``scripts/handoff/check.sh``), against sign-off's TT
+figures in each level's report.json. On the hand-off of the release build, whose files.txt equals that
+of run R18 file for file, it passed every check, and ``make handoff-check-test`` still failed on its
+spoiled copy as it must. The slow and fast figures are those of run R18; the typical ones, in ps:
+
+.. code-block:: text
+
+   level        mode   corner     setup  sign-off    diff      hold  sign-off    diff
+   rcp_tile     func   typical    159.60    161.09   -1.49     16.35     15.79   +0.57
+   rcp_tile     shift  typical   2066.39   2067.88   -1.49     16.35     15.79   +0.57
+   komarno_rcp  func   typical    136.53    132.98   +3.55     13.46     13.32   +0.13
+   komarno_rcp  shift  typical    781.16    783.18   -2.02     13.46     13.32   +0.13
+   hand-off read back: every check passed
+
+The top's figures rest on the SRAMs' typical-only views and are estimates.
+
+6 Not run
 =========
 
 - The probes stopped before the deck ran; they decided only which seeds were drawn in full.

@@ -65,4 +65,5 @@ electrical and clocks checks of sign-off. R19 changed the testbench only. R20 is
 whose layout equals that of R18, with the release run of the sign-off command at both levels. R21 ran
 further draws of sign-off's DRC on the top's release layout; its DRC figure is the judged markers of all
 its draws. R22 drew the top's last three windows the same way, so that every window of both levels has been
-checked, and repeated the bench's 288-run seed and period sweep (all pass).
+checked, repeated the bench's 288-run seed and period sweep (all pass) and read the hand-off views back at
+the typical corner too.
