@@ -28,7 +28,7 @@ report_clock_latency > [report_path clock_tree_latency.txt]
 
 # Setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 

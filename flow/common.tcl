@@ -45,6 +45,22 @@ foreach library_corner $flow_corners {
 # Sub-x1 drives crowd the pins on M1 and M2, and the x4 flops have no scan twin.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG*}
 
+# Hold repair with the kit's hold buffers
+# HB1xp67 to HB4xp67 are sub-x1 by name, but each has one input and one output, as a BUFx2 has, and two to
+# three times a BUFx2's delay for its area. They are offered to hold repair alone, which otherwise strings
+# BUFx2 and BUFx4 on each path; port buffers and the other repairs keep to the cells above, whose edges are
+# sharper.
+set hold_buffers {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+proc repair_hold {} {
+    unset_dont_use $::hold_buffers
+    repair_timing -hold -hold_margin $::hold_margin {*}$::hold_repair_options
+    set_dont_use $::hold_buffers
+}
+
+# Options of the router in use for hold repair, set by its setup hook. Hold repair aims at the level's
+# hold_margin; a router that keeps more in hand at ends that already meet it is told not to here.
+set hold_repair_options {}
+
 # Checkpoints
 proc read_stage {} {
     read_db $::env(FLOW_IN)

@@ -68,7 +68,7 @@ if {$needed} {
     if {$setup_missed} {
         repair_timing -setup -setup_margin 0
     }
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {

@@ -98,6 +98,51 @@ dict for {clock flops} $by_clock {
     if {$clock ni $chain_clocks} { error "scan_stitch: [llength $flops] scan flops on '$clock', which has no chain" }
 }
 
+# Flops behind one clock gate, kept together along a chain
+# A link between flops behind different gates has only the root of the tree in common, so the early and late
+# derates of both branches and the skew between them fall on a path of one clock-to-output and a wire, and
+# hold repair pads it. The flops of each gate therefore follow one another, as a block at the median place of
+# its flops along the chain's loop, and each block keeps the loop's order within it. Flops on ungated clock
+# nets keep their places.
+proc gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [$net getName]
+        }
+    }
+    return ""
+}
+
+proc gate_blocks {order} {
+    set members [dict create]
+    set index 0
+    foreach inst $order {
+        set gate [gate_of $inst]
+        if {$gate ne ""} { dict lappend members $gate $index }
+        incr index
+    }
+    set median [dict create]
+    dict for {gate indices} $members {
+        dict set median $gate [lindex $indices [expr {[llength $indices] / 2}]]
+    }
+    set keyed {}
+    set index 0
+    foreach inst $order {
+        set gate [gate_of $inst]
+        if {$gate eq ""} {
+            lappend keyed [list $index "" $index $inst]
+        } else {
+            lappend keyed [list [dict get $median $gate] $gate $index $inst]
+        }
+        incr index
+    }
+    set sorted [lsort -integer -index 2 $keyed]
+    set sorted [lsort -dictionary -index 1 $sorted]
+    set sorted [lsort -integer -index 0 $sorted]
+    return [lmap item $sorted { lindex $item 3 }]
+}
+
 # Order of each chain
 # The flops of a clock are cut by x into as many strips as it has chains, equal to one flop. Each chain loops
 # through its strip, up and down or out and back along x, in the direction that puts its ends nearest to its
@@ -131,7 +176,7 @@ foreach clock $chain_clocks {
                 if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $candidate] }
             }
         }
-        set order [lindex $best 1]
+        set order [gate_blocks [lindex $best 1]]
 
         # A synchronizer's first stage may not end a chain, since scan_out would then carry its output.
         set last [lindex $order end]
