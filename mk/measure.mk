@@ -29,6 +29,13 @@ SRAM_FULL_RATE_MW   := fakeregfile_128x64 4.0 fakeram7_256x32 2.0
 # A power figure rests on the bench's activity only where nearly every pin has some.
 MIN_ANNOTATED_PCT   := 95.0
 
+# Release 1.1: hold buffers and placed cells of each level's own, and the reach of every broadcast field
+HOLD_MAX_rcp_tile     := 250
+HOLD_MAX_komarno_rcp  := 2000
+CELLS_MAX_rcp_tile    := 14800
+CELLS_MAX_komarno_rcp := 31000
+REACH_MAX_UM          := 200
+
 # ---------------------------------------------------------------------------
 # Inputs
 # ---------------------------------------------------------------------------
@@ -36,6 +43,8 @@ MIN_ANNOTATED_PCT   := 95.0
 # example MEASURE_TILE_DEF=build/rcp_tile/6_dpl.def for the placed tile. The kit has one set of extraction
 # rules, so one SPEF serves every corner; CORNER in a SPEF name would stand for slow, typical or fast.
 MEASURE_TILE_DEF     ?= $(BUILD)/rcp_tile/final/final.def
+MEASURE_TILE_DB      ?= $(BUILD)/rcp_tile/final/final.odb
+MEASURE_TOP_DB       ?= $(BUILD)/komarno_rcp/final/final.odb
 MEASURE_TILE_NETLIST ?= $(BUILD)/rcp_tile/final/final.v
 MEASURE_TOP_NETLIST  ?= $(BUILD)/komarno_rcp/final/final.v
 MEASURE_TILE_SPEF    ?= $(BUILD)/rcp_tile/final/final.spef
@@ -88,13 +97,16 @@ endef
 each = failed=""; for target in $(1); do $(MEASURE_MAKE) $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-MEASURE_TARGETS := measure-util measure-vt measure-gated measure-power measure-skew measure-flat measure-scan \
-	measure-xcheck
+MEASURE_TARGETS := measure-util measure-vt measure-gated measure-repair measure-reach measure-power measure-skew \
+	measure-flat measure-scan measure-xcheck
+REPAIR_LEVELS := rcp_tile komarno_rcp
+REPAIR_STAGES := 6_dpl 7_cts 8_grt 9_route 10_eco
 SKEW_CORNERS := slow typical fast
 FLAT_CORNERS := slow fast
 SCAN_LEVELS  := rcp_tile komarno_rcp
 
-.PHONY: measure $(MEASURE_TARGETS) $(addprefix measure-skew-,$(SKEW_CORNERS)) \
+.PHONY: measure $(MEASURE_TARGETS) $(addprefix measure-skew-,$(SKEW_CORNERS)) $(addprefix measure-repair-,$(REPAIR_LEVELS)) \
+	repair-stages \
 	$(addprefix measure-flat-,$(FLAT_CORNERS)) $(addprefix measure-scan-,$(SCAN_LEVELS)) measure-selftest power-excerpts
 
 measure:
@@ -116,6 +128,30 @@ measure-gated:
 	$(call measure_run,gated,MEASURE_TOP_NETLIST=$(MEASURE_TOP_NETLIST) MEASURE_TILE_NETLIST=$(MEASURE_TILE_NETLIST) \
 	    MEASURE_TILES="$(MEASURE_TILES)" MEASURE_GATED_MIN_PCT=$(GATED_MIN_PCT) \
 	    $(MEASURE_LAYOUT) $(MEASURE_SCRIPTS)/gated_flops.tcl)
+
+# Repair buffers by kind and by the first cell that they feed, on each routed level, against the limits above
+MEASURE_DB_rcp_tile    = $(MEASURE_TILE_DB)
+MEASURE_DB_komarno_rcp = $(MEASURE_TOP_DB)
+
+measure-repair:
+	@$(call each,$(addprefix measure-repair-,$(REPAIR_LEVELS)))
+
+$(addprefix measure-repair-,$(REPAIR_LEVELS)): measure-repair-%:
+	$(call measure_run,repair_$*,REPAIR_DB=$(MEASURE_DB_$*) REPAIR_LABEL=$* REPAIR_HOLD_MAX=$(HOLD_MAX_$*) \
+	    REPAIR_CELLS_MAX=$(CELLS_MAX_$*) $(MEASURE_LAYOUT) $(MEASURE_SCRIPTS)/repair_cells.tcl)
+
+# The same counts at each stage's database from placement on, without limits, for the run records
+repair-stages:
+	@for level in $(REPAIR_LEVELS); do for stage in $(REPAIR_STAGES) final/final; do \
+	    echo "== $$level $$stage"; \
+	    REPAIR_DB=$(BUILD)/$$level/$$stage.odb REPAIR_LABEL=$$level $(MEASURE_LAYOUT) $(MEASURE_SCRIPTS)/repair_cells.tcl \
+	        2>&1 | grep -E '^(FIGURE|ERROR|  )' || exit 2; \
+	done; done
+
+# Reach of each shared broadcast field on the routed top
+measure-reach:
+	$(call measure_run,reach,REACH_DB=$(MEASURE_TOP_DB) REACH_MAX_UM=$(REACH_MAX_UM) \
+	    $(MEASURE_LAYOUT) $(MEASURE_SCRIPTS)/broadcast_reach.tcl)
 
 # ---------------------------------------------------------------------------
 # Timing
@@ -196,8 +232,8 @@ measure-xcheck:
 # Each measurement runs once more on an input with a known fault, and must report a MISS there. The spoiled
 # inputs and their logs stay in $(SELFTEST).
 SELFTEST := $(MEASURE_OUT)/selftest
-SELFTEST_TARGETS := selftest-util selftest-vt selftest-gated selftest-power selftest-excerpts selftest-skew \
-	selftest-flat selftest-scan selftest-xcheck
+SELFTEST_TARGETS := selftest-util selftest-vt selftest-gated selftest-repair selftest-reach selftest-power \
+	selftest-excerpts selftest-skew selftest-flat selftest-scan selftest-xcheck
 .PHONY: $(SELFTEST_TARGETS)
 
 measure-selftest:
@@ -238,6 +274,19 @@ selftest-gated:
 	    $(MEASURE_LAYOUT) $(MEASURE_SCRIPTS)/spoil.tcl > $(SELFTEST)/spoil_gated.log 2>&1 \
 	    || { tail -3 $(SELFTEST)/spoil_gated.log; exit 2; }
 	$(call expect_miss,gated,measure-gated MEASURE_TILE_NETLIST=$(SELFTEST)/tile_ungated.v)
+
+# The top's routed database counted against the tile's limits
+selftest-repair:
+	@mkdir -p $(SELFTEST)
+	$(call expect_miss,repair,measure-repair-rcp_tile MEASURE_TILE_DB=$(MEASURE_TOP_DB))
+
+# The feeder's oscillator registers moved to the west edge of the spine
+selftest-reach:
+	@mkdir -p $(SELFTEST)
+	@MEASURE_SPOIL=far_oscillator MEASURE_DB=$(MEASURE_TOP_DB) MEASURE_SPOILED=$(SELFTEST)/top_far_oscillator.odb \
+	    $(MEASURE_LAYOUT) $(MEASURE_SCRIPTS)/spoil_db.tcl > $(SELFTEST)/spoil_reach.log 2>&1 \
+	    || { tail -3 $(SELFTEST)/spoil_reach.log; exit 2; }
+	$(call expect_miss,reach,measure-reach MEASURE_TOP_DB=$(SELFTEST)/top_far_oscillator.odb)
 
 # Full-load activity given to the idle and partial loads; the workload's own activity comes from a power run
 selftest-power:
