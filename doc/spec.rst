@@ -220,10 +220,16 @@ confirms the sum at the slow and fast corners.
 
 Section 6.1 derives the tile outline from the six-lag netlist of run R14.
 Sections 6.2 to 6.5 give the top as built in run R17, whose layout is the
-source of every position below, and section 6.6 sets the outlines against
-the plan. Run R18, the signed-off layout, which release 1.0 (run R20)
-rebuilt byte for byte from a clean checkout, has the same floorplan and
-placement and differs only in the detailed route (section 6.6).
+source of every position below unless a figure names another run, and
+section 6.6 sets the outlines against the plan. Run R18, the signed-off
+layout, which release 1.0 (run R20) rebuilt byte for byte from a clean
+checkout, has the same floorplan and placement and differs only in the
+detailed route (section 6.6). Release 1.1 (run R24, the layout of run R23)
+keeps the outlines, macros, pins and grid, and changes the placement of the
+top's logic: the feeder's own registers stand in the middle channel
+(section 6.3), the scan chains keep the flops of each clock gate together
+(section 10.1), and hold repair uses the kit's hold buffers. Its cell counts
+are given beside those of R17 and R18 below.
 
 The outlines are fixed, and the specification's limits hold them as goals on
 the die area, as listed below. Every later layout keeps them.
@@ -271,7 +277,9 @@ taps (own measurement). Layout had added 7.1% to the scan-mapped area, less
 than the allowance, so run R17 takes two rows off. On 196 rows the core less
 the taps is 4,095.0 um2, and the routed tile of R17 and R18 holds
 2,372.5 um2 of cells, 57.94% by the own measurement of run R18. The core fills
-the outline with no margin.
+the outline with no margin. The routed tile of release 1.1 (run R24) holds
+14,745 placed cells of 2,339.6 um2, 57.13% by the same measurement, of which
+134 are hold buffers, against 15,210 cells and 642 hold buffers in R18.
 
 The tile has 172 pins, fd_offset included, all on M5 on the edge that faces
 the spine. The pin placer spreads them from x = 2.03 to 75.37 um of the
@@ -336,7 +344,10 @@ band must hold.
 The top's own logic has 16,651 cells after synthesis (3,112.9 um2) and 34,774
 cells of 5,468.8 um2 once placed, with the clock tree and the repair buffers
 (run R17). That is 35% of the 15,587.3 um2 of core that the macros and taps
-leave.
+leave. In release 1.1 (run R24) the top has 16,632 cells after synthesis and
+22,695 of 4,277.8 um2 once placed (27%), of which 1,024 are hold buffers
+against 5,569 in R18; the eight tiles and the top hold 140,655 placed cells
+in all.
 
 6.3 Macros
 ----------
@@ -382,13 +393,17 @@ R17 it stands as follows.
 - The ingest stands in the spine of column 0 (89% of its cells).
 - The feeder's own registers, the oscillator included, stand in the spine of
   columns 0 and 1 on either side of the west plain channel, at x = 56 to
-  134 um. Each tile's broadcast registers stand in its column.
+  134 um. Each tile's broadcast registers stand in its column. In release
+  1.1 (run R24) the feeder's own registers and clock gates, with the tap
+  store's output word, stand in the middle channel's spine at x = 175.0 to
+  185.5 um (fence below), as the plan has them.
 - The collector's bin FIFOs (4,856 cells) spread through the spine of
   columns 1 to 3 (77% of their cells) and the middle channel. Its pass
   records and credits stand in column 0 beside the feeder, and its skid and
   output registers in columns 2 and 3 (x = 201 to 321 um). The picture in
   ``runs/komarno_rcp_blocks.png``, drawn from the layout of run R12, shows
-  the same spread.
+  the same spread; the picture of release 1.1 (run R24) shows the feeder in
+  the middle channel.
 - The register file stands in the spine of column 1 and in the middle
   channel. The register port and the reset synchronizers stand in the
   middle channel of the north row, beside their pins. The tap store stands
@@ -398,7 +413,13 @@ The bus stages are fenced at the west and east ends during global placement
 only. The legalizer keeps every cell outside a fence's group out of the
 fence, so the port, hold and clock buffers of the stage flip-flops would be
 pushed into the spine, and the fences are removed once global placement has
-placed the flip-flops (run R12).
+placed the flip-flops (run R12). Since release 1.1 a third fence holds the
+feeder's own registers and clock gates and the tap store's output word
+during global placement, in the middle channel between the ring SRAMs on
+either side of it and over the middle half of the spine's height
+(171.72 to 187.92 um by 62.37 to 81.27 um), so that the broadcast starts
+within about 170 um of every column. The tiles' broadcast registers
+(``u_feeder.g_tile``) stay free.
 
 6.4 Spine tracks
 ----------------
@@ -499,27 +520,34 @@ at SS, read on the routed and extracted top of R17 in a separate timing
 session.
 
 The broadcast's reach, from the register that launches a shared field to
-the farthest tile's register that captures it, is listed below for run R17.
-The plan placed the feeder at the middle channel, from which no column's
-registers lie more than about 170 um away. As built, the feeder's registers
-stand around the west plain channel, so the phase and stage flags reach
-across three columns to tile 7. The slacks come from the same timing session
-as the bus's, and each worst path starts at a flip-flop.
+the farthest tile's register that captures it, is listed below for run R17
+and for release 1.1 (run R24). The plan placed the feeder at the middle
+channel, from which no column's registers lie more than about 170 um away.
+In R17 the feeder's registers stood around the west plain channel, so the
+phase and stage flags reached across three columns to tile 7. Release 1.1
+fences them in the middle channel (section 6.3). The slacks of R17 come from
+the same timing session as the bus's; those of R24 from a session on the
+flow's extraction of the routed top at SS. Each worst path starts at a
+flip-flop.
 
-.. table:: Broadcast reach, run R17
+.. table:: Broadcast reach, runs R17 and R24
 
-   ==============================  ======================  ========  ==========
-   Field                           Launched at x (um)      Reach     Setup, SS
-   ==============================  ======================  ========  ==========
-   Taps, 32 wires                  174.7, tap store        188.2 um  +268.7 ps
-   Phase, 26 wires                 56.0 to 74.1, feeder    242.2 um  +152.3 ps
-   Shift, 4 wires                  120.8 to 122.7, feeder  184.1 um  +265.6 ps
-   Stage flags and enables         70.4 to 90.5, feeder    268.8 um  +125.7 ps
-   ==============================  ======================  ========  ==========
+   ========================  ======================  ========  ==========  ======================  ========  ==========
+   Field                     R17 launched at x (um)  Reach     Setup, SS   R24 launched at x (um)  Reach     Setup, SS
+   ========================  ======================  ========  ==========  ======================  ========  ==========
+   Taps, 32 wires            174.7, tap store        188.2 um  +268.7 ps   173.4 to 184.8          167.2 um  +263.8 ps
+   Phase, 26 wires           56.0 to 74.1, feeder    242.2 um  +152.3 ps   182.9 to 185.9          184.7 um  +287.7 ps
+   Shift, 4 wires            120.8 to 122.7, feeder  184.1 um  +265.6 ps   173.4 to 175.0          164.6 um  +350.9 ps
+   Stage flags and enables   70.4 to 90.5, feeder    268.8 um  +125.7 ps   178.2 to 185.9          179.3 um  +237.9 ps
+   ========================  ======================  ========  ==========  ======================  ========  ==========
 
-Reach is the sum of the x and y distances between the two registers. The
-stage flags' worst path runs from the zero-lane flag to tile 7's sample
-registers.
+Reach is the sum of the x and y distances between the centres of the two
+cells, and the capturing cells include the tiles' broadcast clock gates,
+which latch their enables (``scripts/measure/broadcast_reach.tcl``, ``make
+measure-reach``, limit 200 um since release 1.1). In R17 the stage flags'
+worst path ran from the zero-lane flag to tile 7's sample registers; in R24
+their farthest capture is tile 4's phase gate, and their worst setup path
+runs to tile 1's sample registers.
 
 6.5 Pins
 --------
@@ -769,6 +797,15 @@ length inverts at scan_out. The shift simulation takes the polarity from the
 stitched netlist. In run R16, whose chains have the same lengths, every
 chain returned its pattern.
 
+Since release 1.1 the stitch keeps the flip-flops behind each clock gate
+together: along the location order, the flops of one gate form a block at the
+median place of their members, and flops on ungated nets keep their places. A
+link between flops of different gates shares only the root of the tree, and
+in release 1.0 such links carried most of the hold buffers at scan inputs
+(2,802 in the routed top, 309 in the tile); in release 1.1 there are 23 and 2
+(run R23). The chain lengths and polarities are those of R17, and every chain
+returned its pattern in the shift simulation of run R24.
+
 10.2 Testbench and reference model
 ----------------------------------
 
@@ -804,6 +841,11 @@ The project's own scripts measure the rest, as listed below.
    Idle and partial-load power ratios        15% and 40% of full load
    Floorplan and scan check after placement  Utilization, keep-outs, pin sides,
                                              macro orientation, chains, layers
+   Hold buffers in the routed levels         At most 250 a tile, 2,000 in the top
+                                             (release 1.1)
+   Placed cells of each level's own          At most 14,800 a tile, 31,000 in the top
+                                             (release 1.1)
+   Broadcast reach, each shared field        At most 200 um (release 1.1)
    ========================================  ===========================================
 
 Spine congestion is read from the global router's congestion report and
@@ -815,11 +857,13 @@ layout picture of each top run; no script of the project judges it.
 The risks below are known from the plan and are watched from the first
 placement.
 
-- **Long top paths.** The shared broadcast fields travel up to 269 um from the
-  feeder's registers to tile 7's, and the bins up to 262 um from tile 3 to the
-  collector's arrival logic in column 0 (run R17, section 6.4). Both are
-  one-cycle paths on repeated M6. In R17 the broadcast keeps +125.7 ps and the
-  bins +94.7 ps of setup slack at SS. The merge behind the bin FIFOs missed by
+- **Long top paths.** The shared broadcast fields travelled up to 269 um from
+  the feeder's registers to tile 7's in R17, and up to 184.7 um since the
+  feeder stands in the middle channel (run R24), and the bins up to 262 um
+  from tile 3 to the collector's arrival logic in column 0 (run R17, section
+  6.4). Both are one-cycle paths on repeated M6. In R17 the broadcast keeps
+  +125.7 ps and the bins +94.7 ps of setup slack at SS, and in R24 the
+  broadcast keeps +237.9 ps. The merge behind the bin FIFOs missed by
   77 ps in the first six-lag layout (run R16) and keeps +59.5 ps in R17 since
   each FIFO holds its head beat in a register.
 - **Accumulator loop.** The 26-bit add and select is a single-cycle loop that

@@ -106,7 +106,7 @@ foreach inst [$block getInsts] {
             if {![dict exists $reach $field] || $distance > [lindex [dict get $reach $field] 0]} {
                 dict set reach $field [list $distance $name $lx $ly [plain_name $inst] $cx $cy]
             }
-            dict set launched $field $name 1
+            dict set launched $field $name $lx
         }
     }
 }
@@ -121,9 +121,10 @@ set worst 0
 foreach {field pattern} $fields {
     if {![dict exists $reach $field]} { cannot_run "no launching register of field $field found" }
     lassign [dict get $reach $field] distance from from_x from_y to to_x to_y
-    set count [dict size [dict get $launched $field]]
-    puts [format "  %-6s %4d launching registers, reach %6.1f um, from %s (%.1f, %.1f) to %s (%.1f, %.1f)" \
-        $field $count $distance $from $from_x $from_y $to $to_x $to_y]
+    set xs [dict values [dict get $launched $field]]
+    puts [format "  %-6s %4d launching registers at x = %.1f to %.1f um, reach %6.1f um, from %s (%.1f, %.1f) to %s (%.1f, %.1f)" \
+        $field [llength $xs] [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] $distance $from $from_x $from_y \
+        $to $to_x $to_y]
     figure reach_${field}_um [format %.1f $distance]
     set worst [expr {max($worst, $distance)}]
 }
