@@ -19,10 +19,11 @@ grid and clock structure are given in the Komarno-RCP block specification.
 
 The block uses every metal layer up to M9, with M8 and M9 for supply only, so
 no chip wiring may cross it. The outline and the pin spans below are those of
-the routed top of run R18, built with six range lags a tile (LAGS = 6), and
-these notes follow any change. Release 1.0 (commit a7854ce, run R20) rebuilt
-that layout from a clean checkout, and its DEF and GDS files equal those of
-R18. The outline grew from 319.03 x 128.52 um at
+the routed top of release 1.1 (run R24), built with six range lags a tile
+(LAGS = 6), and these notes follow any change. Release 1.0 (commit a7854ce,
+run R20) rebuilt the layout of run R18 from a clean checkout. Release 1.1
+keeps its outline, macros, grid, pin sides and port budgets; its pins stand
+within the same spans, a few of them moved along their edge (table below). The outline grew from 319.03 x 128.52 um at
 LAGS = 4 (run R12), because each tile grew from 67.61 x 45.36 um to
 77.76 x 52.92 um.
 
@@ -33,18 +34,18 @@ The ports are grouped by edge as listed below. Every budget counts from the
 mean clock arrival at the block's port registers (section 3), and is the
 delay that the neighbour's side of the path may take.
 
-.. table:: Ports by edge, run R18
+.. table:: Ports by edge, run R24
 
    ==================  =====  ============================  ===================================  ========  ===============
    Interface           Edge   Span (um from the SW corner)  Ports                                Clock     Budget in, out
    ==================  =====  ============================  ===================================  ========  ===============
-   Ingest              west   y 65.92 to 79.07              in_valid, in_ready, in_last,         clk_core  380 ps, 380 ps
+   Ingest              west   y 66.38 to 80.72              in_valid, in_ready, in_last,         clk_core  380 ps, 380 ps
                                                             in_data[127:0]
    Pass-through in     west   y 90.78 to 138.59             pt_in_valid, pt_in_data[255:0]       clk_core  420 ps
-   Output stream       east   y 65.23 to 70.33              out_valid, out_ready, out_last,      clk_core  510 ps, 510 ps
+   Output stream       east   y 65.72 to 70.74              out_valid, out_ready, out_last,      clk_core  510 ps, 510 ps
                                                             out_data[63:0]
    Pass-through out    east   y 90.78 to 138.59             pt_out_valid, pt_out_data[255:0]     clk_core  420 ps
-   Register port       north  x 171.80 to 176.85            cfg_req, cfg_write, cfg_addr[7:0],   clk_cfg   5 ns, 5 ns
+   Register port       north  x 171.80 to 176.70            cfg_req, cfg_write, cfg_addr[7:0],   clk_cfg   5 ns, 5 ns
                                                             cfg_wdata[31:0], cfg_ack,
                                                             cfg_rdata[31:0]
    Clocks and resets   north  x 177.81 to 181.84            clk_core, clk_cfg, rst_core_n,
@@ -77,21 +78,22 @@ every interface are held within 5% of the period (47 ps for clk_core) of
 their mean clock arrival. The neighbours must balance their own port
 registers to that mean latency, which is listed below for each corner.
 
-.. table:: Mean clock latency at the port registers, run R18
+.. table:: Mean clock latency at the port registers, run R24
 
    ========  =================  ===================================================
    Corner    Conditions         Mean latency of clk_core and of clk_cfg
    ========  =================  ===================================================
-   Slow      SS, 0.63 V, 100 C  377.0 ps and 156.0 ps (estimate)
-   Typical   TT, 0.70 V, 25 C   278.1 ps and 111.4 ps (estimate)
-   Fast      FF, 0.77 V, 0 C    223.3 ps and 87.4 ps (estimate)
+   Slow      SS, 0.63 V, 100 C  389.6 ps and 102.8 ps (estimate)
+   Typical   TT, 0.70 V, 25 C   287.3 ps and 72.2 ps (estimate)
+   Fast      FF, 0.77 V, 0 C    231.6 ps and 56.1 ps (estimate)
    ========  =================  ===================================================
 
 The figures were measured by the project's port-skew script (measure-skew) on
-the routed top of run R18, over 842 clk_core and 75 clk_cfg port registers,
-which lie within 16.4 ps and 1.9 ps of their means at SS. Sign-off's own count
-of 848 clk_core port registers gives a mean of 371.2 ps at SS and a skew of
-15.3 ps on the same layout. At LAGS = 4 the slow figures were 401.3 ps and 179.6 ps (run R12). The figures
+the routed top of run R24, over 842 clk_core and 75 clk_cfg port registers,
+which lie within 16.0 ps and 3.5 ps of their means at SS. Sign-off's own count
+of 848 clk_core port registers gives a mean of 377.1 ps at SS and a skew of
+16.9 ps on the same layout. In release 1.0 (run R18) the slow figures were
+377.0 ps and 156.0 ps. At LAGS = 4 they were 401.3 ps and 179.6 ps (run R12). The figures
 are estimates, because paths into the SRAMs rest on typical-only views.
 
 4 Resets
@@ -160,39 +162,42 @@ are estimates.
 6.1 Power at the three loads
 ----------------------------
 
-The block's power was measured on the routed netlists of run R18 at TT,
-0.70 V, 25 C, with extracted parasitics and the activity of the testbench's
-runs over each load's window (make measure-power). The loads are those of the
-Komarno-RCP block specification, section 9. The runs have no cell delays, so
-glitch power is not included. The figures are listed below in mW, each the
-mean over its window, with the pass-through stages left out and given apart.
+The block's power was measured on the routed netlists of run R24 (release 1.1)
+at TT, 0.70 V, 25 C, with extracted parasitics and the activity of the
+testbench's runs over each load's window (make measure-power). The loads are
+those of the Komarno-RCP block specification, section 9. The runs have no cell
+delays, so glitch power is not included. The figures are listed below in mW,
+each the mean over its window, with the pass-through stages left out and given
+apart.
 
-.. table:: Power of run R18 at TT, 0.70 V, 25 C (mW)
+.. table:: Power of run R24 at TT, 0.70 V, 25 C (mW)
 
    ==============  ========  ==============  ===============  ===============  =======  ============
    Load            Window    Standard cells  SRAMs by rate    Total            u_tile0  Pass-through
    ==============  ========  ==============  ===============  ===============  =======  ============
-   Full load       4,066 ns  88.69           18.32 estimate   107.02 estimate  10.27    4.17
-   Partial load    2,033 ns  24.57           5.92 estimate    30.49 estimate   10.28    4.20
-   Idle            2,829 ns  2.25            0.00 estimate    2.25 estimate    0.08     4.16
+   Full load       4,066 ns  86.87           18.32 estimate   105.19 estimate  10.17    2.68
+   Partial load    2,033 ns  23.61           5.92 estimate    29.52 estimate   10.17    2.69
+   Idle            2,829 ns  1.86            0.00 estimate    1.86 estimate    0.07     2.67
    ==============  ========  ==============  ===============  ===============  =======  ============
 
-Idle standard-cell power is 2.54% of full load and partial load 27.71%, or
-28.49% of the total (estimate), against the specification's limits of 15% and
+Idle standard-cell power is 2.14% of full load and partial load 27.18%, or
+28.06% of the total (estimate), against the specification's limits of 15% and
 40%. Tile u_tile0 stays enabled at partial load, so its figure is that of full
 load. Each SRAM is taken at its full-rate figure scaled by its access rate in
-the run. The SRAMs' typical Liberty views give 27.68 mW at full load instead,
+the run. The SRAMs' typical Liberty views give 27.73 mW at full load instead,
 and 1.29 mW of leakage when idle, which the rate figures leave out. The
-pass-through stages take about 4.2 mW at every load, and that power is counted
-as the neighbour's (section 5).
+pass-through stages take about 2.7 mW at every load, and that power is counted
+as the neighbour's (section 5). In release 1.0 (run R18) the standard cells
+took 88.69 mW at full load and the pass-through stages 4.17 mW; release 1.1
+places 12,080 fewer cells at the top and 465 fewer in each tile (run R23).
 
 The reports by group (sequential, combinational, clock network, SRAMs and
 pads, with internal, switching and leakage power) of the top and of u_tile0
 are kept in runs/power_full.txt, runs/power_partial.txt and
 runs/power_idle.txt. make power-excerpts writes them from the reports of the
-last make measure-power. Sign-off's power check gives 90.21 mW for the top on
+last make measure-power. Sign-off's power check gives 87.84 mW for the top on
 another basis: the whole workload run of 15,248 ns rather than its window,
-each tile at the 4.23 mW of its own run, and the SRAMs at their Liberty
+each tile at the 4.19 mW of its own run, and the SRAMs at their Liberty
 power.
 
 7 Scan
@@ -200,9 +205,11 @@ power.
 
 The block has 20 scan chains, shifted with scan_en and test_mode at 1 and
 both clocks at 5 ns. Each chain holds flip-flops of one clock. The chains as
-stitched in run R18 are listed below.
+stitched in run R24 are listed below; their lengths and polarity are those of
+run R18, and since release 1.1 the flip-flops behind each clock gate follow
+one another along a chain.
 
-.. table:: Scan chains, run R18
+.. table:: Scan chains, run R24
 
    ================  =====================  ========  ======  ==============
    Chains            Flip-flops             Clock     Length  scan_out
@@ -224,7 +231,7 @@ hand-off.
 8 Hand-off views
 ================
 
-The hand-off holds the views of both levels of run R18, the top komarno_rcp
+The hand-off holds the views of both levels of release 1.1 (run R24), the top komarno_rcp
 and the tile rcp_tile. make handoff writes them afresh to build/handoff/, in
 one folder a level, and lists them in build/handoff/files.txt. The views of
 each level are listed below.
@@ -260,7 +267,7 @@ each pass's first sample (interface specification, section 13.1).
 Each Liberty view is written by flow/views.tcl in a session that loads only
 its own corner's libraries, and from the constraints without their
 set_driving_cell lines, because a model would otherwise count the port driver
-into every arc. The logs of run R18 show one corner's libraries in each of
+into every arc. The logs of runs R18 and R24 show one corner's libraries in each of
 the three sessions of each level, and the read-back check (section 8.2)
 finds every output's clock-to-output delay slower at slow than at typical,
 and slower at typical than at fast, in both levels' models.
@@ -273,6 +280,8 @@ times all corners on one extraction. The two extractions differ slightly.
 Sign-off's has 9.8% less wire capacitance on the tile (10.83 pF against
 11.90 pF) and 6.6% less on the top (64.31 pF against 68.55 pF), and about 2%
 more resistance, so the hand-off SPEF reads setup a few ps pessimistic
+(section 8.2). Those figures were read on release 1.0's layout (run R18);
+on release 1.1's the difference at the tile's worst setup path is larger
 (section 8.2).
 
 The source constraints (constraints/LEVEL.MODE.sdc) count each port budget
@@ -285,19 +294,19 @@ and sources nothing. Every port delay counts from the clock pin of one
 register (-reference_pin), the one nearest the mean clock arrival at the
 three corners together. The driving cells are written without their library,
 so that the file loads at any corner. The reference registers are listed
-below with their offset from sign-off's mean latency, midway between early
-and late arrival.
+below. In run R18 each lay within 1.8 ps of sign-off's mean latency at every
+corner; that offset was not measured for run R24.
 
-.. table:: Reference registers of the hand-off SDC, run R18
+.. table:: Reference registers of the hand-off SDC, run R24
 
-   ===========  ========  ================================================  ===================
-   Level        Clock     Register                                          Offset SS, TT, FF
-   ===========  ========  ================================================  ===================
-   rcp_tile     clk_core  u_correlator.accumulator_imag[2][10]              +1.7, +1.0, +0.6 ps
-   komarno_rcp  clk_core  u_collector.g_channel[1].u_fifo.g_entry[3]        -1.5, -1.8, -1.7 ps
-                          .even_bin[11]
-   komarno_rcp  clk_cfg   u_cfg_port.cfg_rdata[1]                           -1.8, -1.0, -0.7 ps
-   ===========  ========  ================================================  ===================
+   ===========  ========  ================================================
+   Level        Clock     Register
+   ===========  ========  ================================================
+   rcp_tile     clk_core  u_correlator.product_real[4][2][15]
+   komarno_rcp  clk_core  u_collector.g_channel[5].u_fifo.g_entry[6]
+                          .odd_bin[7]
+   komarno_rcp  clk_cfg   u_cfg_port.cfg_rdata[27]
+   ===========  ========  ================================================
 
 Sign-off picks its register at each corner alone, so a port path can read a
 few ps apart from sign-off's where the two registers differ.
@@ -332,56 +341,55 @@ following:
 
 The read-back of run R18 passed every check at the slow and fast corners,
 and that of run R22, with the typical corner added, passed every check at all
-three. R22 read the hand-off of the release build (run R20), whose files.txt,
-with every file's size and checksum, equals that of R18, and gave the same
-slow and fast figures. The slacks are listed below against sign-off's
-(build/signoff/LEVEL/report.json) in ps. The top's figures are estimates,
-because paths into the SRAMs rest on typical-only views.
+three on release 1.0's hand-off. The read-back of release 1.1's hand-off (run
+R24) passed every check but one: the tile's worst setup at the slow corner in
+mode func reads 5.95 ps below sign-off's, beyond the check's 5.0 ps, so
+make handoff-check fails there, and the miss is listed open. The slacks of
+R24 are listed below against sign-off's (build/signoff/LEVEL/report.json) in
+ps. The top's figures are estimates, because paths into the SRAMs rest on
+typical-only views.
 
-.. table:: Worst slack read back from the hand-off against sign-off (ps), slow and fast of runs R18 and R22, typical of R22
+.. table:: Worst slack read back from the hand-off against sign-off (ps), run R24
 
    ===========  =====  =======  =======  ========  ==========  =====  ========  ==========
    Level        Mode   Corner   Setup    Sign-off  Difference  Hold   Sign-off  Difference
    ===========  =====  =======  =======  ========  ==========  =====  ========  ==========
-   rcp_tile     func   slow     18.97    23.07     -4.09       27.06  26.56     +0.50
-   rcp_tile     func   typical  159.60   161.09    -1.49       16.35  15.79     +0.57
-   rcp_tile     func   fast     225.41   226.48    -1.07       8.37   8.35      +0.02
-   rcp_tile     shift  slow     1951.14  1951.92   -0.79       27.06  26.56     +0.50
-   rcp_tile     shift  typical  2066.39  2067.88   -1.49       16.35  15.79     +0.57
-   rcp_tile     shift  fast     2132.20  2133.27   -1.07       8.37   8.35      +0.02
-   komarno_rcp  func   slow     28.94    29.19     -0.25       22.61  24.28     -1.67
-   komarno_rcp  func   typical  136.53   132.98    +3.55       13.46  13.32     +0.13
-   komarno_rcp  func   fast     193.09   189.62    +3.47       7.96   7.95      +0.01
-   komarno_rcp  shift  slow     696.87   700.44    -3.57       22.61  24.28     -1.67
-   komarno_rcp  shift  typical  781.16   783.18    -2.02       13.46  13.32     +0.13
-   komarno_rcp  shift  fast     827.37   828.17    -0.81       7.96   7.95      +0.01
+   rcp_tile     func   slow     27.19    33.14     -5.95 miss  26.21  25.79     +0.42
+   rcp_tile     func   typical  167.39   169.06    -1.67       15.55  15.25     +0.31
+   rcp_tile     func   fast     231.24   232.81    -1.57       8.68   8.47      +0.21
+   rcp_tile     shift  slow     1959.85  1962.55   -2.70       26.21  25.79     +0.42
+   rcp_tile     shift  typical  2074.18  2075.85   -1.67       15.55  15.25     +0.31
+   rcp_tile     shift  fast     2138.03  2139.60   -1.57       8.68   8.47      +0.21
+   komarno_rcp  func   slow     23.99    23.96     +0.03       23.42  22.95     +0.48
+   komarno_rcp  func   typical  124.33   123.18    +1.15       11.31  11.04     +0.27
+   komarno_rcp  func   fast     184.39   180.87    +3.53       3.63   3.21      +0.43
+   komarno_rcp  shift  slow     718.58   722.75    -4.17       23.42  22.95     +0.48
+   komarno_rcp  shift  typical  797.68   800.62    -2.94       11.31  11.04     +0.27
+   komarno_rcp  shift  fast     839.43   841.26    -1.83       3.63   3.21      +0.43
    ===========  =====  =======  =======  ========  ==========  =====  ========  ==========
 
-Every difference is within 4.1 ps, and the largest is the tile's setup at
-the slow corner, on the path from u_correlator.product_imag[4][0][0] to
-u_correlator.tree_imag[4][16]. With sign-off's own SPEF in place of the
-hand-off's, the same sessions gave sign-off's figures within 0.1 ps wherever
-the worst path lies inside the level, so these differences come from the
-extraction (section 8.1). The top's worst setup path at the slow corner runs
-from out_ready to the clock gate u_collector.u_main_gate. It counts from the
-reference register, whose late arrival at SS is 4.7 ps after that of the
-register sign-off picks there, and with sign-off's SPEF it read 3.15 ps below
-sign-off's figure. With the hand-off SPEF the two effects nearly cancel
-(-0.25 ps). At the typical corner every difference is within 3.6 ps; the
-typical models are also checked for conditions and corner order, and the
+The miss lies on the tile's path from u_correlator.product_imag[2][0][0] to
+u_correlator.tree_imag[2][16]. With sign-off's own SPEF of the tile in place
+of the hand-off's, the same session read 33.06 ps against sign-off's
+33.14 ps (-0.08 ps), so the 5.95 ps come from the hand-off SPEF, the flow's
+extraction, which carries more wire capacitance than sign-off's (section
+8.1); the hand-off reads that path pessimistic. Every other difference is
+within 4.2 ps. In run R22, on release 1.0's hand-off, the largest was the
+same kind of tile path at 4.09 ps, and the top's figures lay within 3.6 ps.
+The typical models are also checked for conditions and corner order, and the
 tile's is compared with the layout in section 8.3.
 
 make handoff-check-test runs the check and the model comparison of section
 8.3 on a copy with the top's SPEF cut in half, the top's fast model removed
 and the tile's fast model replaced by its slow one, and passes only if they
-miss all three. On the hand-off of run R18 both failed as they must, with
-these lines among others::
+miss all three. On the hand-offs of runs R18 and R24 both failed as they
+must, with these lines among others (R24)::
 
    MISS spef                     komarno_rcp/komarno_rcp.spef not read: STA-1670
    MISS view                     missing or empty: komarno_rcp/komarno_rcp_fast.lib
    MISS conditions               rcp_tile_fast at 0.63 V, 100.0 C
    MISS model    rcp_tile: clock to output of 35 pins, 35 out of corner order bin_data[0] ...
-   MISS boundary fast: largest difference 191.64 ps, limit 2.0 ps, over 656 port figures
+   MISS boundary fast: largest difference 194.87 ps, limit 2.0 ps, over 656 port figures
 
 A cut of the tile's SPEF that the reader took without an error left 4,214
 drivers unannotated, which the spef check also misses.
@@ -398,62 +406,64 @@ input and data edge the setup and hold slacks are compared, and for every
 bin_* output and edge the latest and earliest clock-to-output arrival. The
 comparison is made first without the port drivers, as the models were
 written, and again with them, which gives the models the input and clock
-slews that the top presents. The largest differences of run R18 are listed
+slews that the top presents. The largest differences of run R24 are listed
 below, a positive figure being the model's optimism, and the limit is 2.0 ps.
 
-.. table:: Largest difference between the tile's models and its layout, run R18
+.. table:: Largest difference between the tile's models and its layout, run R24
 
    =======  ============================  ============================
    Corner   Without port drivers          With port drivers
    =======  ============================  ============================
-   slow     -0.58 ps, bin_data[18] rise   -1.25 ps, bin_data[24] rise
-   typical  -0.42 ps, bin_data[3] fall    -1.05 ps, bin_data[28] fall
-   fast     -0.29 ps, bin_data[30] rise   -0.91 ps, bin_data[21] rise
+   slow     -0.61 ps, bin_data[19] rise   -1.43 ps, bin_data[25] rise
+   typical  -0.39 ps, bin_data[12] fall   -1.17 ps, bin_data[0] fall
+   fast     -0.26 ps, bin_data[22] rise   -0.99 ps, bin_data[12] rise
    =======  ============================  ============================
 
 Each largest difference is a latest clock-to-output arrival that the model
 gives slightly late. The setup and hold figures of the fd_* inputs agree
-within 0.01 ps without the drivers and within 0.67 ps with them.
+within 0.01 ps without the drivers and within 0.81 ps with them. In run R18
+the largest differences were 0.58, 0.42 and 0.29 ps without the drivers and
+1.25, 1.05 and 0.91 ps with them.
 
 8.4 Flat timing against the models
 ----------------------------------
 
-The flat timing of run R18 (make measure, build/measure/flat_top_*.figures)
-gave +19.0 ps of setup at the slow corner and +8.0 ps of hold at the fast,
-where sign-off, timing the top with the tile models, gave +29.2 ps and
-+8.0 ps. make handoff-models also finds the worst path of each kind in the
+The flat timing of run R24 (make measure, build/measure/flat_top_*.figures)
+gave +27.2 ps of setup at the slow corner and +3.35 ps of hold at the fast,
+where sign-off, timing the top with the tile models, gave +24.0 ps and
++3.2 ps. make handoff-models also finds the worst path of each kind in the
 top from the hand-off views, flat and with the models, as listed below in ps.
 
-.. table:: Worst paths of the top, flat and with the tile models, run R18 (ps)
+.. table:: Worst paths of the top, flat and with the tile models, run R24 (ps)
 
    ============  ==========================================================  ======  ============
    Check         Path                                                        Flat    With models
    ============  ==========================================================  ======  ============
-   Setup, slow   inside a tile, u_correlator.product_imag[4][0][0] to        18.97   not modelled
-                 u_correlator.tree_imag[4][16]
-   Setup, slow   the top's own, out_ready to u_collector.u_main_gate         28.94   28.94
-   Setup, slow   out of a tile, a tile chain to scan_out[7]                  45.98   45.08
-   Setup, slow   into a tile, scan_in[12] to u_tile6                         76.75   76.87
-   Hold, fast    the top's own, cfg_wdata[0] to u_cfg_port.held_wdata[0]     7.96    7.96
-   Hold, fast    inside a tile, scan shift between two product_imag          8.37    not modelled
-                 registers
-   Hold, fast    out of a tile, u_tile6 bin_data[31] to the collector        35.07   35.30
-   Hold, fast    into a tile, scan_in[15] to u_tile7                         45.29   44.85
+   Setup, slow   the top's own, out_ready to u_collector.u_main_gate         23.99   23.99
+   Setup, slow   inside a tile, u_correlator.product_imag[2][0][0] to        27.19   not modelled
+                 u_correlator.tree_imag[2][16]
+   Setup, slow   out of a tile, a tile chain to scan_out[11]                 37.07   35.10
+   Setup, slow   into a tile, scan_in[10] to u_tile5                         98.96   99.17
+   Hold, fast    the top's own, cfg_wdata[2] to u_cfg_port.held_wdata[2]     3.63    3.63
+   Hold, fast    inside a tile, scan shift between copy_sin registers        8.68    not modelled
+   Hold, fast    out of a tile, u_tile5 bin_data[29] to the collector        17.09   17.81
+   Hold, fast    into a tile, scan_in[7] to u_tile3                          41.78   41.32
    ============  ==========================================================  ======  ============
 
-The flat setup figure is set by a register-to-register path inside the tile,
-which a timing model does not hold, because the model keeps only the arcs at
-the tile's ports. The same path sets the tile's own figure, 18.97 ps with the
-flow's SPEF and 23.07 ps at sign-off, so it is signed off at the tile level.
-The top's +29.2 ps is that of its own path from out_ready, which reads the
-same flat. The paths that cross a tile edge agree within 0.9 ps. The hold
-figure is the top's own clk_cfg path from cfg_wdata[0] in both views, and the
-tile's worst inside hold path lies 0.4 ps above it.
+The worst setup path of the top is its own path from out_ready to the
+collector's main clock gate, which reads the same flat and with the models.
+The worst path inside a tile (27.19 ps with the flow's SPEF, 33.14 ps at the
+tile's sign-off) is signed off at the tile level, because a timing model
+keeps only the arcs at the tile's ports. The paths that cross a tile edge
+agree within 2.0 ps. The hold figure is the top's own clk_cfg path from
+cfg_wdata[2] in both views, and the tile's worst inside hold path lies 5.1 ps
+above it. In run R18 the flat figures were +19.0 ps (a tile's inside path)
+and +8.0 ps.
 
 8.5 Layout and file list
 ------------------------
 
-KLayout opens both GDS files of run R18 with one top cell each. The top's,
+KLayout opens both GDS files of run R24 with one top cell each. The top's,
 komarno_rcp, holds 8 instances of rcp_tile and 10 SRAM instances (8
 fakeregfile_128x64 and 2 fakeram7_256x32, all empty), and the tile's,
 rcp_tile, holds neither. scripts/handoff/list_files.sh writes

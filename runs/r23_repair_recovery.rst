@@ -145,6 +145,28 @@ changes that they kept are those of commits a6abddd and 3fd209a.
    T6     HB cells offered to hold repair alone         134 / 134  593 / 737  14,715/14,745   22,056/22,262   +20.84
    =====  ============================================  =========  =========  ==============  ==============  ==========
 
+The hold buffers of each trial's global route stage by pin kind and group of the first cell fed are
+listed below (a buffer that feeds several groups counts in each by an equal share, so the rows are
+rounded).
+
+.. table:: Top hold buffers after global route, by group of the first cell fed
+
+   =====  =====  ====  =====  ==================  ============  ============  ============  ========
+   Trial  Scan   Data  Other  pt_in_data          in_data       Collector     Feeder scan   cfg port
+          (SI)   (D)          (u_passthrough D)   (u_ingest D)  SI / D        (SI)          (D)
+   =====  =====  ====  =====  ==================  ============  ============  ============  ========
+   1.0    2,701  2,409 351    904                 578           2,087 / 751   404           52
+   T1     554    1,558 135    886                 584           394 / 14      123           56
+   T2     546    869   81     458                 298           383 / 48      133           41
+   T3     506    817   25     389                 332           335 / 21      136           29
+   T4     3      507   16     402                 21            1 / 49        1             35
+   T5     20     691   24     428                 152           7 / 23        11            44
+   T6     21     699   17     386                 146           11 / 134      6             33
+   =====  =====  ====  =====  ==================  ============  ============  ============  ========
+
+In the tile the same stage had, for release 1.0, T1, T2 and T3, T4 and T6: at scan inputs 309, 62, 59, 2
+and 2 (u_correlator 269, 48, 48, 0 and 0), and at data inputs 308, 308, 132, 132 and 132.
+
 T4's first fence spanned the whole spine height, and the tap store's output word stood beside the north tap
 SRAM, 200.3 um from tile 7's tap registers. T5 narrowed the fence to the middle half of the spine and put
 the output word in it: taps 167.4 um, phase 184.9 um. T5's setup miss came from HB cells taken as port
