@@ -4,9 +4,10 @@
 # Sign-off's DRC runs the deck on a drawn subset of 10 um windows (36 of the tile's 48, 108 of the top's 540),
 # and --seed draws others. The seeds below are those of runs R20, R21 and R22 on the release 1.0 layout; with
 # the default draw of `make signoff` in build/signoff/LEVEL they cover every window of both levels there
-# (runs/r22_drc_windows.rst). A seed draws the same windows on another layout of the same die (seed 2 of
-# the tile drew the same 36 windows on the layouts of releases 1.0 and 1.1, run R24), so the list covers
-# every window of a new layout once all of it has run again; run R24 lists the windows of release 1.1 that
+# (runs/r22_drc_windows.rst). On another layout of the same die a seed draws mostly the same windows, not
+# all: seed 2 of the tile drew the same 36 on the layouts of releases 1.0 and 1.1, and each top draw of run
+# R20's list shared 91 to 99 of its 108 windows between them (run R24). The list is therefore not known to
+# cover every window of a new layout until drc-map says so; run R24 lists the windows of release 1.1 that
 # its draws covered. A subset runs with the seeds on make's command line, for example
 # DRC_SEEDS_komarno_rcp="2 3 4". Each draw is a target
 # of its own with its own output folder, so

@@ -53,6 +53,8 @@ timing model (from R8 on, the routed tile's), so they are estimates. Cells count
    R22  top, last 3 DRC windows    DRC draws (pass)  \-        \-       \-       \-        0      \-      \-
    R23  tile, repair at causes     sign-off (PASS)   +33.14    0.00     +8.48    0         0      14,745  2,340
    R23  top, repair at causes      sign-off (PASS)   +23.96    0.00     +3.21    0         0      22,695  4,278
+   R24  tile, release 1.1          release (PASS)    +33.14    0.00     +8.48    0         0      14,745  2,340
+   R24  top, release 1.1           release (PASS)    +23.96    0.00     +3.21    0         0      22,695  4,278
    ===  =========================  ================  ========  =======  =======  ========  =====  ======  ==========
 
 For R1 to R6, overflow is the global placer's final density overflow, and no run reached routing ("n/a").
@@ -70,4 +72,5 @@ its draws. R22 drew the top's last three windows the same way, so that every win
 checked, repeated the bench's 288-run seed and period sweep (all pass) and read the hand-off views back at
 the typical corner too. R23 recovered the repair cells at their causes with the RTL, testbench, constraints and margins
 of release 1.0; its first ``make signoff`` failed only the record check, whose figures (cell area, wire
-length, power) the change moved, and the runs with ``--record`` then passed at both levels.
+length, power) the change moved, and the runs with ``--record`` then passed at both levels. R24 is the clean build of release 1.1 from a checkout beside the locked files, whose layout equals that
+of R23, with the release run of the sign-off command at both levels, the hand-off and further DRC draws.
