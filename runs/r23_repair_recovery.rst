@@ -151,18 +151,18 @@ rounded).
 
 .. table:: Top hold buffers after global route, by group of the first cell fed
 
-   =====  =====  ====  =====  ==================  ============  ============  ============  ========
-   Trial  Scan   Data  Other  pt_in_data          in_data       Collector     Feeder scan   cfg port
-          (SI)   (D)          (u_passthrough D)   (u_ingest D)  SI / D        (SI)          (D)
-   =====  =====  ====  =====  ==================  ============  ============  ============  ========
-   1.0    2,701  2,409 351    904                 578           2,087 / 751   404           52
-   T1     554    1,558 135    886                 584           394 / 14      123           56
-   T2     546    869   81     458                 298           383 / 48      133           41
-   T3     506    817   25     389                 332           335 / 21      136           29
-   T4     3      507   16     402                 21            1 / 49        1             35
-   T5     20     691   24     428                 152           7 / 23        11            44
-   T6     21     699   17     386                 146           11 / 134      6             33
-   =====  =====  ====  =====  ==================  ============  ============  ============  ========
+   =====  =====  =====  =====  =================  ============  ===========  ===========  ========
+   Trial  Scan   Data   Other  pt_in_data         in_data       Collector    Feeder scan  cfg port
+          (SI)   (D)           (u_passthrough D)  (u_ingest D)  SI / D       (SI)         (D)
+   =====  =====  =====  =====  =================  ============  ===========  ===========  ========
+   1.0    2,701  2,409  351    904                578           2,087 / 751  404          52
+   T1     554    1,558  135    886                584           394 / 14     123          56
+   T2     546    869    81     458                298           383 / 48     133          41
+   T3     506    817    25     389                332           335 / 21     136          29
+   T4     3      507    16     402                21            1 / 49       1            35
+   T5     20     691    24     428                152           7 / 23       11           44
+   T6     21     699    17     386                146           11 / 134     6            33
+   =====  =====  =====  =====  =================  ============  ===========  ===========  ========
 
 In the tile the same stage had, for release 1.0, T1, T2 and T3, T4 and T6: at scan inputs 309, 62, 59, 2
 and 2 (u_correlator 269, 48, 48, 0 and 0), and at data inputs 308, 308, 132, 132 and 132.
