@@ -151,15 +151,17 @@ the figures are in the integration notes, section 8.2.
 
 Sign-off's DRC runs the deck on a drawn subset of 10 um windows. On the release 1.1 layout, the tile ran
 its default draw (``make signoff``) and the five listed draws of mk/drc.mk (seeds 2 to 6), each with its
-own output folder, and the top its default draw and 29 seeded draws, seeds 2 to 23 and 100 to 106, the
-thirty draws of run R20's list, three or four side by side with five cores each (about 18 minutes a draw). Every draw passed with no judged marker; each top draw left 63,005 to 66,828 stock
+own output folder, and the top its default draw and 35 seeded draws: seeds 2 to 23 and 100 to 106, the
+thirty draws of run R20's list, three or four side by side with five cores each (about 18 minutes a draw),
+and then 6 further seeds of the list of run R21 (92, 117, 159, 213, 240, 254), chosen as those that added most windows on
+release 1.0's layout. Every draw passed with no judged marker; each top draw left 63,005 to 66,828 stock
 markers in rules that stock blocks break too, which sign-off does not judge. On the two layouts a seed
 draws mostly the same windows, not all: the tile's seed 2 drew the same 36 windows on both, and each of
 the top's thirty draws shared 91 to 99 of its 108 windows with the same draw on release 1.0's layout
 (``build/signoff/drc/LEVEL.windows.csv`` of both builds). R20's thirty draws covered 371 of the top's
-windows on release 1.0's layout; here they cover 392.
+windows on release 1.0's layout; here they cover 392, and with the 6 further seeds 436.
 
-The tile: all 48 of its 48 windows drawn. The top: 392 of its 540 windows drawn (148 not drawn). The
+The tile: all 48 of its 48 windows drawn. The top: 436 of its 540 windows drawn (104 not drawn). The
 windows not drawn lie over the tiles, apart from a few spine windows, and hold the tiles' layout, which the
 tile's draws cover in full, with the top's supply mesh and bus wires above it. The rest of mk/drc.mk's
 seeds (runs R21 and R22), which drew every window on release 1.0's layout, did not run before the landing;
@@ -168,29 +170,27 @@ first, column 0 at the west edge), with the windows not drawn by column and row.
 
 .. code-block:: text
 
-     14 xxx..xxx.x.xxxx..xxxxx.x.xxx....x..x
-     13 xx.x..x.xxxxxxx..x.x..x...xxx.xx.xxx
-     12 x..xxxx.xx.x.xx..xxx.xxx.xxxxxxx..xx
-     11 xxx.....xx.xxxxxxxx.....x.xx..x..xxx
-     10 x.xxx.x.xx..xxxxxxxxxxxx..xxxx..xxxx
-      9 xxx.xxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxx
+     14 xxx..xxx.x.xxxx..xxxxxxx.xxx..x.xx.x
+     13 xx.x..x.xxxxxxx..xxx.xx...xxxxxxxxxx
+     12 x..xxxx.xx.x.xx.xxxxxxxx.xxxxxxx.xxx
+     11 xxx..xx.xx.xxxxxxxx.xx.xxxxx.xx..xxx
+     10 x.xxxxxxxx..xxxxxxxxxxxx..xxxxx.xxxx
+      9 xxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxx
       8 xxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxx.xx
       7 xxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxx
-      6 xxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxx.xx
+      6 xxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxx
       5 xxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxx
-      4 xxx....xxxx.xx.xxxxxxxxx..xx.....xx.
-      3 x.xxxx..x.xxxxxxxxx..x....xxx.xxxx..
-      2 x..xx..xxx.x..xx.xxx..x.x.x..xx..xx.
-      1 xxx.x..x.xxxxx...x.xx.x....x.......x
-      0 .xx...xx.x..x...xx.xx.x.xx..xx..xxxx
+      4 xxx....xxxx.xxxxxxxxxxxx..xx.xxx.xx.
+      3 x.xxxx..xxxxxxxxxxxxxx....xxx.xxxx..
+      2 x.xxx..xxx.x..xx.xxx..x.x.x..xx..xxx
+      1 xxxxxx.x.xxxxx...xxxxxxx.x.x..xx...x
+      0 .xx...xxxxx.x...xxxxx.x.xxx.xx.xxxxx
 
 .. code-block:: text
 
-   0,0 3,0 4,0 5,0 8,0 10,0 11,0 13,0 14,0 15,0 18,0 21,0 23,0 26,0 27,0 30,0 31,0 3,1 5,1 6,1 8,1 14,1
-   15,1 16,1 18,1 21,1 23,1 24,1 25,1 26,1 28,1 29,1 30,1 31,1 32,1 33,1 34,1 1,2 2,2 5,2 6,2 10,2 12,2
-   13,2 16,2 20,2 21,2 23,2 25,2 27,2 28,2 31,2 32,2 35,2 1,3 6,3 7,3 9,3 19,3 20,3 22,3 23,3 24,3 25,3
-   29,3 34,3 35,3 3,4 4,4 5,4 6,4 11,4 14,4 24,4 25,4 28,4 29,4 30,4 31,4 32,4 35,4 33,6 33,8 3,9 1,10
-   5,10 7,10 10,10 11,10 24,10 25,10 30,10 31,10 3,11 4,11 5,11 6,11 7,11 10,11 19,11 20,11 21,11 22,11
-   23,11 25,11 28,11 29,11 31,11 32,11 1,12 2,12 7,12 10,12 12,12 15,12 16,12 20,12 24,12 32,12 33,12
-   2,13 4,13 5,13 7,13 15,13 16,13 18,13 20,13 21,13 23,13 24,13 25,13 29,13 32,13 3,14 4,14 8,14 10,14
-   15,14 16,14 22,14 24,14 28,14 29,14 30,14 31,14 33,14 34,14
+   0,0 3,0 4,0 5,0 11,0 13,0 14,0 15,0 21,0 23,0 27,0 30,0 6,1 8,1 14,1 15,1 16,1 24,1 26,1 28,1 29,1
+   32,1 33,1 34,1 1,2 5,2 6,2 10,2 12,2 13,2 16,2 20,2 21,2 23,2 25,2 27,2 28,2 31,2 32,2 1,3 6,3 7,3
+   22,3 23,3 24,3 25,3 29,3 34,3 35,3 3,4 4,4 5,4 6,4 11,4 24,4 25,4 28,4 32,4 35,4 33,8 1,10 10,10
+   11,10 24,10 25,10 31,10 3,11 4,11 7,11 10,11 19,11 22,11 28,11 31,11 32,11 1,12 2,12 7,12 10,12
+   12,12 15,12 24,12 32,12 2,13 4,13 5,13 7,13 15,13 16,13 20,13 23,13 24,13 25,13 3,14 4,14 8,14 10,14
+   15,14 16,14 24,14 28,14 29,14 31,14 34,14
