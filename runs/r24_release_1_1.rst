@@ -162,7 +162,7 @@ the top's thirty draws shared 91 to 99 of its 108 windows with the same draw on 
 windows on release 1.0's layout; here they cover 392, and with the 6 further seeds 436.
 
 The tile: all 48 of its 48 windows drawn. The top: 436 of its 540 windows drawn (104 not drawn). The
-windows not drawn lie over the tiles, apart from a few spine windows, and hold the tiles' layout, which the
+windows not drawn lie over the tiles, apart from the spine window (33, 8), and hold the tiles' layout, which the
 tile's draws cover in full, with the top's supply mesh and bus wires above it. The rest of mk/drc.mk's
 seeds (runs R21 and R22), which drew every window on release 1.0's layout, did not run before the landing;
 since a seed's windows move a little with the layout, they may leave a few windows undrawn here. The map of the top after the last draw is shown below (x drawn, . not drawn, north row
