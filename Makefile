@@ -109,7 +109,7 @@ $(call stage_rules,$(1),floorplan,floorplan.tcl,$(BUILD)/$(1)/synth/netlist.v,$(
 $(call stage_rules,$(1),pdn,pdn.tcl,$(BUILD)/$(1)/1_floorplan.odb,$(BUILD)/$(1)/2_pdn.odb,flow/$(1)/grid.tcl)
 $(call stage_rules,$(1),pins,pins.tcl,$(BUILD)/$(1)/2_pdn.odb,$(BUILD)/$(1)/3_pins.odb,)
 $(call stage_rules,$(1),scan,scan_swap.tcl,$(BUILD)/$(1)/3_pins.odb,$(BUILD)/$(1)/4_scan.odb,)
-$(call stage_rules,$(1),gpl,global_place.tcl,$(BUILD)/$(1)/4_scan.odb,$(BUILD)/$(1)/5_gpl.odb,$(wildcard flow/$(1)/regions.tcl))
+$(call stage_rules,$(1),gpl,global_place.tcl,$(BUILD)/$(1)/4_scan.odb,$(BUILD)/$(1)/5_gpl.odb,$(wildcard flow/$(1)/regions.tcl) flow/spares.tcl)
 $(call stage_rules,$(1),stitch,scan_stitch.tcl,$(BUILD)/$(1)/5_gpl.odb,$(BUILD)/$(1)/5_1_stitch.odb,)
 $(call stage_rules,$(1),dpl,detail_place.tcl,$(BUILD)/$(1)/5_1_stitch.odb,$(BUILD)/$(1)/6_dpl.odb,)
 $(call stage_rules,$(1),cts,clock_tree.tcl,$(BUILD)/$(1)/6_dpl.odb,$(BUILD)/$(1)/7_cts.odb,$(wildcard flow/$(1)/clock.tcl))
@@ -159,8 +159,8 @@ gds: gds-rcp_tile gds-komarno_rcp
 # Pictures
 # ---------------------------------------------------------------------------
 # The routed DEF of each level, drawn with its cells and the M5 and M8 supply straps, for runs/. The top is
-# drawn once more without wires, as tiles, SRAMs and its own cells, with the bus stages, the feeder and the
-# collector in colours of their own, for the README.
+# drawn once more without wires, as tiles, SRAMs and its own cells, with the bus stages, the feeder, the
+# collector and the spare islands in colours of their own, for the README.
 PICTURE_TOOL ?= openroad
 PICTURE_LOGS ?= $(BUILD)/pictures
 PICTURE_RESOLUTION_rcp_tile    := 0.24
@@ -168,7 +168,8 @@ PICTURE_RESOLUTION_komarno_rcp := 0.48
 
 BLOCK_PICTURE        := runs/komarno_rcp_blocks.png
 BLOCK_PICTURE_WIDTH  := 1200
-BLOCK_PICTURE_GROUPS := --group 'bus stages=u_passthrough' --group feeder=u_feeder --group collector=u_collector
+BLOCK_PICTURE_GROUPS := --group 'bus stages=u_passthrough' --group feeder=u_feeder --group collector=u_collector \
+    --group 'spare islands=spare_'
 
 pictures: $(BUILD)/rcp_tile/final/final.odb $(BUILD)/komarno_rcp/final/final.odb
 	@mkdir -p $(PICTURE_LOGS)

@@ -19,6 +19,11 @@ if {[file exists $flow_dir/$level/clock.tcl]} {
         -max_slew $clock_max_slew -max_skew $clock_max_skew
 }
 
+# Spare flip-flops kept from the repairs
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # Constraints again, with the port budgets counted from the registers' mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

@@ -10,6 +10,9 @@ if {[file exists $flow_dir/$level/regions.tcl]} {
     source $flow_dir/$level/regions.tcl
 }
 
+# Spare cells
+source $flow_dir/spares.tcl
+
 set_placement_padding -global -left $place_pad -right $place_pad
 global_placement -timing_driven -routability_driven -density $place_density \
     -pad_left $place_pad -pad_right $place_pad

@@ -89,6 +89,7 @@ set by_clock [dict create]
 set clock_of_net [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     set net [[$inst findITerm CLK] getNet]
     if {![dict exists $clock_of_net $net]} { dict set clock_of_net $net [clock_source $net] }
     dict lappend by_clock [dict get $clock_of_net $net] $inst

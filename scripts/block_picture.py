@@ -102,7 +102,8 @@ def main():
             continue
         else:
             for index, (_, prefix) in enumerate(groups):
-                if name.startswith(prefix + ".") or name.startswith(prefix + "/"):
+                if name.startswith(prefix) if prefix.endswith("_") else \
+                        name.startswith(prefix + ".") or name.startswith(prefix + "/"):
                     members[index].insert(box)
                     break
             else:

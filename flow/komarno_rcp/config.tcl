@@ -115,6 +115,13 @@ set scan_chains {16 clk_core 17 clk_core 18 clk_core 19 clk_cfg}
 set scan_end_exclude {*_sync.stage1*}
 set scan_band 1.08
 
+# Spare cells
+# Thirteen columns by eight rows, 27.7 by 18.0 um. With an odd number of columns each channel and end lies
+# inside one column, two grid rows run along the spine 9 um from its middle, and a channel gets an island
+# every 18 um. An island whose grid point falls on an ingest SRAM moves beside it; the spine's cells are
+# then still within about 27 um of a spare flip-flop (limit 30 um).
+set spare_grid {13 8}
+
 # Placement
 set place_density 0.55
 set place_pad 1

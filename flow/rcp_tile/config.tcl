@@ -52,6 +52,11 @@ set pin_hor_layers M4
 set pin_ver_layers M5
 set pin_corner_keepout 2.0
 
+# Spare cells
+# Seven columns by four rows of islands of 3.1 by 0.81 um over the core, 11.1 by 13.2 um apart, so that no cell
+# is more than about 13 um from a spare flip-flop (limit 15 um).
+set spare_grid {7 4}
+
 # Placement
 # With a site of padding on each side, the cells take 65% of the free area at global placement.
 set place_density 0.70
