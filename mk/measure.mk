@@ -36,6 +36,12 @@ CELLS_MAX_rcp_tile    := 14800
 CELLS_MAX_komarno_rcp := 31000
 REACH_MAX_UM          := 200
 
+# Release 1.2: spare cell islands, their area share of each level's standard cells and their reach
+SPARE_SHARE_MIN_PCT          := 1.0
+SPARE_SHARE_MAX_PCT          := 3.0
+SPARE_REACH_MAX_UM_rcp_tile    := 15.0
+SPARE_REACH_MAX_UM_komarno_rcp := 30.0
+
 # ---------------------------------------------------------------------------
 # Inputs
 # ---------------------------------------------------------------------------
@@ -97,8 +103,8 @@ endef
 each = failed=""; for target in $(1); do $(MEASURE_MAKE) $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-MEASURE_TARGETS := measure-util measure-vt measure-gated measure-repair measure-reach measure-power measure-skew \
-	measure-flat measure-scan measure-xcheck
+MEASURE_TARGETS := measure-util measure-vt measure-gated measure-repair measure-reach measure-spares measure-power \
+	measure-skew measure-flat measure-scan measure-xcheck
 REPAIR_LEVELS := rcp_tile komarno_rcp
 REPAIR_STAGES := 6_dpl 7_cts 8_grt 9_route 10_eco
 SKEW_CORNERS := slow typical fast
@@ -106,7 +112,7 @@ FLAT_CORNERS := slow fast
 SCAN_LEVELS  := rcp_tile komarno_rcp
 
 .PHONY: measure $(MEASURE_TARGETS) $(addprefix measure-skew-,$(SKEW_CORNERS)) $(addprefix measure-repair-,$(REPAIR_LEVELS)) \
-	repair-stages \
+	repair-stages $(addprefix measure-spares-,$(REPAIR_LEVELS)) \
 	$(addprefix measure-flat-,$(FLAT_CORNERS)) $(addprefix measure-scan-,$(SCAN_LEVELS)) measure-selftest power-excerpts
 
 measure:
@@ -149,6 +155,18 @@ repair-stages:
 	done; done
 
 # Reach of each shared broadcast field on the routed top
+# Spare islands of each routed level, against the placement stage that put them down
+MEASURE_SPARES_START_rcp_tile    ?= $(BUILD)/rcp_tile/5_gpl.def
+MEASURE_SPARES_START_komarno_rcp ?= $(BUILD)/komarno_rcp/5_gpl.def
+
+measure-spares:
+	@$(call each,$(addprefix measure-spares-,$(REPAIR_LEVELS)))
+
+$(addprefix measure-spares-,$(REPAIR_LEVELS)): measure-spares-%:
+	$(call measure_run,spares_$*,SPARES_DB=$(MEASURE_DB_$*) SPARES_START_DEF=$(MEASURE_SPARES_START_$*) SPARES_LABEL=$* \
+	    SPARES_REACH_MAX_UM=$(SPARE_REACH_MAX_UM_$*) SPARES_SHARE_MIN_PCT=$(SPARE_SHARE_MIN_PCT) \
+	    SPARES_SHARE_MAX_PCT=$(SPARE_SHARE_MAX_PCT) $(MEASURE_LAYOUT) $(MEASURE_SCRIPTS)/spares.tcl)
+
 measure-reach:
 	$(call measure_run,reach,REACH_DB=$(MEASURE_TOP_DB) REACH_MAX_UM=$(REACH_MAX_UM) \
 	    $(MEASURE_LAYOUT) $(MEASURE_SCRIPTS)/broadcast_reach.tcl)
@@ -232,7 +250,7 @@ measure-xcheck:
 # Each measurement runs once more on an input with a known fault, and must report a MISS there. The spoiled
 # inputs and their logs stay in $(SELFTEST).
 SELFTEST := $(MEASURE_OUT)/selftest
-SELFTEST_TARGETS := selftest-util selftest-vt selftest-gated selftest-repair selftest-reach selftest-power \
+SELFTEST_TARGETS := selftest-util selftest-vt selftest-gated selftest-repair selftest-reach selftest-spares selftest-power \
 	selftest-excerpts selftest-skew selftest-flat selftest-scan selftest-xcheck
 .PHONY: $(SELFTEST_TARGETS)
 
@@ -287,6 +305,14 @@ selftest-reach:
 	    $(MEASURE_LAYOUT) $(MEASURE_SCRIPTS)/spoil_db.tcl > $(SELFTEST)/spoil_reach.log 2>&1 \
 	    || { tail -3 $(SELFTEST)/spoil_reach.log; exit 2; }
 	$(call expect_miss,reach,measure-reach MEASURE_TOP_DB=$(SELFTEST)/top_far_oscillator.odb)
+
+# The tile's island at the core's south-west corner removed
+selftest-spares:
+	@mkdir -p $(SELFTEST)
+	@MEASURE_SPOIL=no_island MEASURE_DB=$(MEASURE_TILE_DB) MEASURE_SPOILED=$(SELFTEST)/tile_no_island.odb \
+	    $(MEASURE_LAYOUT) $(MEASURE_SCRIPTS)/spoil_db.tcl > $(SELFTEST)/spoil_spares.log 2>&1 \
+	    || { tail -3 $(SELFTEST)/spoil_spares.log; exit 2; }
+	$(call expect_miss,spares,measure-spares-rcp_tile MEASURE_TILE_DB=$(SELFTEST)/tile_no_island.odb)
 
 # Full-load activity given to the idle and partial loads; the workload's own activity comes from a power run
 selftest-power:

@@ -35,12 +35,15 @@ proc overlaps {a b} {
 set macros {}
 set cells {}
 set taps {}
+set spares {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         lappend macros $inst
     } elseif {[$master getName] eq $tap_master} {
         lappend taps $inst
+    } elseif {[string match spare_* [$inst getName]]} {
+        lappend spares $inst
     } else {
         lappend cells $inst
     }
@@ -55,8 +58,13 @@ set cell_area 0.0
 foreach inst $cells {
     set cell_area [expr {$cell_area + [area_of [$inst getBBox]]}]
 }
-set placed_pct [expr {100.0 * $cell_area / $free}]
-set projected_pct [expr {$placed_pct * (1.0 + $growth_allowance)}]
+# Spare cells take no repair, so they are added after the growth allowance.
+set spare_area 0.0
+foreach inst $spares {
+    set spare_area [expr {$spare_area + [area_of [$inst getBBox]]}]
+}
+set placed_pct [expr {100.0 * ($cell_area + $spare_area) / $free}]
+set projected_pct [expr {100.0 * ($cell_area * (1.0 + $growth_allowance) + $spare_area) / $free}]
 lassign $util_window low high
 result [expr {$projected_pct >= $low && $projected_pct <= $high}] utilization \
     [format "placed %.1f%%, projected at routing %.1f%%, window %.0f to %.0f%%" $placed_pct $projected_pct $low $high]
@@ -73,7 +81,7 @@ foreach macro $macros {
     } else {
         $keepout init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }
-    foreach inst $cells {
+    foreach inst [concat $cells $spares] {
         if {[overlaps [$inst getBBox] $keepout]} { incr intruders }
     }
     foreach row [$block getRows] {

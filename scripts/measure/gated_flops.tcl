@@ -56,12 +56,18 @@ proc partition_of {name} {
     return [string range $name 0 [expr {$index - 1}]]
 }
 
+# Spare flip-flops have their clock pins tied and take no clock, so they are counted apart.
+set spares 0
 set total [dict create]
 set gated [dict create]
 set ungated [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![is_flop_master $master]} continue
+    if {[string match spare_* [lindex [split [$inst getName] /] end]]} {
+        incr spares
+        continue
+    }
     set partition [partition_of [$inst getName]]
     dict incr total $partition
     set clock_pin [$inst findITerm CLK]
@@ -96,6 +102,7 @@ dict for {group count} $ungated {
 }
 set share [expr {100.0 * $all_gated / $all_flops}]
 figure flops $all_flops
+figure spare_flops $spares
 figure gated_flops $all_gated
 figure gated_flops_pct [format %.2f $share]
 verdict [expr {$share >= $limit}] gated_flops \

@@ -31,6 +31,7 @@ if {$block eq "NULL"} { cannot_run "no block in $db_file" }
 # port buffers (input, output) and clock tree (clkbuf, clkload) are counted apart. Every other cell is
 # counted as logic: the synthesized cells, with the flow's own cells named after their purpose.
 set kinds {
+    spare      {^spare_}
     hold       {^hold[0-9]+$}
     rebuffer   {^rebuffer[0-9]+$}
     load_slew  {^load_slew[0-9]+$}
@@ -64,7 +65,7 @@ foreach inst [$block getInsts] {
     set kind [kind_of $inst]
     if {$kind eq "fill"} continue
     dict incr counts $kind
-    if {$kind ne "tap"} { incr placed }
+    if {$kind ni {tap spare}} { incr placed }
     if {$kind eq "hold"} { dict incr masters [$master getName] }
 }
 
@@ -132,11 +133,11 @@ foreach inst [$block getInsts] {
 }
 
 # Report
-# Placed cells are those of the level's own, without taps, fill and the macros.
+# Placed cells are those of the level's own, without taps, fill, spares and the macros.
 puts "level $label, database $db_file"
 figure ${label}_placed_cells $placed
 figure ${label}_macros $macros
-foreach kind {logic hold rebuffer load_slew max_length split remap gate_clone port clock_tree tap} {
+foreach kind {logic hold rebuffer load_slew max_length split remap gate_clone port clock_tree tap spare} {
     figure ${label}_$kind [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
 }
 set hold_total [expr {[dict exists $counts hold] ? [dict get $counts hold] : 0}]

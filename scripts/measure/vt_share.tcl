@@ -38,12 +38,14 @@ proc module_instances {path module} {
 # Count cells, not area
 # Fill, decap and well taps are physical cells with no logic, placed in the kit's RVT flavour by the
 # layout wherever room is left, so counting them would dilute the share by how much room was left.
-# Macros and hardened blocks have no threshold flavour.
+# Macros and hardened blocks have no threshold flavour. Spare cells, all RVT, are left out as well, since
+# they would dilute the share of the logic.
 foreach {partition} $partitions {
     if {![regexp {^([^:]+):(.+)$} $partition -> module path]} { cannot_run "partition '$partition' is not MODULE:NETLIST" }
     if {![file readable $path]} { cannot_run "missing file $path" }
     set count [dict create SL 0 L 0 R 0 SRAM 0]
     set physical 0
+    set spares 0
     set blocks {}
     foreach instance [module_instances $path $module] {
         lassign $instance master name
@@ -53,6 +55,10 @@ foreach {partition} $partitions {
         }
         if {[is_physical_master $master]} {
             incr physical
+            continue
+        }
+        if {[string match spare_* $name]} {
+            incr spares
             continue
         }
         dict incr count $flavour
@@ -66,6 +72,7 @@ foreach {partition} $partitions {
         puts [format "  %-30s %8d  %6.2f%%" $label $number [expr {100.0 * $number / $cells}]]
     }
     puts [format "  %-30s %8d  (no logic, placed as RVT wherever room is left)" "fill, decap and taps, excluded" $physical]
+    puts [format "  %-30s %8d  (RVT, unused until a metal fix)" "spare cells, excluded" $spares]
     dict for {master number} $blocks {
         puts [format "  %-30s %8d  (macro or hardened block)" "$master, excluded" $number]
     }
