@@ -59,7 +59,11 @@ define input_hash
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-FLOW_COMMON := flow/common.tcl tools/tools.mk tools/stage_checks.tcl tools/estimates.tcl
+FLOW_COMMON := flow/common.tcl flow/extract.tcl tools/tools.mk tools/stage_checks.tcl tools/estimates.tcl
+
+# Routed stages extract their layout with OpenROAD, as sign-off does, and its version is part of their hash.
+EXTRACTOR         ?= openroad
+EXTRACTOR_VERSION  = $(shell $(EXTRACTOR) -version 2>&1 | head -1)
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -88,7 +92,7 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 # $(call stage_rules,level,stage,script,input database,output database,extra inputs)
 define stage_rules
 $(BUILD)/$(1)/$(2).sha: $(4) $(MACRO_FILES_$(1)) FORCE
-	$$(call input_hash,$$@,$(4) flow/$(3) $(FLOW_COMMON) flow/$(1)/config.tcl constraints/$(1).func.sdc $(MACRO_FILES_$(1)) $(6),$$(CHECKS_$(1)_$(2)))
+	$$(call input_hash,$$@,$(4) flow/$(3) $(FLOW_COMMON) flow/$(1)/config.tcl constraints/$(1).func.sdc $(MACRO_FILES_$(1)) $(6),$$(CHECKS_$(1)_$(2)) $$(EXTRACTOR_VERSION))
 
 $(5): $(BUILD)/$(1)/$(2).sha
 	@echo "$(2) of $(1)"
@@ -96,6 +100,7 @@ $(5): $(BUILD)/$(1)/$(2).sha
 	@FLOW_LEVEL=$(1) FLOW_THREADS=$(THREADS_$(1)) FLOW_NETLIST=$(BUILD)/$(1)/synth/netlist.v \
 	    FLOW_SDC=constraints/$(1).func.sdc FLOW_IN=$(4) FLOW_OUT=$$@ FLOW_REPORTS=$(BUILD)/$(1)/reports \
 	    FLOW_TILE_VIEWS=$(TILE_VIEWS) FLOW_HOOK=$(LAYOUT_HOOK) FLOW_SETUP_HOOK=$(LAYOUT_SETUP_HOOK) FLOW_CHECKS="$$(CHECKS_$(1)_$(2))" \
+	    FLOW_EXTRACTOR=$(EXTRACTOR) \
 	    $$(call layout,flow/$(3),$(BUILD)/$(1)/logs/$(2).record.json,$(THREADS_$(1)),$(1)) \
 	    > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 

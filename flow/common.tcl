@@ -14,11 +14,12 @@ set corner_tag [dict get {slow SS typical TT fast FF} $corner]
 source $flow_dir/$level/config.tcl
 
 # Technology and cells
-read_lef $platform/lef/asap7_tech_1x_201209.lef
+set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    lappend lef_files $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach lef $macro_lefs {
+lappend lef_files {*}$macro_lefs
+foreach lef $lef_files {
     read_lef $lef
 }
 
@@ -94,8 +95,7 @@ proc check_supplies {} {
     if {$open} { error "$open supply pins are not connected" }
 }
 
-# A routed stage passes its extraction as before_checks: extraction drops the router's patches, so it runs
-# only once the database is written.
+# A routed stage passes its extraction as before_checks, which run once the database is written
 proc write_stage {{before_checks {}}} {
     check_supplies
     write_db $::env(FLOW_OUT)
@@ -112,10 +112,32 @@ proc report_path {name} {
 }
 
 # Extracted parasitics, read at every corner of the session
-# The kit has one set of extraction rules, so each corner reads the same SPEF.
+# The kit has one set of extraction rules, so each corner reads the same SPEF. The stage's layout is written
+# as DEF and extracted by OpenROAD, as sign-off extracts it. The router's own extraction of the same layout
+# reads 6 to 10% more wire capacitance (run R25).
 proc extract_stage {spef} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $spef
+    set stem [file rootname $spef]
+    write_def $stem.extract.def
+    set cuts {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "CUT"} { lappend cuts [$layer getName] [$layer getResistance] }
+    }
+    set ::env(EXTRACT_LEFS) $::lef_files
+    set ::env(EXTRACT_DEF) $stem.extract.def
+    set ::env(EXTRACT_CUTS) $cuts
+    set ::env(EXTRACT_RULES) $::platform/rcx_patterns.rules
+    set ::env(EXTRACT_SPEF) $spef
+    file delete $spef
+    set failed [catch {exec $::env(FLOW_EXTRACTOR) -no_splash -no_init -threads $::env(FLOW_THREADS) -exit \
+        $::flow_dir/extract.tcl > $stem.extract.log 2>@1} error]
+    if {$failed || ![file exists $spef] || [file size $spef] == 0} {
+        error "no extraction of the stage, see $stem.extract.log: $error"
+    }
+    file delete $stem.extract.def
+
+    # After routing the session holds no parasitics, and the router stops at the first timing update without
+    # them, which read_spef makes. Placement estimates stand in until the SPEF replaces them.
+    estimate_parasitics -placement
     if {[llength $::flow_corners] > 1} {
         foreach timing_corner $::flow_corners {
             read_spef -corner $timing_corner $spef
