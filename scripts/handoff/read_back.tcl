@@ -96,7 +96,9 @@ verdict [expr {$cells > 0 && ![llength $unlinked]}] link \
     "$cells cells, [llength $unlinked] without a timing view [lrange $unlinked 0 4]"
 
 # Parasitics
-# Every driver must be annotated but for an output that drives nothing (a full adder's unused carry).
+# Every driver must be annotated but for an output that drives nothing (a full adder's unused carry) and an
+# input port that drives nothing (the tile's test_mode), which has no wire to extract. A port's net is found
+# by the port's name, which it keeps in the flat netlist.
 guarded spef $spef { read_spef $spef }
 set report [captured { report_parasitic_annotation -report_unannotated }]
 if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]
@@ -110,8 +112,13 @@ foreach line [split $report "\n"] {
     set pin [get_pins -quiet $name]
     if {[llength $pin]} {
         set net [get_nets -quiet -of_objects $pin]
-        if {![llength $net] || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} continue
+    } elseif {[llength [get_ports -quiet $name]]} {
+        set net [get_nets -quiet $name]
+    } else {
+        lappend bare $name
+        continue
     }
+    if {![llength $net] || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} continue
     lappend bare $name
 }
 verdict [expr {![llength $bare] && $partial == 0}] spef \
