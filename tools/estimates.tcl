@@ -1,7 +1,8 @@
 # ---------------------------------------------------------------------------
 # estimates.tcl: laypnr wire estimates from the extraction rules
 # ---------------------------------------------------------------------------
-# Sourced after the constraints and setRC.tcl, so that placement estimates foretell extraction.
+# Sourced after the constraints and setRC.tcl, so that placement estimates foretell laypnr's own extraction.
+# That reads 6 to 10% more net capacitance than the openroad extraction of the routed stages (run R25).
 
 set_extraction_rules_file $::platform/rcx_patterns.rules
 
