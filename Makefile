@@ -336,9 +336,9 @@ handoff: $(SIGNOFF_INPUTS) views-komarno_rcp
 # Every view read back from a copy of the folder with the kit alone. Each level's netlist, SPEF and SDC are
 # timed at the slow, typical and fast corners in both modes, one session each, the top with the tile's models, and
 # held to sign-off's worst slacks. The GDS of each level must open with one top cell and its tiles and
-# SRAMs as instances. The tolerance allows for the hand-off SPEF, which is the flow's extraction and not
-# sign-off's, and for the SDC's one reference register a clock for all corners, and run R18 read up to
-# 4.1 ps from sign-off.
+# SRAMs as instances. The hand-off SPEF is extracted as sign-off extracts it, so the tolerance allows for
+# the SDC's one reference register a clock for all corners, which put the top's func setup at SS 3.11 ps from
+# sign-off in run R25.
 HANDOFF_CHECK        := $(BUILD)/handoff_check
 HANDOFF_TOLERANCE_PS := 5.0
 HANDOFF_WORDS = HANDOFF_TIMER="$(call layout_plain,,$(HANDOFF_THREADS))" HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \

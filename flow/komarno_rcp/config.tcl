@@ -164,7 +164,7 @@ set route_adjustments {M2-M5 0.25 M6-M7 0.15}
 
 # Routed repair
 set eco_hold_target 2.0
-# Sign-off's extraction reads slews a few percent above the flow's, so the repair keeps 10% in hand.
+# Slew and capacitance are repaired to 10% inside their limits.
 set eco_slew_margin 10
 set eco_case_ports {scan_en test_mode}
 

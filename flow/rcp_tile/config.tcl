@@ -92,7 +92,7 @@ set route_adjustments {M2-M5 0.25}
 # Routed repair
 # The repair round runs when any corner's hold slack on extracted wires falls below this target.
 set eco_hold_target 4.0
-# Sign-off's extraction reads slews a few percent above the flow's, so the repair keeps 10% in hand.
+# Slew and capacitance are repaired to 10% inside their limits.
 set eco_slew_margin 10
 set eco_case_ports {}
 
