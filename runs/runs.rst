@@ -55,6 +55,8 @@ timing model (from R8 on, the routed tile's), so they are estimates. Cells count
    R23  top, repair at causes      sign-off (PASS)   +23.96    0.00     +3.21    0         0      22,695  4,278
    R24  tile, release 1.1          release (PASS)    +33.14    0.00     +8.48    0         0      14,745  2,340
    R24  top, release 1.1           release (PASS)    +23.96    0.00     +3.21    0         0      22,695  4,278
+   R25  tile, hand-off SPEF        hand-off check    +33.14    0.00     +8.48    \-        \-     14,745  2,340
+   R25  top, hand-off SPEF         hand-off check    +23.96    0.00     +3.21    \-        \-     22,695  4,278
    ===  =========================  ================  ========  =======  =======  ========  =====  ======  ==========
 
 For R1 to R6, overflow is the global placer's final density overflow, and no run reached routing ("n/a").
@@ -74,3 +76,5 @@ the typical corner too. R23 recovered the repair cells at their causes with the 
 of release 1.0; its first ``make signoff`` failed only the record check, whose figures (cell area, wire
 length, power) the change moved, and the runs with ``--record`` then passed at both levels. R24 is the clean build of release 1.1 from a checkout beside the locked files, whose layout equals that
 of R23, with the release run of the sign-off command at both levels, the hand-off and further DRC draws.
+R25 made the flow's extraction sign-off's, on the layout of R24, and ran only sign-off's parasitics and
+slack checks, then the hand-off checks, which passed.
