@@ -78,23 +78,25 @@ every interface are held within 5% of the period (47 ps for clk_core) of
 their mean clock arrival. The neighbours must balance their own port
 registers to that mean latency, which is listed below for each corner.
 
-.. table:: Mean clock latency at the port registers, run R24
+.. table:: Mean clock latency at the port registers, run R25
 
    ========  =================  ===================================================
    Corner    Conditions         Mean latency of clk_core and of clk_cfg
    ========  =================  ===================================================
-   Slow      SS, 0.63 V, 100 C  389.6 ps and 102.8 ps (estimate)
-   Typical   TT, 0.70 V, 25 C   287.3 ps and 72.2 ps (estimate)
-   Fast      FF, 0.77 V, 0 C    231.6 ps and 56.1 ps (estimate)
+   Slow      SS, 0.63 V, 100 C  391.0 ps and 101.7 ps (estimate)
+   Typical   TT, 0.70 V, 25 C   289.2 ps and 71.5 ps (estimate)
+   Fast      FF, 0.77 V, 0 C    233.8 ps and 55.6 ps (estimate)
    ========  =================  ===================================================
 
 The figures were measured by the project's port-skew script (measure-skew) on
-the routed top of run R24, over 842 clk_core and 75 clk_cfg port registers,
-which lie within 16.0 ps and 3.5 ps of their means at SS. Sign-off's own count
-of 848 clk_core port registers gives a mean of 377.1 ps at SS and a skew of
-16.9 ps on the same layout. In release 1.0 (run R18) the slow figures were
-377.0 ps and 156.0 ps. At LAGS = 4 they were 401.3 ps and 179.6 ps (run R12). The figures
-are estimates, because paths into the SRAMs rest on typical-only views.
+the routed top of release 1.1 with the hand-off SPEF of run R25, over 842
+clk_core and 75 clk_cfg port registers, which lie within 14.7 ps and 3.7 ps of
+their means at SS. On the router's former extraction (run R24) the slow
+figures were 389.6 ps and 102.8 ps. Sign-off's own count of 848 clk_core port
+registers gives a mean of 377.1 ps at SS and a skew of 16.9 ps on the same
+layout. In release 1.0 (run R18) the slow figures were 377.0 ps and 156.0 ps.
+At LAGS = 4 they were 401.3 ps and 179.6 ps (run R12). The figures are
+estimates, because paths into the SRAMs rest on typical-only views.
 
 4 Resets
 ========
@@ -231,10 +233,12 @@ hand-off.
 8 Hand-off views
 ================
 
-The hand-off holds the views of both levels of release 1.1 (run R24), the top komarno_rcp
-and the tile rcp_tile. make handoff writes them afresh to build/handoff/, in
-one folder a level, and lists them in build/handoff/files.txt. The views of
-each level are listed below.
+The hand-off holds the views of both levels of release 1.1, the top
+komarno_rcp and the tile rcp_tile, as run R25 wrote them with the parasitics
+that sign-off extracts. Their layout, GDS and netlists are those of run R24.
+make handoff writes them afresh to build/handoff/, in one folder a level, and
+lists them in build/handoff/files.txt. The views of each level are listed
+below.
 
 .. table:: Hand-off views of each level (LEVEL is komarno_rcp or rcp_tile)
 
@@ -243,7 +247,7 @@ each level are listed below.
    ========  ===================  ===================  ================================================
    GDS       LEVEL.gds                                 Routed layout merged with the cells' layouts
    Netlist   LEVEL.v                                   Routed netlist, without tap and filler cells
-   SPEF      LEVEL.spef           one for all corners  Parasitics of the flow's final extraction
+   SPEF      LEVEL.spef           one for all corners  Parasitics of the final layout, as sign-off's
    LEF       LEVEL.lef                                 Abstract with pins and blockages
    Liberty   LEVEL_slow.lib,      slow, typical, fast  Timing model of the routed level, one a corner
              LEVEL_typical.lib,
@@ -267,49 +271,67 @@ each pass's first sample (interface specification, section 13.1).
 Each Liberty view is written by flow/views.tcl in a session that loads only
 its own corner's libraries, and from the constraints without their
 set_driving_cell lines, because a model would otherwise count the port driver
-into every arc. The logs of runs R18 and R24 show one corner's libraries in each of
-the three sessions of each level, and the read-back check (section 8.2)
+into every arc. The logs of runs R18, R24 and R25 show one corner's libraries
+in each of the three sessions of each level, and the read-back check (section 8.2)
 finds every output's clock-to-output delay slower at slow than at typical,
 and slower at typical than at fast, in both levels' models.
 
-Each level has one SPEF, which serves every corner. The flow extracts each
-routed level once, in its final stage, with the kit's only set of extraction
-rules, which describe a single process corner, and reads that file at every
-corner. Sign-off extracts the layout again with the same rules and likewise
-times all corners on one extraction. The two extractions differ slightly.
-Sign-off's has 9.8% less wire capacitance on the tile (10.83 pF against
-11.90 pF) and 6.6% less on the top (64.31 pF against 68.55 pF), and about 2%
-more resistance, so the hand-off SPEF reads setup a few ps pessimistic
-(section 8.2). Those figures were read on release 1.0's layout (run R18);
-on release 1.1's the difference at the tile's worst setup path is larger
-(section 8.2).
+Each level has one SPEF, which serves every corner, because the kit has one
+set of extraction rules, which describe a single process corner. Sign-off
+extracts the final layout with OpenROAD and times all corners on that one
+extraction. Each routed stage of the flow writes its layout as DEF and
+extracts it in the same way: OpenROAD, the kit's rules with their one model,
+the via resistances of the kit's setRC.tcl and the default options. The
+hand-off SPEF is the final stage's, and on release 1.1's layout it equals
+sign-off's SPEF line for line but for its date (run R25), as listed below.
+
+.. table:: Parasitics of the final layout, release 1.1, run R25
+
+   ===========  ================  =========================  =========
+   Level        Extraction        Total capacitance          R kohm
+   ===========  ================  =========================  =========
+   rcp_tile     hand-off          11.39 pF                   4,336.8
+   rcp_tile     sign-off          11.39 pF                   4,336.8
+   rcp_tile     former flow       12.50 pF                   4,251.7
+   komarno_rcp  hand-off          66.93 pF                   12,584.0
+   komarno_rcp  sign-off          66.93 pF                   12,584.0
+   komarno_rcp  former flow       71.17 pF                   12,409.0
+   ===========  ================  =========================  =========
+
+Up to run R24 the flow used the router's own extraction, with the same rules
+and via resistances. On the same layout it gave 9.8% more net capacitance on
+the tile and 6.3% more on the top, most of it on M2, and the hand-off then
+read the tile's worst setup 5.95 ps below sign-off (section 8.2). No setting
+of that extraction that was tried closed the gap, so the flow now uses
+OpenROAD's. The experiments are in the record of run R25.
 
 The source constraints (constraints/LEVEL.MODE.sdc) count each port budget
 from the mean clock arrival at the port registers with a helper of the
 sign-off installation, which an integrator does not have. The hand-off SDC is
 generated instead by flow/handoff_sdc.tcl, which reads the source SDC on the
-routed database with the flow's SPEF at all three corners and writes the
+routed database with the hand-off SPEF at all three corners and writes the
 constraints back with write_sdc. The file names its generator in its header
 and sources nothing. Every port delay counts from the clock pin of one
 register (-reference_pin), the one nearest the mean clock arrival at the
 three corners together. The driving cells are written without their library,
 so that the file loads at any corner. The reference registers are listed
 below. In run R18 each lay within 1.8 ps of sign-off's mean latency at every
-corner; that offset was not measured for run R24.
+corner. That offset was not measured for runs R24 and R25.
 
-.. table:: Reference registers of the hand-off SDC, run R24
+.. table:: Reference registers of the hand-off SDC, run R25
 
    ===========  ========  ================================================
    Level        Clock     Register
    ===========  ========  ================================================
-   rcp_tile     clk_core  u_correlator.product_real[4][2][15]
+   rcp_tile     clk_core  u_correlator.product_imag[3][2][11]
    komarno_rcp  clk_core  u_collector.g_channel[5].u_fifo.g_entry[6]
-                          .odd_bin[7]
-   komarno_rcp  clk_cfg   u_cfg_port.cfg_rdata[27]
+                          .odd_bin[1]
+   komarno_rcp  clk_cfg   u_cfg_port.cfg_rdata[6]
    ===========  ========  ================================================
 
 Sign-off picks its register at each corner alone, so a port path can read a
-few ps apart from sign-off's where the two registers differ.
+few ps apart from sign-off's where the two registers differ. The top's worst
+setup path at the slow corner is such a path (section 8.2).
 
 8.2 Read-back check
 -------------------
@@ -341,55 +363,55 @@ following:
 
 The read-back of run R18 passed every check at the slow and fast corners,
 and that of run R22, with the typical corner added, passed every check at all
-three on release 1.0's hand-off. The read-back of release 1.1's hand-off (run
-R24) passed every check but one: the tile's worst setup at the slow corner in
-mode func reads 5.95 ps below sign-off's, beyond the check's 5.0 ps, so
-make handoff-check fails there, and the miss is listed open. The slacks of
-R24 are listed below against sign-off's (build/signoff/LEVEL/report.json) in
-ps. The top's figures are estimates, because paths into the SRAMs rest on
-typical-only views.
+three on release 1.0's hand-off. On release 1.1's hand-off of run R24 it
+missed the tile's worst setup at the slow corner in mode func, 27.19 ps
+against sign-off's 33.14 ps, because that hand-off SPEF was the router's own
+extraction (section 8.1). The hand-off of run R25 passed every check at every
+level, mode and corner. Its slacks are listed below against sign-off's
+(build/signoff/LEVEL/report.json) in ps. The top's figures are estimates,
+because paths into the SRAMs rest on typical-only views.
 
-.. table:: Worst slack read back from the hand-off against sign-off (ps), run R24
+.. table:: Worst slack read back from the hand-off against sign-off (ps), run R25
 
    ===========  =====  =======  =======  ========  ==========  =====  ========  ==========
    Level        Mode   Corner   Setup    Sign-off  Difference  Hold   Sign-off  Difference
    ===========  =====  =======  =======  ========  ==========  =====  ========  ==========
-   rcp_tile     func   slow     27.19    33.14     -5.95 miss  26.21  25.79     +0.42
-   rcp_tile     func   typical  167.39   169.06    -1.67       15.55  15.25     +0.31
-   rcp_tile     func   fast     231.24   232.81    -1.57       8.68   8.47      +0.21
-   rcp_tile     shift  slow     1959.85  1962.55   -2.70       26.21  25.79     +0.42
-   rcp_tile     shift  typical  2074.18  2075.85   -1.67       15.55  15.25     +0.31
-   rcp_tile     shift  fast     2138.03  2139.60   -1.57       8.68   8.47      +0.21
-   komarno_rcp  func   slow     23.99    23.96     +0.03       23.42  22.95     +0.48
-   komarno_rcp  func   typical  124.33   123.18    +1.15       11.31  11.04     +0.27
-   komarno_rcp  func   fast     184.39   180.87    +3.53       3.63   3.21      +0.43
-   komarno_rcp  shift  slow     718.58   722.75    -4.17       23.42  22.95     +0.48
-   komarno_rcp  shift  typical  797.68   800.62    -2.94       11.31  11.04     +0.27
-   komarno_rcp  shift  fast     839.43   841.26    -1.83       3.63   3.21      +0.43
+   rcp_tile     func   slow     33.06    33.14     -0.07       25.79  25.79     +0.00
+   rcp_tile     func   typical  168.86   169.06    -0.20       15.24  15.25     -0.01
+   rcp_tile     func   fast     232.26   232.81    -0.55       8.47   8.47      -0.00
+   rcp_tile     shift  slow     1962.32  1962.55   -0.23       25.79  25.79     +0.00
+   rcp_tile     shift  typical  2075.65  2075.85   -0.20       15.24  15.25     -0.01
+   rcp_tile     shift  fast     2139.05  2139.60   -0.55       8.47   8.47      -0.00
+   komarno_rcp  func   slow     20.86    23.96     -3.11       23.14  22.95     +0.19
+   komarno_rcp  func   typical  121.23   123.18    -1.95       11.03  11.04     -0.01
+   komarno_rcp  func   fast     181.03   180.87    +0.17       3.27   3.21      +0.06
+   komarno_rcp  shift  slow     722.75   722.75    +0.00       23.14  22.95     +0.19
+   komarno_rcp  shift  typical  800.55   800.62    -0.07       11.03  11.04     -0.01
+   komarno_rcp  shift  fast     841.25   841.26    -0.00       3.27   3.21      +0.06
    ===========  =====  =======  =======  ========  ==========  =====  ========  ==========
 
-The miss lies on the tile's path from u_correlator.product_imag[2][0][0] to
-u_correlator.tree_imag[2][16]. With sign-off's own SPEF of the tile in place
-of the hand-off's, the same session read 33.06 ps against sign-off's
-33.14 ps (-0.08 ps), so the 5.95 ps come from the hand-off SPEF, the flow's
-extraction, which carries more wire capacitance than sign-off's (section
-8.1); the hand-off reads that path pessimistic. Every other difference is
-within 4.2 ps. In run R22, on release 1.0's hand-off, the largest was the
-same kind of tile path at 4.09 ps, and the top's figures lay within 3.6 ps.
-The typical models are also checked for conditions and corner order, and the
-tile's is compared with the layout in section 8.3.
+Every tile figure lies within 0.6 ps of sign-off. The largest difference is
+the top's setup at the slow corner in mode func, 3.11 ps below sign-off, on
+the port path from out_ready to the collector's main clock gate, whose input
+delay counts from the hand-off SDC's reference register (section 8.1). An
+OpenROAD session on the hand-off netlist and SPEF read sign-off's 23.96 ps
+with the source constraints, which take the mean clock arrival at each corner,
+and 20.93 ps with the hand-off SDC. In run R24 the same path read +0.03 ps
+from sign-off, where the former extraction and the former reference register
+offset each other. The typical models are also checked for conditions and
+corner order, and the tile's is compared with the layout in section 8.3.
 
 make handoff-check-test runs the check and the model comparison of section
 8.3 on a copy with the top's SPEF cut in half, the top's fast model removed
 and the tile's fast model replaced by its slow one, and passes only if they
-miss all three. On the hand-offs of runs R18 and R24 both failed as they
-must, with these lines among others (R24)::
+miss all three. On the hand-offs of runs R18, R24 and R25 both failed as
+they must, with these lines among others (R25)::
 
    MISS spef                     komarno_rcp/komarno_rcp.spef not read: STA-1670
    MISS view                     missing or empty: komarno_rcp/komarno_rcp_fast.lib
    MISS conditions               rcp_tile_fast at 0.63 V, 100.0 C
    MISS model    rcp_tile: clock to output of 35 pins, 35 out of corner order bin_data[0] ...
-   MISS boundary fast: largest difference 194.87 ps, limit 2.0 ps, over 656 port figures
+   MISS boundary fast: largest difference 195.00 ps, limit 2.0 ps, over 656 port figures
 
 A cut of the tile's SPEF that the reader took without an error left 4,214
 drivers unannotated, which the spef check also misses.
@@ -406,64 +428,70 @@ input and data edge the setup and hold slacks are compared, and for every
 bin_* output and edge the latest and earliest clock-to-output arrival. The
 comparison is made first without the port drivers, as the models were
 written, and again with them, which gives the models the input and clock
-slews that the top presents. The largest differences of run R24 are listed
-below, a positive figure being the model's optimism, and the limit is 2.0 ps.
+slews that the top presents. The largest differences of run R25, on the
+models written from the hand-off SPEF, are listed below, a positive figure
+being the model's optimism, and the limit is 2.0 ps.
 
-.. table:: Largest difference between the tile's models and its layout, run R24
+.. table:: Largest difference between the tile's models and its layout, run R25
 
    =======  ============================  ============================
    Corner   Without port drivers          With port drivers
    =======  ============================  ============================
-   slow     -0.61 ps, bin_data[19] rise   -1.43 ps, bin_data[25] rise
-   typical  -0.39 ps, bin_data[12] fall   -1.17 ps, bin_data[0] fall
-   fast     -0.26 ps, bin_data[22] rise   -0.99 ps, bin_data[12] rise
+   slow     -0.62 ps, bin_data[20] rise   -1.47 ps, bin_data[20] rise
+   typical  -0.38 ps, bin_data[22] fall   -1.19 ps, bin_data[9] fall
+   fast     -0.26 ps, bin_data[20] rise   -1.03 ps, bin_data[12] rise
    =======  ============================  ============================
 
 Each largest difference is a latest clock-to-output arrival that the model
 gives slightly late. The setup and hold figures of the fd_* inputs agree
-within 0.01 ps without the drivers and within 0.81 ps with them. In run R18
-the largest differences were 0.58, 0.42 and 0.29 ps without the drivers and
-1.25, 1.05 and 0.91 ps with them.
+within 0.01 ps without the drivers and within 0.84 ps with them. In run R24,
+on the router's former extraction, the largest differences were 0.61, 0.39
+and 0.26 ps without the drivers and 1.43, 1.17 and 0.99 ps with them.
 
 8.4 Flat timing against the models
 ----------------------------------
 
-The flat timing of run R24 (make measure, build/measure/flat_top_*.figures)
-gave +27.2 ps of setup at the slow corner and +3.35 ps of hold at the fast,
-where sign-off, timing the top with the tile models, gave +24.0 ps and
-+3.2 ps. make handoff-models also finds the worst path of each kind in the
-top from the hand-off views, flat and with the models, as listed below in ps.
+The flat timing of run R25 (make measure-flat, build/measure/flat_*.log) gave
++31.07 ps of setup at the slow corner, on the top's path from out_ready, which
+the top alone with the tile models reads at +21.77 ps in the same script, and
++3.27 ps of hold at the fast corner. Sign-off, timing the top with the tile
+models, gave +23.96 ps and +3.21 ps. make handoff-models also finds the worst
+path of each kind in the top from the hand-off views, flat and with the
+models, as listed below in ps.
 
-.. table:: Worst paths of the top, flat and with the tile models, run R24 (ps)
+.. table:: Worst paths of the top, flat and with the tile models, run R25 (ps)
 
    ============  ==========================================================  ======  ============
    Check         Path                                                        Flat    With models
    ============  ==========================================================  ======  ============
-   Setup, slow   the top's own, out_ready to u_collector.u_main_gate         23.99   23.99
-   Setup, slow   inside a tile, u_correlator.product_imag[2][0][0] to        27.19   not modelled
+   Setup, slow   the top's own, out_ready to u_collector.u_main_gate         20.86   20.86
+   Setup, slow   inside a tile, u_correlator.product_imag[2][0][0] to        33.06   not modelled
                  u_correlator.tree_imag[2][16]
-   Setup, slow   out of a tile, a tile chain to scan_out[11]                 37.07   35.10
-   Setup, slow   into a tile, scan_in[10] to u_tile5                         98.96   99.17
-   Hold, fast    the top's own, cfg_wdata[2] to u_cfg_port.held_wdata[2]     3.63    3.63
-   Hold, fast    inside a tile, scan shift between copy_sin registers        8.68    not modelled
-   Hold, fast    out of a tile, u_tile5 bin_data[29] to the collector        17.09   17.81
-   Hold, fast    into a tile, scan_in[7] to u_tile3                          41.78   41.32
+   Setup, slow   out of a tile, a tile chain to scan_out[11]                 43.76   41.54
+   Setup, slow   into a tile, scan_in[10] to u_tile5                         99.03   99.25
+   Hold, fast    the top's own, scan shift from u_collector.g_channel[4]     3.27    3.27
+                 .u_fifo.read_ready to u_ingest.write_addr[3]
+   Hold, fast    inside a tile, scan shift between copy_sin registers        8.47    not modelled
+   Hold, fast    out of a tile, u_tile5 bin_data[29] to the collector        13.80   14.57
+   Hold, fast    into a tile, scan_in[7] to u_tile3                          42.67   42.19
    ============  ==========================================================  ======  ============
 
 The worst setup path of the top is its own path from out_ready to the
 collector's main clock gate, which reads the same flat and with the models.
-The worst path inside a tile (27.19 ps with the flow's SPEF, 33.14 ps at the
-tile's sign-off) is signed off at the tile level, because a timing model
-keeps only the arcs at the tile's ports. The paths that cross a tile edge
-agree within 2.0 ps. The hold figure is the top's own clk_cfg path from
-cfg_wdata[2] in both views, and the tile's worst inside hold path lies 5.1 ps
-above it. In run R18 the flat figures were +19.0 ps (a tile's inside path)
-and +8.0 ps.
+The worst path inside a tile (33.06 ps, 33.14 ps at the tile's sign-off) is
+signed off at the tile level, because a timing model keeps only the arcs at
+the tile's ports. The paths that cross a tile edge agree within 2.3 ps. The
+hold figure is a scan path of the top's own in both views, and the tile's
+worst inside hold path lies 5.2 ps above it. In run R24, on the router's
+former extraction, the inside tile path read 27.19 ps and the top's own hold
+path +3.63 ps (from cfg_wdata[2]), and in run R18 the flat figures were
++19.0 ps (a tile's inside path) and +8.0 ps.
 
 8.5 Layout and file list
 ------------------------
 
-KLayout opens both GDS files of run R24 with one top cell each. The top's,
+KLayout opens both GDS files of run R25, which are those of run R24, with one
+top cell each. The top's,
 komarno_rcp, holds 8 instances of rcp_tile and 10 SRAM instances (8
 fakeregfile_128x64 and 2 fakeram7_256x32, all empty), and the tile's,
 rcp_tile, holds neither. scripts/handoff/list_files.sh writes
