@@ -52,7 +52,7 @@ leaves the sum, the model index has one model to choose, and fill, the router's 
 holds) and the hook's rules change nothing. OpenROAD on the flow's final DEF gives sign-off's
 ``parasitics/SS.spef`` line for line but for its date, and the router on the same DEF gives the flow's
 totals. Both tools map the rules to the same layers: with the M2 tables doubled in a copy of the rules,
-each read twice the M2 capacitance per um (fitted as below), the other layers within 4%, and likewise for
+each read twice the M2 capacitance per um (fitted as below), the other layers within 5%, and likewise for
 M3.
 
 A least-squares fit of each net's capacitance on its wire length per layer and its via count
