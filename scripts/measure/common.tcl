@@ -136,17 +136,37 @@ proc read_parasitics {top_spef tile_spef tiles} {
     check_parasitics
 }
 
-# Extracted parasitics must cover the routed nets: at most one driver in a hundred cells may have none.
+# Extracted parasitics must cover the routed nets: at most one driver with loads in a hundred cells may have
+# none.
 proc check_parasitics {} {
     sta::redirect_string_begin
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
     set report [sta::redirect_string_end]
     if {![regexp {Found ([0-9]+) unannotated drivers} $report -> unannotated]} {
         cannot_run "no parasitic annotation report"
     }
+
+    # An output that drives nothing (a spare cell's, a full adder's unused carry) has no wire to extract.
+    set loaded 0
+    foreach line [split $report "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Found* $name]} continue
+        set pin [get_pins -quiet $name]
+        if {[llength $pin]} {
+            set net [get_nets -quiet -of_objects $pin]
+        } elseif {[llength [get_ports -quiet $name]]} {
+            set net [get_nets -quiet $name]
+        } else {
+            incr loaded
+            continue
+        }
+        if {![llength $net] || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} continue
+        incr loaded
+    }
     set cells [llength [leaf_cells]]
     figure parasitics_unannotated_drivers $unannotated
-    if {$unannotated > 0.01 * $cells} {
-        cannot_run "$unannotated drivers of $cells cells have no extracted parasitics"
+    figure parasitics_unannotated_loaded_drivers $loaded
+    if {$loaded > 0.01 * $cells} {
+        cannot_run "$loaded drivers with loads of $cells cells have no extracted parasitics"
     }
 }
