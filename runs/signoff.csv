@@ -14,19 +14,19 @@ komarno_rcp,bench_partial_start_ns,25079.6
 komarno_rcp,bench_stop_to_idle_ns,160
 komarno_rcp,bench_workload_end_ns,15080.9
 komarno_rcp,bench_workload_start_ns,11014.7
-komarno_rcp,cell_area_um2,4277.76
+komarno_rcp,cell_area_um2,4371.38
 komarno_rcp,core_area_um2,51658.7
 komarno_rcp,die_area_um2,51658.7
 komarno_rcp,excepted_endpoints,328
 komarno_rcp,exceptions,14
-komarno_rcp,hold_slack_ns,0.003205
+komarno_rcp,hold_slack_ns,0.003378
 komarno_rcp,max_delays_ns,0.943
 komarno_rcp,period_ns,0.943
-komarno_rcp,power_mw,87.835
-komarno_rcp,setup_slack_ns,0.023961
-komarno_rcp,synth_cells,16632
+komarno_rcp,power_mw,87.9969
+komarno_rcp,setup_slack_ns,0.00881
+komarno_rcp,synth_cells,16643
 komarno_rcp,timed_endpoints,36756
-komarno_rcp,wire_length_um,424841
+komarno_rcp,wire_length_um,408401
 rcp_tile,bench_cfg_request_to_ack_ns,48
 rcp_tile,bench_cfg_request_to_idle_ns,68
 rcp_tile,bench_channel_beats_held,11
@@ -42,15 +42,15 @@ rcp_tile,bench_partial_start_ns,25079.6
 rcp_tile,bench_stop_to_idle_ns,160
 rcp_tile,bench_workload_end_ns,15080.9
 rcp_tile,bench_workload_start_ns,11014.7
-rcp_tile,cell_area_um2,2339.64
+rcp_tile,cell_area_um2,2391.98
 rcp_tile,core_area_um2,4115.06
 rcp_tile,die_area_um2,4115.06
 rcp_tile,excepted_endpoints,0
 rcp_tile,exceptions,2
-rcp_tile,hold_slack_ns,0.008475
+rcp_tile,hold_slack_ns,0.007423
 rcp_tile,period_ns,0.943
-rcp_tile,power_mw,4.18663
-rcp_tile,setup_slack_ns,0.033136
+rcp_tile,power_mw,4.21101
+rcp_tile,setup_slack_ns,0.034582
 rcp_tile,synth_cells,13519
 rcp_tile,timed_endpoints,9568
-rcp_tile,wire_length_um,75563.5
+rcp_tile,wire_length_um,76481.4
