@@ -616,6 +616,92 @@ one micron at each tile's pin edge, found from the tile's pins, so the top
 reaches the M5 pins on M5. Placement, the clock tree and global route are
 unchanged by it.
 
+6.7 Spare cells
+---------------
+
+Both levels carry islands of spare cells in their base layers, so that a
+functional fix after release can be made in metal alone. The islands are
+placed by flow/spares.tcl during global placement, before any logic cell is
+placed. The core is cut into a grid of equal cells, and each grid cell gets
+one island where its free row space allows, as near its centre as it can
+stand. Free row space is found by query: the rows, which the tap step has
+already cut around the macros and their halos, less the placed cells with
+their placement padding, hard blockages and exclusive regions. An island
+whose grid point falls on a macro therefore moves into the channel or spine
+beside it, and a grid cell that lies wholly over a tile gets none.
+
+.. table:: Spare grids, run R27
+
+   =============  ==========  ==================  =======  =====  ==========  =========  =======
+   Level          Grid        Pitch               Islands  Cells  Flip-flops  Area       Share
+   =============  ==========  ==================  =======  =====  ==========  =========  =======
+   rcp_tile       7 x 4       11.11 x 13.23 um    28       448    56          55.1 um2   2.30%
+   komarno_rcp    13 x 8      27.66 x 17.96 um    56       896    112         110.2 um2  2.52%
+   =============  ==========  ==================  =======  =====  ==========  =========  =======
+
+The share is the spare area over the level's standard-cell area, fill and
+taps excluded, in the routed layout. Each of the eight tile copies carries
+the tile's 28 islands, so the die holds 280 islands in all.
+
+Every island holds the same 16 cells in three rows, 3.56 um wide and
+0.81 um tall, with the two flip-flops in the middle row. The mix follows
+the logic that a fix is most likely to touch: the control and status
+registers, their write enables and read multiplexers, and the small state
+machines of the register port and run control.
+
+.. table:: Contents of one island
+
+   ===========  =====  ========  ============================================================
+   Master       Count  Input     Use in a fix
+   ===========  =====  ========  ============================================================
+   SDFHx1_R     2      low       A register bit, the flip-flop that every control register uses
+   INVx1_R      2      low       Polarity, the inverted output of SDFHx1 (QN only), a select
+   INVx2_R      1      low       A stronger inverter or a second polarity
+   NAND2x1_R    2      high      Decode of an address or state
+   NOR2x1_R     2      high      Decode, a clear term
+   AOI21x1_R    1      high      Enable with clear, next-state term
+   OAI21x1_R    1      high      Next-state term
+   XOR2x2_R     1      low       Parity, a counter bit, a compare
+   AO22x1_R     2      high      Two-input multiplexer (with an inverter on the select)
+   TIEHIx1_R    1      (output)  Holds the inputs marked high
+   TIELOx1_R    1      (output)  Holds the inputs marked low
+   ===========  =====  ========  ============================================================
+
+The register port and run control have no asynchronous reset, so no spare
+needs one. All spares are RVT, as the control logic is, and at the drives
+that repair already uses (x1 and x2, since sub-x1 drives are kept out of
+repair). Within an island the cells keep the placement
+padding of one site on each side, as all other cells do, for pin access.
+
+Every input of a spare is tied to its island's tie-high or tie-low cell, and
+every output is left open. The flip-flops' clock, data, scan input and scan
+enable are tied low, so they take no clock or data power. They are in no
+scan chain and on no clock tree. All spares are locked in place and marked
+dont-touch, as are the tie nets, so that no repair resizes, moves or
+buffers them. The flip-flops are marked after the clock tree is built,
+because a dont-touch flip-flop can stop the tree builder. A trial on the
+tile with them marked before the tree built the same tree (run R27), but
+the mark stays after the tree. Spare instances are named
+spare_xCCyRR_KIND (for example spare_x03y01_dff2), after the island's grid
+column and row, and their tie nets spare_xCCyRR_high and spare_xCCyRR_low,
+so that a script finds them all by the prefix spare\_.
+
+The reach of the islands is measured on the routed layout as the Manhattan
+distance from the centre of each cell of the level's own logic to the centre
+of the nearest spare flip-flop. It is at most 12.2 um in the tile (limit
+15 um) and 27.1 um in the top (limit 30 um), run R27. In the top the
+farthest cells stand in the spine next to the ingest SRAMs at its east end,
+where an island had to move aside.
+
+A metal-only fix uses the spares as follows. The spare's inputs are cut
+from the tie net and joined to the new logic, and its output is joined to
+its loads, in routing metal only. A spare flip-flop's clock pin is joined to
+the nearest leaf net of the clock tree, and its QN output passes through an
+inverter where the true value is needed. The cells, their places and the
+fill stay as released, which sign-off's frozen check can hold
+(keep = ["base_layers"]). Because the tile is one hardened block, a fix in
+the tile is made once and applies to all eight copies.
+
 7 Power grid
 ============
 
@@ -846,6 +932,10 @@ The project's own scripts measure the rest, as listed below.
    Placed cells of each level's own          At most 14,800 a tile, 31,000 in the top
                                              (release 1.1)
    Broadcast reach, each shared field        At most 200 um (release 1.1)
+   Spare islands of each level               Area 1% to 3% of the standard cells; every
+                                             cell within 15 um (tile) or 30 um (top) of
+                                             a spare flip-flop; spares unmoved, locked,
+                                             tied and unloaded (release 1.2)
    ========================================  ===========================================
 
 Spine congestion is read from the global router's congestion report and
