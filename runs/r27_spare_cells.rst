@@ -69,14 +69,19 @@ constrained checks passed with their clock pins tied low, and LVS traced every s
 record check of the tile failed once, on the cell area (2,392 against the recorded 2,339.6 um2), which the
 spares moved, and the tile's run with ``--record`` then passed.
 
-The project's own checks needed three changes. The scan chains, the gated-flop share and the SLVT share
+The project's own checks needed four changes. The scan chains, the gated-flop share and the SLVT share
 count the logic's flip-flops and cells and now leave the spares out, and the placed cells of each level's
-own logic are counted without them. The floorplan check failed the tile's projected utilization at
-61.3%: it added the whole growth allowance of 8%, which was sized from the scan-mapped netlist in run R7,
-to the legally placed area, which already holds the port buffers and the electrical repair. From legal
-placement to routing the cell area grew by 2.4% in run R23 and 2.2% in this run (tile) and by 7.4% and
-6.9% (top), so the check now projects a legal placement by 4% (tile) and 10% (top), and a global one by the
-whole allowance. The tile then projects 59.1% and routes at 58.41%, both in the window of 54% to 60%.
+own logic are counted without them. The measurements' check of parasitic coverage counted every
+unannotated driver against a bound of one in a hundred cells, and the spares' open outputs have no wire to
+extract (806 at the top alone, 3,982 flat), so it now counts the drivers whose net has loads, of which
+there are none. The floorplan check failed the tile's projected utilization at 61.3% after legal placement
+and at 61.0% after global placement: it added the whole growth allowance of 8%, which was sized from the
+scan-mapped netlist in run R7, to a placed area that already holds the scan flip-flops, the port buffers
+and the electrical repair. From global placement to routing the tile's cell area grew by 3.0% in run R23
+and 2.9% in this run, and from legal placement by 2.4% and 2.2% (top 10.3%, 9.7%, 7.4% and 6.9%), so the
+check now projects a placed level by 4% (tile) and 12% (top) and adds the spares, which take no repair,
+after it. The tile then projects 58.8% (global placement) and 59.1% (legal placement), and routes at
+58.41%, all in the window of 54% to 60%.
 
 3 Figures
 =========

@@ -58,15 +58,14 @@ set cell_area 0.0
 foreach inst $cells {
     set cell_area [expr {$cell_area + [area_of [$inst getBBox]]}]
 }
-# A legal placement grows by what the clock tree and the repairs after it add; a global one may still get
-# port buffers and electrical repair, so it takes the whole allowance. Spare cells take no repair.
+# The placed area grows by what the clock tree and the repairs add after placement, not by the whole
+# allowance from the scan-mapped netlist. Spare cells take no repair.
 set spare_area 0.0
 foreach inst $spares {
     set spare_area [expr {$spare_area + [area_of [$inst getBBox]]}]
 }
-set growth [expr {$legal ? $placed_growth_allowance : $growth_allowance}]
 set placed_pct [expr {100.0 * ($cell_area + $spare_area) / $free}]
-set projected_pct [expr {100.0 * ($cell_area * (1.0 + $growth) + $spare_area) / $free}]
+set projected_pct [expr {100.0 * ($cell_area * (1.0 + $placed_growth_allowance) + $spare_area) / $free}]
 lassign $util_window low high
 result [expr {$projected_pct >= $low && $projected_pct <= $high}] utilization \
     [format "placed %.1f%%, projected at routing %.1f%%, window %.0f to %.0f%%" $placed_pct $projected_pct $low $high]

@@ -45,9 +45,9 @@ set tile_cut_keepout 1.0
 # The top's own logic fills part of the spine and the channels, which are sized by the tiles and SRAMs.
 set scan_area_per_flop 0.073
 set growth_allowance 0.16
-# The clock tree, hold repair and routed repair added 7.4% to the placed cell area in run R23 and 6.9% in
-# run R27.
-set placed_growth_allowance 0.10
+# From global placement to routing the cell area grew by 10.3% (run R23) and 9.7% (run R27), from legal
+# placement by 7.4% and 6.9%.
+set placed_growth_allowance 0.12
 set util_window {0.0 70.0}
 
 # Routing layers

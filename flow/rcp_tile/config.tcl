@@ -24,8 +24,9 @@ set macro_halo 0
 # scan-mapped cell area in run R7, and the outline leaves 8% for them.
 set scan_area_per_flop 0.073
 set growth_allowance 0.08
-# From legal placement on, only the clock tree, hold repair and the routed repair remain. They added 2.4% to
-# the placed cell area in run R23 and 2.2% in run R27, so the floorplan check projects the placed area by 4%.
+# A placed tile already holds its scan flip-flops and most of its repair. From global placement to routing
+# the cell area grew by 3.0% (run R23) and 2.9% (run R27), from legal placement by 2.4% and 2.2%, so the
+# floorplan check projects a placed tile by 4%.
 set placed_growth_allowance 0.04
 set util_window {54.0 60.0}
 set macro_orient {}
