@@ -356,8 +356,9 @@ HANDOFF_MODEL_LIMIT_PS := 2.0
 handoff-models:
 	@$(HANDOFF_WORDS) bash scripts/handoff/models.sh $(HANDOFF) $(HANDOFF_MODELS)
 
-# Both checks on a spoiled copy, with the top's SPEF cut in half, the top's fast model removed and the
-# tile's fast model replaced by its slow one, pass only if they then miss all three.
+# Both checks on a spoiled copy, with the top's SPEF cut in half, the top's fast model removed, the tile's
+# fast model replaced by its slow one and one spare flip-flop's clock pin of the tile untied, pass only if
+# they then miss all four.
 HANDOFF_SPOILED := $(BUILD)/handoff_spoiled
 
 handoff-check-test:
@@ -368,6 +369,7 @@ handoff-check-test:
 	    head -c $$(( $$(stat -c %s $$spef) / 2 )) $$spef > $$spef.cut && mv $$spef.cut $$spef
 	@rm $(HANDOFF_SPOILED)/views/komarno_rcp/komarno_rcp_fast.lib
 	@sed 's/rcp_tile_slow/rcp_tile_fast/' $(HANDOFF)/rcp_tile/rcp_tile_slow.lib > $(HANDOFF_SPOILED)/views/rcp_tile/rcp_tile_fast.lib
+	@sed -i 's/spare_x00y00_dff1 (.CLK(spare_x00y00_low)/spare_x00y00_dff1 (.CLK()/' $(HANDOFF_SPOILED)/views/rcp_tile/rcp_tile.v
 	@if $(HANDOFF_WORDS) bash scripts/handoff/check.sh $(HANDOFF_SPOILED)/views $(HANDOFF_SPOILED)/check $(BUILD)/signoff \
 	    > $(HANDOFF_SPOILED)/check.log 2>&1; \
 	then echo "the hand-off check passed a spoiled hand-off"; exit 1; fi
@@ -376,7 +378,7 @@ handoff-check-test:
 	then echo "the model comparison passed a spoiled model"; exit 1; fi
 	@grep -h '^MISS' $(HANDOFF_SPOILED)/check.log $(HANDOFF_SPOILED)/models.log | sort | uniq -c
 	@for miss in 'spef .*komarno_rcp.spef' 'view .*komarno_rcp_fast.lib' 'conditions .*rcp_tile_fast at 0.63' \
-	    'model .*rcp_tile: clock to output' 'boundary fast'; do \
+	    'model .*rcp_tile: clock to output' 'boundary fast' 'constrained .* 1 unclocked register pins'; do \
 	    grep -h "^MISS $$miss" $(HANDOFF_SPOILED)/check.log $(HANDOFF_SPOILED)/models.log > /dev/null \
 	        || { echo "the spoiled hand-off passed: $$miss"; exit 1; }; \
 	done

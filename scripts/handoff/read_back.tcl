@@ -134,10 +134,30 @@ guarded sdc $sdc { read_sdc $sdc }
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
-set report [captured { check_setup -verbose -no_clock -unconstrained_endpoints -multiple_clock -loops -generated_clocks }]
+set report [captured { check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks }]
 set warnings [regexp -all -line {^Warning} $report]
-verdict [expr {$warnings == 0}] constrained \
-    "check_setup: $warnings warnings[expr {$warnings ? ": [lindex [split [string trim $report] "\n"] 0]" : ""}]"
+
+# Unclocked register pins are misses too, but for those tied to a tie cell (the spare flip-flops)
+set unclocked {}
+set tied 0
+foreach line [split [captured { check_setup -verbose -no_clock }] "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Warning* $name]} continue
+    set pin [get_pins -quiet $name]
+    set driver {}
+    if {[llength $pin]} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net]} { set driver [get_pins -quiet -of_objects $net -filter "direction == output"] }
+    }
+    if {[llength $driver] == 1 && [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        incr tied
+        continue
+    }
+    lappend unclocked $name
+}
+verdict [expr {$warnings == 0 && ![llength $unclocked]}] constrained \
+    "check_setup: $warnings warnings[expr {$warnings ? ": [lindex [split [string trim $report] "\n"] 0]" : ""}],\
+ [llength $unclocked] unclocked register pins [lrange $unclocked 0 4], $tied tied off"
 
 # Slack against sign-off
 set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
