@@ -19,13 +19,18 @@ grid and clock structure are given in the Komarno-RCP block specification.
 
 The block uses every metal layer up to M9, with M8 and M9 for supply only, so
 no chip wiring may cross it. The outline and the pin spans below are those of
-the routed top of release 1.1 (run R24), built with six range lags a tile
-(LAGS = 6), and these notes follow any change. Release 1.0 (commit a7854ce,
-run R20) rebuilt the layout of run R18 from a clean checkout. Release 1.1
-keeps its outline, macros, grid, pin sides and port budgets; its pins stand
-within the same spans, a few of them moved along their edge (table below). The outline grew from 319.03 x 128.52 um at
-LAGS = 4 (run R12), because each tile grew from 67.61 x 45.36 um to
-77.76 x 52.92 um.
+the routed top of release 1.2 (commit 45b4c93, run R28), built with six range
+lags a tile (LAGS = 6), and these notes follow any change. Release 1.0 (commit
+a7854ce, run R20) rebuilt the layout of run R18 from a clean checkout, and
+release 1.1 (run R24) kept its outline, macros, grid, pin sides and port
+budgets. Release 1.2 keeps them too and adds spare cells to the base layers of
+both levels (section 8.6). Its layout equals that of run R27. The top was
+built again with the tile's new timing views, and the pins of the data and
+register interfaces stand at other places along their edges. The ingest,
+output stream and register port spans moved by up to 1.7 um (table below).
+The clock, reset and test pins and the tile's pins stand where they stood in
+release 1.1. The outline grew from 319.03 x 128.52 um at LAGS = 4 (run R12),
+because each tile grew from 67.61 x 45.36 um to 77.76 x 52.92 um.
 
 2 Ports and sides
 =================
@@ -34,18 +39,18 @@ The ports are grouped by edge as listed below. Every budget counts from the
 mean clock arrival at the block's port registers (section 3), and is the
 delay that the neighbour's side of the path may take.
 
-.. table:: Ports by edge, run R24
+.. table:: Ports by edge, run R28
 
    ==================  =====  ============================  ===================================  ========  ===============
    Interface           Edge   Span (um from the SW corner)  Ports                                Clock     Budget in, out
    ==================  =====  ============================  ===================================  ========  ===============
-   Ingest              west   y 66.38 to 80.72              in_valid, in_ready, in_last,         clk_core  380 ps, 380 ps
+   Ingest              west   y 66.11 to 79.07              in_valid, in_ready, in_last,         clk_core  380 ps, 380 ps
                                                             in_data[127:0]
    Pass-through in     west   y 90.78 to 138.59             pt_in_valid, pt_in_data[255:0]       clk_core  420 ps
-   Output stream       east   y 65.72 to 70.74              out_valid, out_ready, out_last,      clk_core  510 ps, 510 ps
+   Output stream       east   y 65.87 to 70.72              out_valid, out_ready, out_last,      clk_core  510 ps, 510 ps
                                                             out_data[63:0]
    Pass-through out    east   y 90.78 to 138.59             pt_out_valid, pt_out_data[255:0]     clk_core  420 ps
-   Register port       north  x 171.80 to 176.70            cfg_req, cfg_write, cfg_addr[7:0],   clk_cfg   5 ns, 5 ns
+   Register port       north  x 171.80 to 176.80            cfg_req, cfg_write, cfg_addr[7:0],   clk_cfg   5 ns, 5 ns
                                                             cfg_wdata[31:0], cfg_ack,
                                                             cfg_rdata[31:0]
    Clocks and resets   north  x 177.81 to 181.84            clk_core, clk_cfg, rst_core_n,
@@ -78,25 +83,25 @@ every interface are held within 5% of the period (47 ps for clk_core) of
 their mean clock arrival. The neighbours must balance their own port
 registers to that mean latency, which is listed below for each corner.
 
-.. table:: Mean clock latency at the port registers, run R25
+.. table:: Mean clock latency at the port registers, run R27
 
    ========  =================  ===================================================
    Corner    Conditions         Mean latency of clk_core and of clk_cfg
    ========  =================  ===================================================
-   Slow      SS, 0.63 V, 100 C  391.0 ps and 101.7 ps (estimate)
-   Typical   TT, 0.70 V, 25 C   289.2 ps and 71.5 ps (estimate)
-   Fast      FF, 0.77 V, 0 C    233.8 ps and 55.6 ps (estimate)
+   Slow      SS, 0.63 V, 100 C  374.7 ps and 101.8 ps (estimate)
+   Typical   TT, 0.70 V, 25 C   281.2 ps and 71.6 ps (estimate)
+   Fast      FF, 0.77 V, 0 C    228.8 ps and 55.6 ps (estimate)
    ========  =================  ===================================================
 
 The figures were measured by the project's port-skew script (measure-skew) on
-the routed top of release 1.1 with the hand-off SPEF of run R25, over 842
-clk_core and 75 clk_cfg port registers, which lie within 14.7 ps and 3.7 ps of
-their means at SS. On the router's former extraction (run R24) the slow
-figures were 389.6 ps and 102.8 ps. Sign-off's own count of 848 clk_core port
-registers gives a mean of 377.1 ps at SS and a skew of 16.9 ps on the same
-layout. In release 1.0 (run R18) the slow figures were 377.0 ps and 156.0 ps.
-At LAGS = 4 they were 401.3 ps and 179.6 ps (run R12). The figures are
-estimates, because paths into the SRAMs rest on typical-only views.
+the routed top of release 1.2 (run R27) with its final SPEF, which is the hand-off SPEF
+(section 8.1), over 842 clk_core and 75 clk_cfg port registers. These lie
+within 13.8 ps and 7.0 ps of their means at SS. Sign-off's own count of 848
+clk_core port registers gives a mean of 370.0 ps at SS and a skew of 12.7 ps
+on the same layout. The slow figures were 391.0 ps and 101.7 ps in release 1.1
+(run R25), 377.0 ps and 156.0 ps in release 1.0 (run R18), and 401.3 ps and
+179.6 ps at LAGS = 4 (run R12). The figures are estimates, because paths into
+the SRAMs rest on typical-only views.
 
 4 Resets
 ========
@@ -164,7 +169,7 @@ are estimates.
 6.1 Power at the three loads
 ----------------------------
 
-The block's power was measured on the routed netlists of run R24 (release 1.1)
+The block's power was measured on the routed netlists of run R27 (release 1.2's layout)
 at TT, 0.70 V, 25 C, with extracted parasitics and the activity of the
 testbench's runs over each load's window (make measure-power). The loads are
 those of the Komarno-RCP block specification, section 9. The runs have no cell
@@ -172,34 +177,36 @@ delays, so glitch power is not included. The figures are listed below in mW,
 each the mean over its window, with the pass-through stages left out and given
 apart.
 
-.. table:: Power of run R24 at TT, 0.70 V, 25 C (mW)
+.. table:: Power of run R27 at TT, 0.70 V, 25 C (mW)
 
    ==============  ========  ==============  ===============  ===============  =======  ============
    Load            Window    Standard cells  SRAMs by rate    Total            u_tile0  Pass-through
    ==============  ========  ==============  ===============  ===============  =======  ============
-   Full load       4,066 ns  86.87           18.32 estimate   105.19 estimate  10.17    2.68
-   Partial load    2,033 ns  23.61           5.92 estimate    29.52 estimate   10.17    2.69
-   Idle            2,829 ns  1.86            0.00 estimate    1.86 estimate    0.07     2.67
+   Full load       4,066 ns  86.34           18.32 estimate   104.66 estimate  10.11    2.62
+   Partial load    2,033 ns  23.44           5.92 estimate    29.36 estimate   10.11    2.63
+   Idle            2,829 ns  1.85            0.00 estimate    1.85 estimate    0.08     2.61
    ==============  ========  ==============  ===============  ===============  =======  ============
 
-Idle standard-cell power is 2.14% of full load and partial load 27.18%, or
-28.06% of the total (estimate), against the specification's limits of 15% and
+Idle standard-cell power is 2.14% of full load and partial load 27.15%, or
+28.05% of the total (estimate), against the specification's limits of 15% and
 40%. Tile u_tile0 stays enabled at partial load, so its figure is that of full
 load. Each SRAM is taken at its full-rate figure scaled by its access rate in
-the run. The SRAMs' typical Liberty views give 27.73 mW at full load instead,
+the run. The SRAMs' typical Liberty views give 27.71 mW at full load instead,
 and 1.29 mW of leakage when idle, which the rate figures leave out. The
-pass-through stages take about 2.7 mW at every load, and that power is counted
-as the neighbour's (section 5). In release 1.0 (run R18) the standard cells
-took 88.69 mW at full load and the pass-through stages 4.17 mW; release 1.1
-places 12,080 fewer cells at the top and 465 fewer in each tile (run R23).
+pass-through stages take about 2.6 mW at every load, and that power is counted
+as the neighbour's (section 5). The spare cells take no clock or data power,
+because their inputs are tied (section 8.6). In release 1.1 (run R24) the
+standard cells took 86.87 mW at full load and the pass-through stages 2.67 mW,
+and in release 1.0 (run R18) 88.69 mW and 4.17 mW. Release 1.1 placed 12,080
+fewer cells at the top and 465 fewer in each tile than release 1.0 (run R23).
 
 The reports by group (sequential, combinational, clock network, SRAMs and
 pads, with internal, switching and leakage power) of the top and of u_tile0
 are kept in runs/power_full.txt, runs/power_partial.txt and
 runs/power_idle.txt. make power-excerpts writes them from the reports of the
-last make measure-power. Sign-off's power check gives 87.84 mW for the top on
-another basis: the whole workload run of 15,248 ns rather than its window,
-each tile at the 4.19 mW of its own run, and the SRAMs at their Liberty
+last make measure-power. Sign-off's power check of run R27 gives 88.00 mW for
+the top on another basis: the whole workload run of 15,248 ns rather than its
+window, each tile at the 4.21 mW of its own run, and the SRAMs at their Liberty
 power.
 
 7 Scan
@@ -207,11 +214,11 @@ power.
 
 The block has 20 scan chains, shifted with scan_en and test_mode at 1 and
 both clocks at 5 ns. Each chain holds flip-flops of one clock. The chains as
-stitched in run R24 are listed below; their lengths and polarity are those of
+stitched in run R27 are listed below. Their lengths and polarity are those of
 run R18, and since release 1.1 the flip-flops behind each clock gate follow
-one another along a chain.
+one another along a chain. The spare flip-flops (section 8.6) are in no chain.
 
-.. table:: Scan chains, run R24
+.. table:: Scan chains, run R27
 
    ================  =====================  ========  ======  ==============
    Chains            Flip-flops             Clock     Length  scan_out
@@ -233,12 +240,12 @@ hand-off.
 8 Hand-off views
 ================
 
-The hand-off holds the views of both levels of release 1.1, the top
-komarno_rcp and the tile rcp_tile, as run R25 wrote them with the parasitics
-that sign-off extracts. Their layout, GDS and netlists are those of run R24.
-make handoff writes them afresh to build/handoff/, in one folder a level, and
-lists them in build/handoff/files.txt. The views of each level are listed
-below.
+The hand-off holds the views of both levels of release 1.2, the top
+komarno_rcp and the tile rcp_tile, as run R27 wrote them from the layout of
+the release. The layout includes the spare cells (section 8.6), and the
+parasitics are those that sign-off extracts. make handoff writes them afresh to build/handoff/, in
+one folder a level, and lists them in build/handoff/files.txt. The views of
+each level are listed below.
 
 .. table:: Hand-off views of each level (LEVEL is komarno_rcp or rcp_tile)
 
@@ -271,10 +278,10 @@ each pass's first sample (interface specification, section 13.1).
 Each Liberty view is written by flow/views.tcl in a session that loads only
 its own corner's libraries, and from the constraints without their
 set_driving_cell lines, because a model would otherwise count the port driver
-into every arc. The logs of runs R18, R24 and R25 show one corner's libraries
-in each of the three sessions of each level, and the read-back check (section 8.2)
-finds every output's clock-to-output delay slower at slow than at typical,
-and slower at typical than at fast, in both levels' models.
+into every arc. The logs of runs R18, R24, R25 and R27 show one corner's
+libraries in each of the three sessions of each level, and the read-back
+check (section 8.2) finds every output's clock-to-output delay slower at slow
+than at typical, and slower at typical than at fast, in both levels' models.
 
 Each level has one SPEF, which serves every corner, because the kit has one
 set of extraction rules, which describe a single process corner. Sign-off
@@ -282,28 +289,28 @@ extracts the final layout with OpenROAD and times all corners on that one
 extraction. Each routed stage of the flow writes its layout as DEF and
 extracts it in the same way: OpenROAD, the kit's rules with their one model,
 the via resistances of the kit's setRC.tcl and the default options. The
-hand-off SPEF is the final stage's, and on release 1.1's layout it equals
-sign-off's SPEF line for line but for its date (run R25), as listed below.
+hand-off SPEF is the final stage's, and on release 1.2's layout it equals
+sign-off's SPEF line for line but for its date (run R27). The totals of both
+are listed below.
 
-.. table:: Parasitics of the final layout, release 1.1, run R25
+.. table:: Parasitics of the final layout, release 1.2, run R27
 
    ===========  ================  =========================  =========
    Level        Extraction        Total capacitance          R kohm
    ===========  ================  =========================  =========
-   rcp_tile     hand-off          11.39 pF                   4,336.8
-   rcp_tile     sign-off          11.39 pF                   4,336.8
-   rcp_tile     former flow       12.50 pF                   4,251.7
-   komarno_rcp  hand-off          66.93 pF                   12,584.0
-   komarno_rcp  sign-off          66.93 pF                   12,584.0
-   komarno_rcp  former flow       71.17 pF                   12,409.0
+   rcp_tile     hand-off          11.49 pF                   4,396.1
+   rcp_tile     sign-off          11.49 pF                   4,396.1
+   komarno_rcp  hand-off          63.45 pF                   12,457.4
+   komarno_rcp  sign-off          63.45 pF                   12,457.4
    ===========  ================  =========================  =========
 
-Up to run R24 the flow used the router's own extraction, with the same rules
-and via resistances. On the same layout it gave 9.8% more net capacitance on
-the tile and 6.3% more on the top, most of it on M2, and the hand-off then
-read the tile's worst setup 5.95 ps below sign-off (section 8.2). No setting
-of that extraction that was tried closed the gap, so the flow now uses
-OpenROAD's. The experiments are in the record of run R25.
+Up to release 1.1 (run R24) the flow used the router's own extraction, with
+the same rules and via resistances, and the hand-off SPEF was that
+extraction. On release 1.1's layout it gave 9.8% more net capacitance than
+sign-off's on the tile and 6.3% more on the top, most of it on M2, and the
+hand-off read the tile's worst setup 5.95 ps below sign-off. No setting of
+that extraction that was tried closed the gap, so the flow has used
+OpenROAD's since run R25, whose record describes the experiments.
 
 The source constraints (constraints/LEVEL.MODE.sdc) count each port budget
 from the mean clock arrival at the port registers with a helper of the
@@ -316,17 +323,17 @@ register (-reference_pin), the one nearest the mean clock arrival at the
 three corners together. The driving cells are written without their library,
 so that the file loads at any corner. The reference registers are listed
 below. In run R18 each lay within 1.8 ps of sign-off's mean latency at every
-corner. That offset was not measured for runs R24 and R25.
+corner. That offset was not measured for runs R24, R25 and R27.
 
-.. table:: Reference registers of the hand-off SDC, run R25
+.. table:: Reference registers of the hand-off SDC, run R27
 
    ===========  ========  ================================================
    Level        Clock     Register
    ===========  ========  ================================================
-   rcp_tile     clk_core  u_correlator.product_imag[3][2][11]
-   komarno_rcp  clk_core  u_collector.g_channel[5].u_fifo.g_entry[6]
-                          .odd_bin[1]
-   komarno_rcp  clk_cfg   u_cfg_port.cfg_rdata[6]
+   rcp_tile     clk_core  u_correlator.product_imag[0][2][2]
+   komarno_rcp  clk_core  u_collector.g_channel[6].u_fifo.g_entry[0]
+                          .odd_bin[23]
+   komarno_rcp  clk_cfg   u_cfg_port.cfg_rdata[17]
    ===========  ========  ================================================
 
 Sign-off picks its register at each corner alone, so a port path can read a
@@ -351,8 +358,10 @@ following:
 - a cell left without a timing view after linking
 - a driver with loads that the SPEF leaves unannotated
 - an SDC that sources another file
-- any warning of check_setup (unclocked registers, unconstrained endpoints,
-  several clocks on a register, loops, unconnected generated clocks)
+- any warning of check_setup (unconstrained endpoints, several clocks on a
+  register, loops, unconnected generated clocks)
+- a register clock pin that check_setup lists as unclocked and that no tie
+  cell drives
 - a worst setup or hold slack more than 5.0 ps from sign-off's
 - a Liberty or LEF view whose pins differ from the netlist's ports, or a
   Liberty view whose conditions are not its corner's
@@ -366,55 +375,61 @@ and that of run R22, with the typical corner added, passed every check at all
 three on release 1.0's hand-off. On release 1.1's hand-off of run R24 it
 missed the tile's worst setup at the slow corner in mode func, 27.19 ps
 against sign-off's 33.14 ps, because that hand-off SPEF was the router's own
-extraction (section 8.1). The hand-off of run R25 passed every check at every
-level, mode and corner. Its slacks are listed below against sign-off's
-(build/signoff/LEVEL/report.json) in ps. The top's figures are estimates,
-because paths into the SRAMs rest on typical-only views.
+extraction (section 8.1), and the hand-off of run R25 passed. The hand-off of
+release 1.2's layout (run R27) passed every check at every level, mode and corner. Its
+slacks are listed below against sign-off's (build/signoff/LEVEL/report.json)
+in ps. The top's figures are estimates, because paths into the SRAMs rest on
+typical-only views.
 
-.. table:: Worst slack read back from the hand-off against sign-off (ps), run R25
+.. table:: Worst slack read back from the hand-off against sign-off (ps), run R27
 
    ===========  =====  =======  =======  ========  ==========  =====  ========  ==========
    Level        Mode   Corner   Setup    Sign-off  Difference  Hold   Sign-off  Difference
    ===========  =====  =======  =======  ========  ==========  =====  ========  ==========
-   rcp_tile     func   slow     33.06    33.14     -0.07       25.79  25.79     +0.00
-   rcp_tile     func   typical  168.86   169.06    -0.20       15.24  15.25     -0.01
-   rcp_tile     func   fast     232.26   232.81    -0.55       8.47   8.47      -0.00
-   rcp_tile     shift  slow     1962.32  1962.55   -0.23       25.79  25.79     +0.00
-   rcp_tile     shift  typical  2075.65  2075.85   -0.20       15.24  15.25     -0.01
-   rcp_tile     shift  fast     2139.05  2139.60   -0.55       8.47   8.47      -0.00
-   komarno_rcp  func   slow     20.86    23.96     -3.11       23.14  22.95     +0.19
-   komarno_rcp  func   typical  121.23   123.18    -1.95       11.03  11.04     -0.01
-   komarno_rcp  func   fast     181.03   180.87    +0.17       3.27   3.21      +0.06
-   komarno_rcp  shift  slow     722.75   722.75    +0.00       23.14  22.95     +0.19
-   komarno_rcp  shift  typical  800.55   800.62    -0.07       11.03  11.04     -0.01
-   komarno_rcp  shift  fast     841.25   841.26    -0.00       3.27   3.21      +0.06
+   rcp_tile     func   slow     34.55    34.58     -0.04       24.96  24.95     +0.01
+   rcp_tile     func   typical  177.33   177.45    -0.13       14.20  14.18     +0.01
+   rcp_tile     func   fast     239.09   239.52    -0.43       7.01   7.42      -0.41
+   rcp_tile     shift  slow     1974.15  1974.08   +0.07       24.96  24.95     +0.01
+   rcp_tile     shift  typical  2084.12  2084.24   -0.13       14.20  14.18     +0.01
+   rcp_tile     shift  fast     2145.88  2146.31   -0.43       7.01   7.42      -0.41
+   komarno_rcp  func   slow     7.10     8.81      -1.71       25.06  25.17     -0.11
+   komarno_rcp  func   typical  109.91   110.46    -0.55       12.49  12.53     -0.05
+   komarno_rcp  func   fast     169.29   169.65    -0.36       3.33   3.38      -0.05
+   komarno_rcp  shift  slow     770.20   770.21    -0.01       25.06  25.17     -0.11
+   komarno_rcp  shift  typical  831.19   831.20    -0.01       12.49  12.53     -0.05
+   komarno_rcp  shift  fast     861.66   861.66    +0.00       3.33   3.38      -0.05
    ===========  =====  =======  =======  ========  ==========  =====  ========  ==========
 
-Every tile figure lies within 0.6 ps of sign-off. The largest difference is
-the top's setup at the slow corner in mode func, 3.11 ps below sign-off, on
+Every tile figure lies within 0.5 ps of sign-off. The largest difference is
+the top's setup at the slow corner in mode func, 1.71 ps below sign-off, on
 the port path from out_ready to the collector's main clock gate, whose input
-delay counts from the hand-off SDC's reference register (section 8.1). An
-OpenROAD session on the hand-off netlist and SPEF read sign-off's 23.96 ps
-with the source constraints, which take the mean clock arrival at each corner,
-and 20.93 ps with the hand-off SDC. In run R24 the same path read +0.03 ps
-from sign-off, where the former extraction and the former reference register
-offset each other. The typical models are also checked for conditions and
-corner order, and the tile's is compared with the layout in section 8.3.
+delay counts from the hand-off SDC's reference register (section 8.1). On
+release 1.1's layout an OpenROAD session on the hand-off netlist and SPEF
+read this path at sign-off's figure with the source constraints, which take
+the mean clock arrival at each corner, and 3.03 ps lower with the hand-off
+SDC (run R25). check_setup lists the clock pins of the spare flip-flops as
+unclocked, 56 in the tile and 112 in the top, and the check passes each of
+them because a tie cell drives it (section 8.6). The typical models are also
+checked for conditions and corner order, and the tile's is compared with the
+layout in section 8.3.
 
 make handoff-check-test runs the check and the model comparison of section
-8.3 on a copy with the top's SPEF cut in half, the top's fast model removed
-and the tile's fast model replaced by its slow one, and passes only if they
-miss all three. On the hand-offs of runs R18, R24 and R25 both failed as
-they must, with these lines among others (R25)::
+8.3 on a copy with the top's SPEF cut in half, the top's fast model removed,
+the tile's fast model replaced by its slow one and the clock pin of one of
+the tile's spare flip-flops untied, and passes only if they miss all four.
+The copies of runs R18, R24 and R25 carried the first three faults and that
+of run R27 all four, and every fault was missed as it must be. The lines
+below are among those of run R27::
 
    MISS spef                     komarno_rcp/komarno_rcp.spef not read: STA-1670
    MISS view                     missing or empty: komarno_rcp/komarno_rcp_fast.lib
    MISS conditions               rcp_tile_fast at 0.63 V, 100.0 C
+   MISS constrained              check_setup: 0 warnings, 1 unclocked register pins spare_x00y00_dff1/CLK, 55 tied off
    MISS model    rcp_tile: clock to output of 35 pins, 35 out of corner order bin_data[0] ...
-   MISS boundary fast: largest difference 195.00 ps, limit 2.0 ps, over 656 port figures
+   MISS boundary fast: largest difference 186.33 ps, limit 2.0 ps, over 656 port figures
 
-A cut of the tile's SPEF that the reader took without an error left 4,214
-drivers unannotated, which the spef check also misses.
+In run R18 a cut of the tile's SPEF that the reader took without an error
+left 4,214 drivers unannotated, which the spef check also misses.
 
 8.3 Tile models against the routed tile
 ---------------------------------------
@@ -428,72 +443,118 @@ input and data edge the setup and hold slacks are compared, and for every
 bin_* output and edge the latest and earliest clock-to-output arrival. The
 comparison is made first without the port drivers, as the models were
 written, and again with them, which gives the models the input and clock
-slews that the top presents. The largest differences of run R25, on the
+slews that the top presents. The largest differences of run R27, on the
 models written from the hand-off SPEF, are listed below, a positive figure
 being the model's optimism, and the limit is 2.0 ps.
 
-.. table:: Largest difference between the tile's models and its layout, run R25
+.. table:: Largest difference between the tile's models and its layout, run R27
 
    =======  ============================  ============================
    Corner   Without port drivers          With port drivers
    =======  ============================  ============================
-   slow     -0.62 ps, bin_data[20] rise   -1.47 ps, bin_data[20] rise
-   typical  -0.38 ps, bin_data[22] fall   -1.19 ps, bin_data[9] fall
-   fast     -0.26 ps, bin_data[20] rise   -1.03 ps, bin_data[12] rise
+   slow     -0.55 ps, bin_data[18] rise   -1.16 ps, bin_data[18] rise
+   typical  -0.41 ps, bin_data[28] rise   -0.92 ps, bin_data[3] rise
+   fast     -0.31 ps, bin_data[21] rise   -0.90 ps, bin_data[26] rise
    =======  ============================  ============================
 
 Each largest difference is a latest clock-to-output arrival that the model
 gives slightly late. The setup and hold figures of the fd_* inputs agree
-within 0.01 ps without the drivers and within 0.84 ps with them. In run R24,
-on the router's former extraction, the largest differences were 0.61, 0.39
-and 0.26 ps without the drivers and 1.43, 1.17 and 0.99 ps with them.
+within 0.01 ps without the drivers and within 0.59 ps with them. In run R25,
+on release 1.1's layout, the largest differences were 0.62, 0.38 and 0.26 ps
+without the drivers and 1.47, 1.19 and 1.03 ps with them.
 
 8.4 Flat timing against the models
 ----------------------------------
 
-The flat timing of run R25 (make measure-flat, build/measure/flat_*.log) gave
-+31.07 ps of setup at the slow corner, on the top's path from out_ready, which
-the top alone with the tile models reads at +21.77 ps in the same script, and
-+3.27 ps of hold at the fast corner. Sign-off, timing the top with the tile
-models, gave +23.96 ps and +3.21 ps. make handoff-models also finds the worst
-path of each kind in the top from the hand-off views, flat and with the
-models, as listed below in ps.
+The flat timing of run R27 (make measure-flat, build/measure/flat_*.log) gave
++13.87 ps of setup at the slow corner, on the top's path from out_ready,
+which the top alone with the tile models reads at +7.71 ps in the same
+script. It gave +2.78 ps of hold at the fast corner, at the ingest register
+u_ingest.entry0_data[86], where the top alone reads +3.33 ps on the
+collector's path below. Sign-off, timing the top with the tile models, gave
++8.81 ps and +3.38 ps. make handoff-models also finds the worst path of each
+kind in the top from the hand-off views, flat and with the models, as listed
+below in ps.
 
-.. table:: Worst paths of the top, flat and with the tile models, run R25 (ps)
+.. table:: Worst paths of the top, flat and with the tile models, run R27 (ps)
 
    ============  ==========================================================  ======  ============
    Check         Path                                                        Flat    With models
    ============  ==========================================================  ======  ============
-   Setup, slow   the top's own, out_ready to u_collector.u_main_gate         20.86   20.86
-   Setup, slow   inside a tile, u_correlator.product_imag[2][0][0] to        33.06   not modelled
-                 u_correlator.tree_imag[2][16]
-   Setup, slow   out of a tile, a tile chain to scan_out[11]                 43.76   41.54
-   Setup, slow   into a tile, scan_in[10] to u_tile5                         99.03   99.25
-   Hold, fast    the top's own, scan shift from u_collector.g_channel[4]     3.27    3.27
-                 .u_fifo.read_ready to u_ingest.write_addr[3]
-   Hold, fast    inside a tile, scan shift between copy_sin registers        8.47    not modelled
-   Hold, fast    out of a tile, u_tile5 bin_data[29] to the collector        13.80   14.57
-   Hold, fast    into a tile, scan_in[7] to u_tile3                          42.67   42.19
+   Setup, slow   the top's own, out_ready to u_collector.u_main_gate         7.10    7.10
+   Setup, slow   inside a tile, u_scaler.out_real[8] to                      34.55   not modelled
+                 u_rotator.real_high_sine[19]
+   Setup, slow   out of a tile, a tile chain to scan_out[13]                 61.84   60.37
+   Setup, slow   into a tile, scan_in[12] to u_tile6                         121.67  121.73
+   Hold, fast    the top's own, from u_collector.g_channel[1].u_fifo         3.33    3.33
+                 .g_entry[2].even_bin[26] to the channel's read_data[26]
+   Hold, fast    inside a tile, scan shift between product_imag registers    8.37    not modelled
+   Hold, fast    out of a tile, u_tile5 bin_data[14] to the collector        20.47   20.81
+   Hold, fast    into a tile, scan_in[7] to u_tile3                          26.68   26.38
    ============  ==========================================================  ======  ============
 
 The worst setup path of the top is its own path from out_ready to the
 collector's main clock gate, which reads the same flat and with the models.
-The worst path inside a tile (33.06 ps, 33.14 ps at the tile's sign-off) is
+The worst path inside a tile (34.55 ps, 34.58 ps at the tile's sign-off) is
 signed off at the tile level, because a timing model keeps only the arcs at
-the tile's ports. The paths that cross a tile edge agree within 2.3 ps. The
-hold figure is a scan path of the top's own in both views, and the tile's
-worst inside hold path lies 5.2 ps above it. In run R24, on the router's
-former extraction, the inside tile path read 27.19 ps and the top's own hold
-path +3.63 ps (from cfg_wdata[2]), and in run R18 the flat figures were
-+19.0 ps (a tile's inside path) and +8.0 ps.
+the tile's ports. The paths that cross a tile edge agree within 1.5 ps. The
+worst hold path is a path of the top's own in both views, from an entry of a
+collector FIFO to its read register, and the tile's worst inside hold path
+lies 5.0 ps above it. In run R25, on release 1.1's layout, the top's own
+setup path read 20.86 ps and the inside tile path 33.06 ps, and in run R18
+the flat figures were +19.0 ps (a tile's inside path) and +8.0 ps.
 
 8.5 Layout and file list
 ------------------------
 
-KLayout opens both GDS files of run R25, which are those of run R24, with one
-top cell each. The top's,
+KLayout opens both GDS files of run R27 with one top cell each. The top's,
 komarno_rcp, holds 8 instances of rcp_tile and 10 SRAM instances (8
 fakeregfile_128x64 and 2 fakeram7_256x32, all empty), and the tile's,
 rcp_tile, holds neither. scripts/handoff/list_files.sh writes
 build/handoff/files.txt, which gives each hand-off file with its size in
 bytes and its SHA-256 and can be quoted in a release record.
+
+8.6 Spare cells
+---------------
+
+Both levels carry islands of spare cells in their base layers, so that a
+later functional fix can be made in metal alone. Their grid, contents and use
+are given in the Komarno-RCP block specification, section 6.7. The spares are
+part of each level's hand-off netlist, GDS and SPEF, and their counts are
+listed below.
+
+.. table:: Spare cells of each level, run R27
+
+   ===========  =======  =====  ==========
+   Level        Islands  Cells  Flip-flops
+   ===========  =======  =====  ==========
+   rcp_tile     28       448    56
+   komarno_rcp  56       896    112
+   ===========  =======  =====  ==========
+
+Each of the eight tile copies carries the tile's islands, so the die holds
+280 islands with 4,480 spare cells, 560 of them flip-flops. A spare instance
+is named spare_xCCyRR_KIND after its island's grid column and row (for
+example spare_x03y01_dff2), and the island's tie nets are spare_xCCyRR_high
+and spare_xCCyRR_low, so a script finds them all by the prefix spare\_.
+Every input of a spare is tied to its island's tie-high or tie-low cell, and
+every output is left open. The flip-flops' clock, data, scan input and scan
+enable are tied low, and they are in no scan chain and on no clock tree.
+The spares and their tie nets are locked in place and marked dont-touch.
+
+A timer's check_setup lists the tied clock pins of the spare flip-flops as
+unclocked register pins, 56 for each tile netlist it reads and 112 for the
+top's own. They are tied off, not missing a clock, and sign-off passes them
+as tied. An integrator's check can pass them by their names or, as the
+read-back check of section 8.2 does, by the tie cell that drives each. Their
+open outputs have no wire in the SPEF, so their drivers are also reported as
+unannotated, none of them with a load (398 drivers in the tile and 806 in
+the top, the spares' among them, run R27).
+
+A metal-only fix cuts a spare's inputs from its tie net and joins them and
+its output to the new logic in routing metal, and joins a spare flip-flop's
+clock pin to the nearest leaf net of the clock tree. The cells, their places
+and the fill stay as released, so the chip's base layers do not change. A
+fix in the tile is made once and applies to all eight copies. The hand-off
+views of a level that such a fix touches are written again and replace those
+of the release.
