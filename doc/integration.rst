@@ -83,7 +83,7 @@ every interface are held within 5% of the period (47 ps for clk_core) of
 their mean clock arrival. The neighbours must balance their own port
 registers to that mean latency, which is listed below for each corner.
 
-.. table:: Mean clock latency at the port registers, run R27
+.. table:: Mean clock latency at the port registers, run R28
 
    ========  =================  ===================================================
    Corner    Conditions         Mean latency of clk_core and of clk_cfg
@@ -94,7 +94,7 @@ registers to that mean latency, which is listed below for each corner.
    ========  =================  ===================================================
 
 The figures were measured by the project's port-skew script (measure-skew) on
-the routed top of release 1.2 (run R27) with its final SPEF, which is the hand-off SPEF
+the routed top of release 1.2 with its final SPEF, which is the hand-off SPEF
 (section 8.1), over 842 clk_core and 75 clk_cfg port registers. These lie
 within 13.8 ps and 7.0 ps of their means at SS. Sign-off's own count of 848
 clk_core port registers gives a mean of 370.0 ps at SS and a skew of 12.7 ps
@@ -169,7 +169,7 @@ are estimates.
 6.1 Power at the three loads
 ----------------------------
 
-The block's power was measured on the routed netlists of run R27 (release 1.2's layout)
+The block's power was measured on the routed netlists of run R28 (release 1.2)
 at TT, 0.70 V, 25 C, with extracted parasitics and the activity of the
 testbench's runs over each load's window (make measure-power). The loads are
 those of the Komarno-RCP block specification, section 9. The runs have no cell
@@ -177,7 +177,7 @@ delays, so glitch power is not included. The figures are listed below in mW,
 each the mean over its window, with the pass-through stages left out and given
 apart.
 
-.. table:: Power of run R27 at TT, 0.70 V, 25 C (mW)
+.. table:: Power of run R28 at TT, 0.70 V, 25 C (mW)
 
    ==============  ========  ==============  ===============  ===============  =======  ============
    Load            Window    Standard cells  SRAMs by rate    Total            u_tile0  Pass-through
@@ -204,7 +204,7 @@ The reports by group (sequential, combinational, clock network, SRAMs and
 pads, with internal, switching and leakage power) of the top and of u_tile0
 are kept in runs/power_full.txt, runs/power_partial.txt and
 runs/power_idle.txt. make power-excerpts writes them from the reports of the
-last make measure-power. Sign-off's power check of run R27 gives 88.00 mW for
+last make measure-power. Sign-off's power check of run R28 gives 88.00 mW for
 the top on another basis: the whole workload run of 15,248 ns rather than its
 window, each tile at the 4.21 mW of its own run, and the SRAMs at their Liberty
 power.
@@ -214,11 +214,11 @@ power.
 
 The block has 20 scan chains, shifted with scan_en and test_mode at 1 and
 both clocks at 5 ns. Each chain holds flip-flops of one clock. The chains as
-stitched in run R27 are listed below. Their lengths and polarity are those of
+stitched in run R28 are listed below. Their lengths and polarity are those of
 run R18, and since release 1.1 the flip-flops behind each clock gate follow
 one another along a chain. The spare flip-flops (section 8.6) are in no chain.
 
-.. table:: Scan chains, run R27
+.. table:: Scan chains, run R28
 
    ================  =====================  ========  ======  ==============
    Chains            Flip-flops             Clock     Length  scan_out
@@ -241,11 +241,11 @@ hand-off.
 ================
 
 The hand-off holds the views of both levels of release 1.2, the top
-komarno_rcp and the tile rcp_tile, as run R27 wrote them from the layout of
-the release. The layout includes the spare cells (section 8.6), and the
-parasitics are those that sign-off extracts. make handoff writes them afresh to build/handoff/, in
-one folder a level, and lists them in build/handoff/files.txt. The views of
-each level are listed below.
+komarno_rcp and the tile rcp_tile, as run R28 wrote them. Their layout equals
+that of run R27 and includes the spare cells (section 8.6), and their
+parasitics are those that sign-off extracts. make handoff writes them afresh
+to build/handoff/, in one folder a level, and lists them in
+build/handoff/files.txt. The views of each level are listed below.
 
 .. table:: Hand-off views of each level (LEVEL is komarno_rcp or rcp_tile)
 
@@ -278,7 +278,7 @@ each pass's first sample (interface specification, section 13.1).
 Each Liberty view is written by flow/views.tcl in a session that loads only
 its own corner's libraries, and from the constraints without their
 set_driving_cell lines, because a model would otherwise count the port driver
-into every arc. The logs of runs R18, R24, R25 and R27 show one corner's
+into every arc. The logs of runs R18, R24, R25 and R28 show one corner's
 libraries in each of the three sessions of each level, and the read-back
 check (section 8.2) finds every output's clock-to-output delay slower at slow
 than at typical, and slower at typical than at fast, in both levels' models.
@@ -290,10 +290,10 @@ extraction. Each routed stage of the flow writes its layout as DEF and
 extracts it in the same way: OpenROAD, the kit's rules with their one model,
 the via resistances of the kit's setRC.tcl and the default options. The
 hand-off SPEF is the final stage's, and on release 1.2's layout it equals
-sign-off's SPEF line for line but for its date (run R27). The totals of both
+sign-off's SPEF line for line but for its date (run R28). The totals of both
 are listed below.
 
-.. table:: Parasitics of the final layout, release 1.2, run R27
+.. table:: Parasitics of the final layout, release 1.2, run R28
 
    ===========  ================  =========================  =========
    Level        Extraction        Total capacitance          R kohm
@@ -323,9 +323,9 @@ register (-reference_pin), the one nearest the mean clock arrival at the
 three corners together. The driving cells are written without their library,
 so that the file loads at any corner. The reference registers are listed
 below. In run R18 each lay within 1.8 ps of sign-off's mean latency at every
-corner. That offset was not measured for runs R24, R25 and R27.
+corner. That offset was not measured for runs R24, R25 and R28.
 
-.. table:: Reference registers of the hand-off SDC, run R27
+.. table:: Reference registers of the hand-off SDC, run R28
 
    ===========  ========  ================================================
    Level        Clock     Register
@@ -376,12 +376,12 @@ three on release 1.0's hand-off. On release 1.1's hand-off of run R24 it
 missed the tile's worst setup at the slow corner in mode func, 27.19 ps
 against sign-off's 33.14 ps, because that hand-off SPEF was the router's own
 extraction (section 8.1), and the hand-off of run R25 passed. The hand-off of
-release 1.2's layout (run R27) passed every check at every level, mode and corner. Its
+release 1.2 (run R28) passed every check at every level, mode and corner. Its
 slacks are listed below against sign-off's (build/signoff/LEVEL/report.json)
 in ps. The top's figures are estimates, because paths into the SRAMs rest on
 typical-only views.
 
-.. table:: Worst slack read back from the hand-off against sign-off (ps), run R27
+.. table:: Worst slack read back from the hand-off against sign-off (ps), run R28
 
    ===========  =====  =======  =======  ========  ==========  =====  ========  ==========
    Level        Mode   Corner   Setup    Sign-off  Difference  Hold   Sign-off  Difference
@@ -418,8 +418,8 @@ make handoff-check-test runs the check and the model comparison of section
 the tile's fast model replaced by its slow one and the clock pin of one of
 the tile's spare flip-flops untied, and passes only if they miss all four.
 The copies of runs R18, R24 and R25 carried the first three faults and that
-of run R27 all four, and every fault was missed as it must be. The lines
-below are among those of run R27::
+of run R28 all four, and every fault was missed as it must be. The lines
+below are among those of run R28::
 
    MISS spef                     komarno_rcp/komarno_rcp.spef not read: STA-1670
    MISS view                     missing or empty: komarno_rcp/komarno_rcp_fast.lib
@@ -443,11 +443,11 @@ input and data edge the setup and hold slacks are compared, and for every
 bin_* output and edge the latest and earliest clock-to-output arrival. The
 comparison is made first without the port drivers, as the models were
 written, and again with them, which gives the models the input and clock
-slews that the top presents. The largest differences of run R27, on the
+slews that the top presents. The largest differences of run R28, on the
 models written from the hand-off SPEF, are listed below, a positive figure
 being the model's optimism, and the limit is 2.0 ps.
 
-.. table:: Largest difference between the tile's models and its layout, run R27
+.. table:: Largest difference between the tile's models and its layout, run R28
 
    =======  ============================  ============================
    Corner   Without port drivers          With port drivers
@@ -466,7 +466,7 @@ without the drivers and 1.47, 1.19 and 1.03 ps with them.
 8.4 Flat timing against the models
 ----------------------------------
 
-The flat timing of run R27 (make measure-flat, build/measure/flat_*.log) gave
+The flat timing of run R28 (make measure-flat, build/measure/flat_*.log) gave
 +13.87 ps of setup at the slow corner, on the top's path from out_ready,
 which the top alone with the tile models reads at +7.71 ps in the same
 script. It gave +2.78 ps of hold at the fast corner, at the ingest register
@@ -476,7 +476,7 @@ collector's path below. Sign-off, timing the top with the tile models, gave
 kind in the top from the hand-off views, flat and with the models, as listed
 below in ps.
 
-.. table:: Worst paths of the top, flat and with the tile models, run R27 (ps)
+.. table:: Worst paths of the top, flat and with the tile models, run R28 (ps)
 
    ============  ==========================================================  ======  ============
    Check         Path                                                        Flat    With models
@@ -507,7 +507,7 @@ the flat figures were +19.0 ps (a tile's inside path) and +8.0 ps.
 8.5 Layout and file list
 ------------------------
 
-KLayout opens both GDS files of run R27 with one top cell each. The top's,
+KLayout opens both GDS files of run R28 with one top cell each. The top's,
 komarno_rcp, holds 8 instances of rcp_tile and 10 SRAM instances (8
 fakeregfile_128x64 and 2 fakeram7_256x32, all empty), and the tile's,
 rcp_tile, holds neither. scripts/handoff/list_files.sh writes
@@ -523,7 +523,7 @@ are given in the Komarno-RCP block specification, section 6.7. The spares are
 part of each level's hand-off netlist, GDS and SPEF, and their counts are
 listed below.
 
-.. table:: Spare cells of each level, run R27
+.. table:: Spare cells of each level, run R28
 
    ===========  =======  =====  ==========
    Level        Islands  Cells  Flip-flops
@@ -546,15 +546,16 @@ A timer's check_setup lists the tied clock pins of the spare flip-flops as
 unclocked register pins, 56 for each tile netlist it reads and 112 for the
 top's own. They are tied off, not missing a clock, and sign-off passes them
 as tied. An integrator's check can pass them by their names or, as the
-read-back check of section 8.2 does, by the tie cell that drives each. Their
-open outputs have no wire in the SPEF, so their drivers are also reported as
-unannotated, none of them with a load (398 drivers in the tile and 806 in
-the top, the spares' among them, run R27).
+read-back check of section 8.2 does, by the tie cell that drives each. The
+spares' open outputs have no wire in the SPEF, so a timer also reports their
+drivers as unannotated, none of them with a load. The read-back check of run
+R28 counts 398 such drivers in the tile and 806 in the top, the spares'
+among them.
 
 A metal-only fix cuts a spare's inputs from its tie net and joins them and
 its output to the new logic in routing metal, and joins a spare flip-flop's
 clock pin to the nearest leaf net of the clock tree. The cells, their places
 and the fill stay as released, so the chip's base layers do not change. A
-fix in the tile is made once and applies to all eight copies. The hand-off
-views of a level that such a fix touches are written again and replace those
-of the release.
+fix in the tile is made once and applies to all eight copies. Such a fix
+changes the level's netlist, SPEF, timing models and GDS, so its hand-off is
+written again.
