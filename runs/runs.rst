@@ -57,6 +57,11 @@ timing model (from R8 on, the routed tile's), so they are estimates. Cells count
    R24  top, release 1.1           release (PASS)    +23.96    0.00     +3.21    0         0      22,695  4,278
    R25  tile, hand-off SPEF        hand-off check    +33.14    0.00     +8.48    \-        \-     14,745  2,340
    R25  top, hand-off SPEF         hand-off check    +23.96    0.00     +3.21    \-        \-     22,695  4,278
+   R26  both, DRC windows of 1.2   DRC draws         \-        \-       \-       \-        R26_DRC  \-      \-
+   R27  tile, spare islands        sign-off (PASS)   +34.58    0.00     +7.42    0         0      14,698  2,337
+   R27  top, spare islands         sign-off (PASS)   +8.81     0.00     +3.38    0         0      22,751  4,261
+   R28  tile, release 1.2          release (PASS)    +34.58    0.00     +7.42    0         0      14,698  2,337
+   R28  top, release 1.2           release (PASS)    +8.81     0.00     +3.38    0         0      22,751  4,261
    ===  =========================  ================  ========  =======  =======  ========  =====  ======  ==========
 
 For R1 to R6, overflow is the global placer's final density overflow, and no run reached routing ("n/a").
@@ -77,4 +82,10 @@ of release 1.0; its first ``make signoff`` failed only the record check, whose f
 length, power) the change moved, and the runs with ``--record`` then passed at both levels. R24 is the clean build of release 1.1 from a checkout beside the locked files, whose layout equals that
 of R23, with the release run of the sign-off command at both levels, the hand-off and further DRC draws.
 R25 made the flow's extraction sign-off's, on the layout of R24, and ran only sign-off's parasitics and
-slack checks, then the hand-off checks, which passed.
+slack checks, then the hand-off checks, which passed. R26 drew sign-off's DRC windows of both levels on the
+layout of R27 and R28. R27 put spare cell islands into both levels with the extraction of R25; its cells and
+area are those of the level's own logic, without the spares (448 cells and 55.1 um2 a tile, 896 cells and
+110.2 um2 at the top), and its first ``make signoff`` of the tile failed only the record check, on the cell
+area that the spares moved. R28 is the clean build of release 1.2 from a checkout beside the locked files,
+whose layout equals that of R27, with the release run of the sign-off command at both levels, the hand-off
+and a second clean build that gave the same GDS.
