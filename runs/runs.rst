@@ -57,7 +57,7 @@ timing model (from R8 on, the routed tile's), so they are estimates. Cells count
    R24  top, release 1.1           release (PASS)    +23.96    0.00     +3.21    0         0      22,695  4,278
    R25  tile, hand-off SPEF        hand-off check    +33.14    0.00     +8.48    \-        \-     14,745  2,340
    R25  top, hand-off SPEF         hand-off check    +23.96    0.00     +3.21    \-        \-     22,695  4,278
-   R26  both, DRC windows of 1.2   DRC draws         \-        \-       \-       \-        R26_DRC  \-      \-
+   R26  both, DRC windows of 1.2   DRC draws (pass)  \-        \-       \-       \-        0      \-      \-
    R27  tile, spare islands        sign-off (PASS)   +34.58    0.00     +7.42    0         0      14,698  2,337
    R27  top, spare islands         sign-off (PASS)   +8.81     0.00     +3.38    0         0      22,751  4,261
    R28  tile, release 1.2          release (PASS)    +34.58    0.00     +7.42    0         0      14,698  2,337
