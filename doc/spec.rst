@@ -229,7 +229,10 @@ keeps the outlines, macros, pins and grid, and changes the placement of the
 top's logic: the feeder's own registers stand in the middle channel
 (section 6.3), the scan chains keep the flops of each clock gate together
 (section 10.1), and hold repair uses the kit's hold buffers. Its cell counts
-are given beside those of R17 and R18 below.
+are given beside those of R17 and R18 below. Release 1.2 (run R28, the layout
+of run R27) keeps them too, adds the spare islands of section 6.7 to both
+levels, and places the top's logic again, since the tile's timing views are
+now written from sign-off's extraction.
 
 The outlines are fixed, and the specification's limits hold them as goals on
 the die area, as listed below. Every later layout keeps them.
@@ -279,7 +282,9 @@ the taps is 4,095.0 um2, and the routed tile of R17 and R18 holds
 2,372.5 um2 of cells, 57.94% by the own measurement of run R18. The core fills
 the outline with no margin. The routed tile of release 1.1 (run R24) holds
 14,745 placed cells of 2,339.6 um2, 57.13% by the same measurement, of which
-134 are hold buffers, against 15,210 cells and 642 hold buffers in R18.
+134 are hold buffers, against 15,210 cells and 642 hold buffers in R18. That of
+release 1.2 (run R28) holds 14,698 placed cells of 2,336.9 um2, 133 of them hold
+buffers, and 448 spare cells of 55.1 um2, 58.41% with the spares.
 
 The tile has 172 pins, fd_offset included, all on M5 on the edge that faces
 the spine. The pin placer spreads them from x = 2.03 to 75.37 um of the
@@ -347,7 +352,10 @@ cells of 5,468.8 um2 once placed, with the clock tree and the repair buffers
 leave. In release 1.1 (run R24) the top has 16,632 cells after synthesis and
 22,695 of 4,277.8 um2 once placed (27%), of which 1,024 are hold buffers
 against 5,569 in R18; the eight tiles and the top hold 140,655 placed cells
-in all.
+in all. In release 1.2 (run R28) the top has 16,643 cells after synthesis and
+22,751 of 4,261.2 um2 once placed, of which 1,047 are hold buffers, with 896
+spare cells of 110.2 um2 beside them; the die holds 140,335 placed cells of
+logic and 4,480 spare cells.
 
 6.3 Macros
 ----------
@@ -547,7 +555,9 @@ which latch their enables (``scripts/measure/broadcast_reach.tcl``, ``make
 measure-reach``, limit 200 um since release 1.1). In R17 the stage flags'
 worst path ran from the zero-lane flag to tile 7's sample registers; in R24
 their farthest capture is tile 4's phase gate, and their worst setup path
-runs to tile 1's sample registers.
+runs to tile 1's sample registers. In release 1.2 (run R28) the reach is
+168.0 um for the taps, 183.7 um for the phase, 167.7 um for the shift and
+171.1 um for the stage flags and enables.
 
 6.5 Pins
 --------
@@ -889,8 +899,10 @@ median place of their members, and flops on ungated nets keep their places. A
 link between flops of different gates shares only the root of the tree, and
 in release 1.0 such links carried most of the hold buffers at scan inputs
 (2,802 in the routed top, 309 in the tile); in release 1.1 there are 23 and 2
-(run R23). The chain lengths and polarities are those of R17, and every chain
-returned its pattern in the shift simulation of run R24.
+(run R23), and in release 1.2 59 and 1 (run R28). The chain lengths and
+polarities are those of R17, and every chain returned its pattern in the
+shift simulation of runs R24 and R28. The spare flip-flops (section 6.7) are
+in no chain.
 
 10.2 Testbench and reference model
 ----------------------------------
