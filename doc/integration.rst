@@ -313,7 +313,7 @@ that extraction that was tried closed the gap, so the flow has used
 OpenROAD's since run R25, whose record describes the experiments.
 
 The source constraints (constraints/LEVEL.MODE.sdc) count each port budget
-from the mean clock arrival at the port registers with a helper of the
+from the mean clock arrival at the port registers with a procedure of the
 sign-off installation, which an integrator does not have. The hand-off SDC is
 generated instead by flow/handoff_sdc.tcl, which reads the source SDC on the
 routed database with the hand-off SPEF at all three corners and writes the

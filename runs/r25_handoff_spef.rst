@@ -172,7 +172,7 @@ figures come nearer too: setup at SS from 4.10 to 2.15 ps above sign-off, and ho
 The top's func setup at SS, 3.11 ps below sign-off, is the port path from ``out_ready`` to the main clock
 gate, whose input delay counts from the hand-off SDC's one reference register. An OpenROAD session on the
 same netlist and SPEF with the source SDC, which takes the mean clock arrival at each corner with sign-off's
-helper, read 23.96 ps, and with the hand-off SDC 20.93 ps. In run R24 the router's SPEF and the old
+procedure, read 23.96 ps, and with the hand-off SDC 20.93 ps. In run R24 the router's SPEF and the old
 reference register happened to cancel on that path (+0.03 ps).
 
 ``make handoff-models`` passed, within 0.62, 0.38 and 0.26 ps without the port drivers and 1.47, 1.19 and
