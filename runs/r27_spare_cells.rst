@@ -7,8 +7,11 @@ R27 Spare cell islands in the base layers
 ==========================================
 
 Release 1.1 has no spare cells, so a functional fix after release would need a new placement of a whole
-level. This run puts islands of spare cells into the base layers of the tile and the top, with the flow's
-extraction of run R25, and takes both levels through sign-off. The RTL (commit 5270422), the testbench,
+level. This run puts islands of spare cells into the base layers of the tile and the top and takes both
+levels through sign-off. The grids were tried, and the tile and a first top signed off, with the router's
+own extraction; the flow's extraction of run R25 then came in, the tile's layout stayed the same, and the
+top was placed again from its new timing views. That second top, whose figures are given here, is the
+layout of release 1.2 (run R28). The RTL (commit 5270422), the testbench,
 the constraints, the port budgets, the uncertainty, the derates and the hold margins are those of release
 1.1. The design of the islands is in the block specification, section 6.7. Every top figure that touches
 an SRAM rests on the SRAMs' typical-only views and is an estimate.
@@ -63,7 +66,8 @@ apart, until the cells stood two sites apart, the padding of both neighbours.
 2 What the sign-off command said of them
 ========================================
 
-Nothing of the spares failed. The structure check passed with the tie cells and the open outputs, the
+Nothing of the spares failed, on the first top (every check that had run when that run was stopped for
+the new extraction) or on the second (all checks). The structure check passed with the tie cells and the open outputs, the
 equivalence and RTL checks passed with the spare flip-flops beside the design's registers, the clocks and
 constrained checks passed with their clock pins tied low, and LVS traced every spare pin to its net. The
 record check of the tile failed once, on the cell area (2,392 against the recorded 2,339.6 um2), which the
