@@ -215,6 +215,7 @@ The fields are given below.
    STATUS      2       SWAP_PEND   A tap bank swap has been requested and not yet taken effect
    STATUS      3       BANK        The active tap bank, 0 or 1
    STATUS      4       START_PEND  RUN was set while BUSY was set; the start waits (section 10.1)
+   STATUS      5       CFG_ERR     Sticky: a write of CODE_LEN or SHIFT was ignored; write 1 to clear (new in release 1.3)
    CODE_LEN    7:0     LEN         L; a write whose field is not a multiple of 4 from 16 to 128 is ignored
    SHIFT       3:0     SHIFT       Right shift S from 0 to 10; a write whose field is 11 to 15 is ignored
    PHASE_INIT  15:0    INIT        Phase of output period 0, in units of 2*pi/65536
@@ -224,11 +225,21 @@ The fields are given below.
    TAP_DATA    31:0    TAPS        Taps 4*ADDR to 4*ADDR+3, tap 4*ADDR+i in bits 8i+7:8i
    ==========  ======  ==========  =============================================================
 
-Writes of STATUS affect only FRAME_ERR. CODE_LEN, SHIFT, PHASE_INIT and
+Writes of STATUS affect only FRAME_ERR and CFG_ERR, and each of bits 1 and 5
+clears only its own flag. CODE_LEN, SHIFT, PHASE_INIT and
 PHASE_STEP may be written at any time; a run samples them when it starts and
 ignores later writes until the next start. CH_EN is sampled when the feeder
 decides the first pass of each output period (section 10.3). A read of any register returns its current value, not the
 value that a running run has sampled.
+
+CFG_ERR (new in release 1.3) is set in the clk_core cycle in which the core
+carries out a write of CODE_LEN or SHIFT that it ignores, the cycle in which a
+legal write would load the register, so it reads 1 from the acknowledge of that
+write onwards. Legal writes, writes of other registers and reads never set it.
+A write that sets it and a write of STATUS that clears it never meet, because
+only one request is in progress at a time. The core reset clears it, and
+rst_cfg_n alone leaves it unchanged. In release 1.2 and earlier bit 5 of STATUS
+is reserved and reads 0.
 
 5 Ingest stream
 ===============
