@@ -985,3 +985,146 @@ placement.
   from its timing model. A model written before the tile's final route would
   differ, so the top uses only views of the routed tile, and flat timing
   checks the result.
+
+12 Release 1.3: CFG_ERR as a metal-only fix
+============================================
+
+Release 1.3 adds STATUS bit 5, CFG_ERR (interface specification, section
+4.2), to release 1.2's routed top in metal alone. The base layers of release
+1.2 stay as released, the tile is not touched, and the fix uses spare cells
+of one top island and the wiring above them. This section is the plan of the
+fix, fixed before its script was written. Section 12.6 gives the result.
+
+12.1 Logic
+----------
+
+The register is clocked on the settings registers' gated clock, whose gate
+is open in every write-strobe cycle, in every tap step and in reset, so the
+flag has an edge for its own set and its own clear. Its next value is
+
+.. code-block:: text
+
+   set    = write_strobe & (addr == CODE_LEN & !code_len_legal | addr == SHIFT & !shift_legal)
+   clear  = write_strobe & addr == STATUS & wdata[5]
+   next   = !rst & (set | flag & !clear)
+   read_5 = read_5_before | addr == STATUS & flag
+
+with the core reset as the last term before D. The flip-flop stores the
+flag in true polarity (D is the next value), as synthesis maps the patched
+RTL, so the equivalence check can pair it with the RTL's register. The RTL
+change and the testbench change are patches in eco/, applied by make to
+copies in the build folder.
+
+Nets that already carry a needed function are tapped where the released
+netlist has them. The finder reads the released top netlist and the cell
+library's functions, simulates every net near the register block over
+values of the registers that it depends on, and takes the net whose function
+equals the one needed. The names below are those of release 1.2's build.
+
+.. table:: Nets tapped, release 1.2
+
+   ===================  ==============================================  =====================  ===============
+   Function             Meaning                                         Net                    Driver
+   ===================  ==============================================  =====================  ===============
+   write_strobe         state is EXECUTE and the command is a write     _10111_                AND3x1
+   addr_status          command address 0x01                            _10646_                AND3x1
+   addr_code_len        command address 0x02                            _10656_                AND2x2
+   addr_shift           command address 0x03                            _10654_                AND2x2
+   code_len_kept_n      CODE_LEN neither loads nor resets               _10836_                INVx2
+   shift_kept_n         SHIFT neither loads nor resets                  _10822_                INVx1
+   wdata_5_n            bit 5 of the command's write data, inverted     _00162_                SDFHx1 QN
+   rst                  synchronized core reset, active high            net2547                BUFx2
+   read_5_before        D of held_rdata[5], the read multiplexer's bit  _10684_                NAND2x1
+   ===================  ==============================================  =====================  ===============
+
+Under write_strobe no tap step is in progress, so code_len_kept_n and
+shift_kept_n are the inverted legality terms there, with reset folded in,
+which the reset term before D absorbs.
+
+12.2 Spares
+-----------
+
+The register block's cells stand at x = 157 to 181 um, y = 86 to 135 um in
+the spine. Island spare_x06y05 stands inside it (x = 173.6 um, y = 98.3 to
+99.1 um), between tap_addr[1] and tap_addr[2], and holds every cell that the
+fix needs, so the fix uses that island alone.
+
+.. table:: Spares used, island spare_x06y05
+
+   ===================  ========  ======================================  ==============================================
+   Instance             Master    Function                                Inputs
+   ===================  ========  ======================================  ==============================================
+   spare_x06y05_nand1   NAND2x1   status_write_n                          write_strobe, addr_status
+   spare_x06y05_nor1    NOR2x1    clear                                   status_write_n, wdata_5_n
+   spare_x06y05_nor2    NOR2x1    kept = flag & !clear                    QN of dff1, clear
+   spare_x06y05_ao1     AO22x1    ignored                                 addr_code_len, code_len_kept_n, addr_shift, shift_kept_n
+   spare_x06y05_aoi     AOI21x1   next_n = !(write_strobe & ignored | kept)  write_strobe, ignored, kept
+   spare_x06y05_oai     OAI21x1   next = !(rst | next_n), B tied high     rst, next_n
+   spare_x06y05_dff1    SDFHx1    CFG_ERR, QN = !flag                     D = next, clock, scan as in 12.3
+   spare_x06y05_inv1    INVx1     flag                                    QN of dff1
+   spare_x06y05_ao2     AO22x1    read_5, B2 tied high                    addr_status, flag, read_5_before
+   ===================  ========  ======================================  ==============================================
+
+The output of spare_x06y05_ao2 replaces read_5_before at the D pin of
+u_registers.held_rdata[5]. Nine of the island's 16 cells are used. Its two
+other inverters (inv2, inv3) are kept for hold, its tie cells keep holding
+the unused inputs, and nand2, dff2 and xor stay spare. No cell of another
+island is used.
+
+12.3 Clock and scan
+-------------------
+
+The flip-flop's clock pin joins the settings gate's leaf net
+clknet_leaf_1__08580_, whose twelve sinks (tap_addr, cfg_shift[1:2],
+cfg_ch_en[1,3]) stand within 6 um of the island. It is not FRAME_ERR's leaf
+(clknet_leaf_30_clk_core, free-running) and no leaf of a gate that a frame
+error alone opens.
+
+The flip-flop joins top scan chain 17 (clk_core) between positions 1119 and
+1120, u_registers.tap_addr[1] and u_registers.tap_addr[2], both on the same
+leaf and behind the same gate. The link between them is cut: tap_addr[1]'s
+QN drives the spare's scan input and the spare's QN drives tap_addr[2]'s.
+Its scan enable joins that of tap_addr[2]. The chain grows from 2,551 to
+2,552 flip-flops and its output is no longer inverted. No clk_cfg chain is
+touched. Hold on both new links is judged in shift mode at FF.
+
+12.4 Routing and frozen layers
+------------------------------
+
+The fix edits connections only. Used spares lose their dont-touch mark for
+the edit, the wires of every net whose pins change are removed, and those
+nets are routed again incrementally (global, then detailed) on the layers
+of the flow. Fill, extraction and timing follow as in every routed stage.
+
+.. table:: Nets whose pins change
+
+   ==================================================================  =====
+   Nets                                                                Count
+   ==================================================================  =====
+   New: the outputs of the nine spares                                 9
+   Tapped: the nine nets of section 12.1, clock leaf, scan link,       12
+   scan enable
+   Tie nets of the island, which lose the used inputs                  2
+   Total                                                               23
+   ==================================================================  =====
+
+The bound on rerouted nets is 46, twice the 23 nets whose pins change: the
+router may rip up and reroute at most one neighbour for each. The new nets
+are at most about 40 um long (wdata_5_n comes from y = 134 um, the reset
+buffer from y = 88 um), so their wires are expected on M1 to M4 and the clock
+leaf on M4 and M5. M6, V6, M7, V7, M8, V8 and M9 are expected to stay
+unchanged, and the supply layers M8 and M9 must. The frozen layers listed in
+the sign-off configuration are those that the frozen check finds unchanged.
+
+12.5 Checks
+-----------
+
+The start is release 1.2's final top DEF after fill, rebuilt by make from
+the unchanged scripts; make compares its SHA-256 with release 1.2's recorded
+digest and stops where they differ. The fix has its own sign-off
+configuration, komarno_rcp_eco, which holds placement, base layers, ports,
+pins, pin order, outline and the clock tree but for the flip-flop's clock
+pin, and asks for no cell moved, resized, added or removed. The patched RTL
+is synthesized as the equivalence reference only. The new single-cycle paths
+span one island and about 40 um of wire against the 943 ps period, and
+hold at FF is mended, if needed, with the island's spare inverter pairs.
