@@ -272,6 +272,9 @@ check-floorplan-test: $(BUILD)/rcp_tile/5_1_stitch.odb
 	done
 	@echo "check_floorplan failed on the spoiled floorplan, as it must"
 
+# Release 1.3: the metal-only fix of the routed top
+include mk/eco.mk
+
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------

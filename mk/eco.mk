@@ -1,0 +1,142 @@
+# ---------------------------------------------------------------------------
+# eco.mk: release 1.3 fix of the routed top, metal only
+# ---------------------------------------------------------------------------
+
+FIX        := $(BUILD)/komarno_rcp_eco
+FIX_LEVEL  := komarno_rcp
+FIX_DESIGN := eco/design.json
+
+# Patched copies of the RTL and testbench
+FIX_PATCHES := eco/rtl.patch eco/tb.patch
+FIX_SOURCES := $(wildcard rtl/*.sv tb/*.sv)
+FIX_FILES    = $(call json_files,$(FIX_DESIGN))
+
+# Start: release 1.2's final top DEF after fill, checked against the digest of run R28
+FIX_START        := $(BUILD)/komarno_rcp/final/final.def
+FIX_START_DB     := $(BUILD)/komarno_rcp/final/final.odb
+FIX_START_DIGEST := eco/start.sha256
+
+# Cell functions for the net finder
+FIX_LIBERTY = $(foreach group,INVBUF SIMPLE AO OA SEQ,$(foreach vt,RVT LVT SLVT,\
+    $(firstword $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))
+
+FIX_SCRIPTS := flow/metal_fix.tcl flow/komarno_rcp/cfg_err.tcl
+
+CHECKS_fix := placement power_grid routed route_violations clocked timed
+
+.PHONY: fix-sources fix-synth fix-start fix-start-test fix-find fix fix-gds
+
+# ---------------------------------------------------------------------------
+# Patched sources
+# ---------------------------------------------------------------------------
+$(FIX)/src/inputs.sha: FORCE
+	$(call input_hash,$@,$(FIX_PATCHES) $(FIX_SOURCES),patch)
+
+$(FIX)/src/patched: $(FIX)/src/inputs.sha
+	@echo "patched sources of the fix"
+	@rm -rf $(FIX)/src/rtl $(FIX)/src/tb
+	@cp -r rtl tb $(FIX)/src/
+	@chmod -R u+w $(FIX)/src/rtl $(FIX)/src/tb
+	@for patch in $(FIX_PATCHES); do \
+	    patch -p1 -s -d $(FIX)/src --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+
+fix-sources: $(FIX)/src/patched
+
+# ---------------------------------------------------------------------------
+# Equivalence reference
+# ---------------------------------------------------------------------------
+# The patched RTL is synthesized as the top is, and is never placed.
+$(FIX)/synth/inputs.sha: $(FIX)/src/patched $(MACRO_FILES_komarno_rcp) FORCE
+	$(call input_hash,$@,$(FIX_FILES) tools/synth.tcl constraints/komarno_rcp.func.sdc $(MACRO_FILES_komarno_rcp),$(BLACKBOX_komarno_rcp))
+
+$(FIX)/synth/netlist.v: $(FIX)/synth/inputs.sha
+	@echo "synthesis of the patched komarno_rcp"
+	@rm -rf $(FIX)/synth/stages
+	@printf '%s\n' $(abspath $(FIX_FILES)) > $(FIX)/synth/files.txt
+	@$(call synthesize,top=komarno_rcp out=$(FIX)/synth sdc=constraints/komarno_rcp.func.sdc \
+	    files=$(FIX)/synth/files.txt params="" blackbox="$(BLACKBOX_komarno_rcp)" \
+	    macro_libs="$(MACRO_LIBS_komarno_rcp)" threads=$(THREADS_komarno_rcp)) > $(FIX)/synth/synth.log 2>&1 \
+	    || { tail -20 $(FIX)/synth/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst)' $(FIX)/synth/results.txt
+
+fix-synth: $(FIX)/synth/netlist.v
+
+# ---------------------------------------------------------------------------
+# Start
+# ---------------------------------------------------------------------------
+# The rebuilt start must be the released layout byte for byte; a rebuild that drifted stops the fix here.
+define check_start
+	@mkdir -p $(dir $(2))
+	@expected=$$(cut -d' ' -f1 $(FIX_START_DIGEST)); actual=$$(sha256sum $(1) | cut -d' ' -f1); \
+	if [ "$$expected" != "$$actual" ]; then \
+	    echo "the fix's start $(1) is not release 1.2's final top DEF: sha256 $$actual, expected $$expected"; \
+	    rm -f $(2); exit 1; \
+	fi; \
+	echo "$$actual  $(1)" > $(2); echo "start of the fix: release 1.2's final top DEF, sha256 $$actual"
+endef
+
+$(FIX)/start.ok: $(FIX_START_DB) $(FIX_START_DIGEST)
+	$(call check_start,$(FIX_START),$@)
+
+fix-start: $(FIX)/start.ok
+
+# The comparison on a copy of the start with one component moved by one database unit, which must stop it
+fix-start-test: $(FIX_START_DB)
+	@mkdir -p $(FIX)/start_test
+	@$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    place = re.search(r"\+ PLACED \( (-?\d+) ", text); \
+	    sys.stdout.write(text[:place.start(1)] + str(int(place.group(1)) + 1) + text[place.end(1):])' \
+	    $(FIX_START) > $(FIX)/start_test/moved.def
+	@! cmp -s $(FIX_START) $(FIX)/start_test/moved.def || { echo "the copy of the start was not changed"; exit 2; }
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fix-start-check \
+	    FIX_CHECK_DEF=$(FIX)/start_test/moved.def FIX_CHECK_OK=$(FIX)/start_test/start.ok \
+	    > $(FIX)/start_test/check.log 2>&1; then \
+	    echo "the start check passed a changed start"; exit 1; \
+	fi
+	@sed -e 's/^/  /' $(FIX)/start_test/check.log | grep -v '^  make'
+	@echo "the start check stopped at a changed start, as it must"
+
+.PHONY: fix-start-check
+fix-start-check:
+	$(call check_start,$(FIX_CHECK_DEF),$(FIX_CHECK_OK))
+
+# ---------------------------------------------------------------------------
+# Fix
+# ---------------------------------------------------------------------------
+$(FIX)/fix/bindings.tcl: $(FIX)/start.ok scripts/eco/find_nets.py
+	@echo "nets and spares of the fix"
+	@mkdir -p $(FIX)/fix $(FIX)/reports
+	@$(PYTHON) scripts/eco/find_nets.py --def $(FIX_START) --liberty $(FIX_LIBERTY) --out $@ \
+	    --report $(FIX)/reports/find_nets.txt > $(FIX)/fix/find_nets.log 2>&1 \
+	    || { tail -20 $(FIX)/fix/find_nets.log; rm -f $@; exit 1; }
+
+fix-find: $(FIX)/fix/bindings.tcl
+
+$(FIX)/fix.sha: $(FIX)/fix/bindings.tcl $(FIX_START_DB) $(MACRO_FILES_komarno_rcp) FORCE
+	$(call input_hash,$@,$(FIX)/fix/bindings.tcl $(FIX_START_DB) $(FIX_SCRIPTS) $(FLOW_COMMON) flow/$(FIX_LEVEL)/config.tcl \
+	    constraints/$(FIX_LEVEL).func.sdc $(MACRO_FILES_komarno_rcp),$(CHECKS_fix) $(EXTRACTOR_VERSION))
+
+$(FIX)/final/final.odb: $(FIX)/fix.sha
+	@echo "metal-only fix of $(FIX_LEVEL)"
+	@mkdir -p $(FIX)/reports $(FIX)/logs $(FIX)/final
+	@FLOW_LEVEL=$(FIX_LEVEL) FLOW_THREADS=$(THREADS_komarno_rcp) FLOW_SDC=constraints/$(FIX_LEVEL).func.sdc \
+	    FLOW_IN=$(FIX_START_DB) FLOW_OUT=$@ FLOW_REPORTS=$(FIX)/reports FLOW_TILE_VIEWS=$(TILE_VIEWS) \
+	    FLOW_HOOK=$(LAYOUT_HOOK) FLOW_SETUP_HOOK=$(LAYOUT_SETUP_HOOK) FLOW_CHECKS="$(CHECKS_fix)" \
+	    FLOW_EXTRACTOR=$(EXTRACTOR) FLOW_FIX=flow/komarno_rcp/cfg_err.tcl FIX_BINDINGS=$(FIX)/fix/bindings.tcl \
+	    $(call layout,flow/metal_fix.tcl,$(FIX)/logs/fix.record.json,$(THREADS_komarno_rcp),$(FIX_LEVEL)) \
+	    > $(FIX)/logs/fix.log 2>&1 || { tail -20 $(FIX)/logs/fix.log; exit 1; }
+
+fix: $(FIX)/final/final.odb
+
+$(FIX)/gds.sha: $(FIX)/final/final.odb $(GDS_CELLS_komarno_rcp) FORCE
+	$(call input_hash,$@,$(FIX)/final/final.def scripts/merge_gds.py $(GDS_CELLS_komarno_rcp) $(GDS_LEFS_komarno_rcp),gds)
+
+$(FIX)/final/final.gds: $(FIX)/gds.sha
+	@echo "GDS of the fixed $(FIX_LEVEL)"
+	@$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(FIX)/final/final.def --lyt $(PLATFORM)/KLayout/asap7.lyt \
+	    --lef $(GDS_LEFS_komarno_rcp) --gds $(GDS_CELLS_komarno_rcp) --allow-empty 'fake(ram|regfile).*' --out $@ \
+	    > $(FIX)/logs/gds.log 2>&1 || { tail -20 $(FIX)/logs/gds.log; exit 1; }
+
+fix-gds: $(FIX)/final/final.gds
