@@ -27,6 +27,14 @@ in the same way, against the six-lag sections of the interface specification
 (5.3, 6.1, 8 and 13) and the floorplan of the block specification (section
 6). It reported three cases (R11 to R13), and all three are fixed.
 
+The plan of release 1.3's metal-only fix (block specification, section 12)
+was reviewed once against the interface specification, the released top
+netlist and its scan chains, before the fix's configuration was fixed. It
+reported six cases (F1 to F6). The functions of the tapped nets and the
+spare mapping were checked over every input combination and hold. Rows R14
+to R17 are the cases that the plan itself guards against, with the tests
+that cover them.
+
 The findings are listed below with their fix and the run or check that
 covers them.
 
@@ -229,3 +237,47 @@ covers them.
      - Both are restated on usable tracks: the bus takes 48% of the north
        row, and cut C needs 343 of 442.
      - Top global route
+   * - F1
+     - Frozen layers after the fact. The plan listed as frozen whatever
+       layers the frozen check found unchanged, so a wire that reached M6
+       or M7 would drop that layer from the list and pass unseen.
+     - high
+     - The frozen layers are fixed before the fix's run (V0, V7, M8, V8, M9,
+       V9 and Pad). Trial routes showed two branches on M6 and M7, and
+       section 12.4 says so.
+     - Frozen check of komarno_rcp_eco
+   * - F2
+     - Rerouted nets. Removing the whole wire of every tapped net reroutes
+       large nets (the scan enable, 22 pins, and the clock leaf, whose
+       twelve sinks would get new wires) and may exceed the bound of 46.
+     - medium
+     - Only nets that lose a pin, and the new nets, are routed again. Nets
+       that only gain pins keep their wires and get a branch.
+     - nets_rerouted goal, clock_tree frozen item, hold at FF
+   * - F3
+     - Testbench patch missing. With the RTL patch alone, ``registers``
+       writes illegal CODE_LEN and SHIFT values and then reads STATUS, which
+       returns bit 5 set against a model that has no CFG_ERR.
+     - medium
+     - eco/tb.patch gives the model CFG_ERR and adds ``cfg_err``.
+     - Patched bench on the RTL copy and the fixed netlist
+   * - F4
+     - Scan documents. Chain 17 becomes 2,552 long and its scan_out is no
+       longer inverted, while the scan tables give release 1.2's chain.
+     - low
+     - The block specification and the integration notes give release
+       1.3's chain, and the chain order change is listed with the fix.
+     - Scan shift of every chain on the fixed netlist
+   * - F5
+     - Hold spares. The island keeps one inverter pair (inv2, inv3), so a
+       second hold miss would have no spare left in the island.
+     - low
+     - The islands above and below (spare_x06y04, spare_x06y06) are the
+       fallback (section 12.5).
+     - Sign-off hold at FF in func and shift
+   * - F6
+     - Net names. The legality terms were named as inverted although they
+       are 1 when the register is kept.
+     - not a fault
+     - Renamed code_len_kept and shift_kept.
+     - None needed

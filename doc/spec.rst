@@ -1030,15 +1030,15 @@ equals the one needed. The names below are those of release 1.2's build.
    addr_status          command address 0x01                            _10646_                AND3x1
    addr_code_len        command address 0x02                            _10656_                AND2x2
    addr_shift           command address 0x03                            _10654_                AND2x2
-   code_len_kept_n      CODE_LEN neither loads nor resets               _10836_                INVx2
-   shift_kept_n         SHIFT neither loads nor resets                  _10822_                INVx1
+   code_len_kept      CODE_LEN neither loads nor resets               _10836_                INVx2
+   shift_kept         SHIFT neither loads nor resets                  _10822_                INVx1
    wdata_5_n            bit 5 of the command's write data, inverted     _00162_                SDFHx1 QN
    rst                  synchronized core reset, active high            net2547                BUFx2
    read_5_before        D of held_rdata[5], the read multiplexer's bit  _10684_                NAND2x1
    ===================  ==============================================  =====================  ===============
 
-Under write_strobe no tap step is in progress, so code_len_kept_n and
-shift_kept_n are the inverted legality terms there, with reset folded in,
+Under write_strobe no tap step is in progress, so code_len_kept and
+shift_kept are the inverted legality terms there, with reset folded in,
 which the reset term before D absorbs.
 
 12.2 Spares
@@ -1057,7 +1057,7 @@ fix needs, so the fix uses that island alone.
    spare_x06y05_nand1   NAND2x1   status_write_n                          write_strobe, addr_status
    spare_x06y05_nor1    NOR2x1    clear                                   status_write_n, wdata_5_n
    spare_x06y05_nor2    NOR2x1    kept = flag & !clear                    QN of dff1, clear
-   spare_x06y05_ao1     AO22x1    ignored                                 addr_code_len, code_len_kept_n, addr_shift, shift_kept_n
+   spare_x06y05_ao1     AO22x1    ignored                                 addr_code_len, code_len_kept, addr_shift, shift_kept
    spare_x06y05_aoi     AOI21x1   next_n = !(write_strobe & ignored | kept)  write_strobe, ignored, kept
    spare_x06y05_oai     OAI21x1   next = !(rst | next_n), B tied high     rst, next_n
    spare_x06y05_dff1    SDFHx1    CFG_ERR, QN = !flag                     D = next, clock, scan as in 12.3
@@ -1091,30 +1091,37 @@ touched. Hold on both new links is judged in shift mode at FF.
 12.4 Routing and frozen layers
 ------------------------------
 
-The fix edits connections only. Used spares lose their dont-touch mark for
-the edit, the wires of every net whose pins change are removed, and those
-nets are routed again incrementally (global, then detailed) on the layers
-of the flow. Fill, extraction and timing follow as in every routed stage.
+The fix edits connections only, and used spares lose their dont-touch mark
+for the edit alone. A net that loses a pin is routed again, since its wire
+still reaches that pin: the nine new nets, the scan link, read_5_before and
+the island's two tie nets. A net that only gains pins keeps its wire and gets
+a branch, so the clock leaf's twelve sinks keep their wires. Routing is
+incremental (global, then detailed) on the flow's layers, and fill,
+extraction and timing follow as in every routed stage.
 
 .. table:: Nets whose pins change
 
-   ==================================================================  =====
-   Nets                                                                Count
-   ==================================================================  =====
-   New: the outputs of the nine spares                                 9
-   Tapped: the nine nets of section 12.1, clock leaf, scan link,       12
-   scan enable
-   Tie nets of the island, which lose the used inputs                  2
-   Total                                                               23
-   ==================================================================  =====
+   ==========================================================  =====  ============
+   Nets                                                        Count  Wire
+   ==========================================================  =====  ============
+   Outputs of the nine spares                                  9      new
+   Scan link, read_5_before, tie-high and tie-low nets         4      routed again
+   Other tapped nets, clock leaf, scan enable                  10     branch added
+   Total                                                       23
+   ==========================================================  =====  ============
 
 The bound on rerouted nets is 46, twice the 23 nets whose pins change: the
-router may rip up and reroute at most one neighbour for each. The new nets
-are at most about 40 um long (wdata_5_n comes from y = 134 um, the reset
-buffer from y = 88 um), so their wires are expected on M1 to M4 and the clock
-leaf on M4 and M5. M6, V6, M7, V7, M8, V8 and M9 are expected to stay
-unchanged, and the supply layers M8 and M9 must. The frozen layers listed in
-the sign-off configuration are those that the frozen check finds unchanged.
+router may rip up and reroute at most one neighbour for each.
+
+The first version of this plan expected the new wires on M2 to M5 and every
+layer from M6 up unchanged. Trial routes of the edit on release 1.2's build
+put two branches on M6 and M7: wdata_5_n's 36 um run from the write-data
+register down to the island, and read_5's 19 um run up to held_rdata[5].
+Holding the changed nets' global route to M2 to M5 did not keep the detailed
+router off M6 and M7, and it rerouted 36 nets. The fix therefore routes on
+the flow's layers, so M1 to M7 and V1 to V6 change. The frozen layers are
+fixed before the fix's run: V0, V7, M8, V8, M9, V9 and Pad, the supply
+layers M8 and M9 among them.
 
 12.5 Checks
 -----------
@@ -1127,4 +1134,6 @@ pins, pin order, outline and the clock tree but for the flip-flop's clock
 pin, and asks for no cell moved, resized, added or removed. The patched RTL
 is synthesized as the equivalence reference only. The new single-cycle paths
 span one island and about 40 um of wire against the 943 ps period, and
-hold at FF is mended, if needed, with the island's spare inverter pairs.
+hold at FF is mended, if needed, with spare inverter pairs: the island's
+inv2 and inv3 first, then those of the islands above and below it
+(spare_x06y04 and spare_x06y06).
