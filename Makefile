@@ -16,6 +16,25 @@ THREADS_komarno_rcp ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
+# ---------------------------------------------------------------------------
+# Environment
+# ---------------------------------------------------------------------------
+# FLOW_HOME holds the flow's ASAP7 platform (LEF, Liberty, GDS and layer map). PYTHON_EXE is a Python with
+# the klayout module, for the GDS merge, pictures, DRC windows and hand-off checks. Both are checked before
+# anything is built, so that a target stops at once rather than at its first GDS.
+ifeq ($(wildcard $(FLOW_HOME)/platforms/asap7/lef),)
+$(error FLOW_HOME is $(if $(FLOW_HOME),$(FLOW_HOME),not set), which has no platforms/asap7: set FLOW_HOME to the flow's folder, for example /opt/orfs/flow)
+endif
+KLAYOUT_GOALS := signoff gds gds-% fix-gds pictures handoff handoff-% drc-% release%
+ifneq ($(filter $(KLAYOUT_GOALS),$(MAKECMDGOALS)),)
+ifeq ($(strip $(PYTHON_EXE)),)
+$(error PYTHON_EXE is not set: set it to a Python with the klayout module, for example /opt/eda/bin/python3)
+endif
+ifneq ($(shell $(PYTHON_EXE) -c 'import klayout.db' > /dev/null 2>&1 && echo ok),ok)
+$(error PYTHON_EXE ($(PYTHON_EXE)) has no klayout module: set it to a Python that has one)
+endif
+endif
+
 .PHONY: all synth floorplan place route eco gds pictures views signoff handoff handoff-check handoff-check-test handoff-models ci ci-flow equiv check-floorplan check-floorplan-gpl check-floorplan-test early clean FORCE
 .DELETE_ON_ERROR:
 
@@ -232,7 +251,7 @@ equiv: $(BUILD)/rcp_tile/5_gpl.odb
 
 include mk/ci.mk
 
-ci: ci-function ci-flow ci-early measure-xcheck
+ci: ci-function ci-fix-function ci-flow ci-early measure-xcheck
 
 # Constraint checks before routing: the tile on its placed DEF, the top on its synthesized netlist. The reports
 # go to the sign-off command's own folder for an early run, under BUILD.
@@ -287,8 +306,11 @@ ifneq ($(MEASURE_MK),)
 include $(MEASURE_MK)
 endif
 
+# Release 1.3 is the fixed top with release 1.2's tile. The fix's start must be release 1.2's final top, so
+# its digest is checked before anything of the fix is built, and the measurements are those of the fixed
+# top. The floorplan check reads the placed databases, which the fix leaves as they are.
 SIGNOFF_INPUTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/netlist.v $(BUILD)/$(level)/final/final.gds) \
-    $(TILE_LEF) $(TILE_LIBS)
+    $(TILE_LEF) $(TILE_LIBS) $(FIX)/start.ok $(FIX)/src/patched $(FIX)/synth/netlist.v $(FIX)/final/final.gds
 
 SIGNOFF_STATUS := $(BUILD)/signoff.status
 
@@ -296,8 +318,9 @@ signoff: $(SIGNOFF_INPUTS)
 	@status=0; \
 	signoff run signoff/rcp_tile.toml || status=1; \
 	signoff run signoff/komarno_rcp.toml || status=1; \
+	signoff run signoff/komarno_rcp_eco.toml || status=1; \
 	echo $$status > $(SIGNOFF_STATUS)
-	$(if $(MEASURE_MK),@$(MAKE) measure || echo 1 > $(SIGNOFF_STATUS))
+	$(if $(MEASURE_MK),@$(MAKE) measure-fix || echo 1 > $(SIGNOFF_STATUS))
 	@$(MAKE) check-floorplan || echo 1 > $(SIGNOFF_STATUS)
 	@exit $$(cat $(SIGNOFF_STATUS))
 
@@ -315,18 +338,23 @@ HANDOFF_LOGS    := $(BUILD)/handoff_logs
 HANDOFF_MODES   := func shift
 HANDOFF_THREADS ?= 4
 
-handoff: $(SIGNOFF_INPUTS) views-komarno_rcp
+# Release 1.3 hands off release 1.2's tile and the fixed top, whose sign-off run is komarno_rcp_eco.
+HANDOFF_FROM_rcp_tile    := $(BUILD)/rcp_tile
+HANDOFF_FROM_komarno_rcp := $(FIX)
+
+handoff: $(SIGNOFF_INPUTS) views-fix
 	@rm -rf $(HANDOFF) $(HANDOFF_LOGS)
 	@mkdir -p $(HANDOFF_LOGS)
 	@for level in $(LEVELS); do \
+	    from=$(HANDOFF_FROM_rcp_tile); [ $$level = komarno_rcp ] && from=$(HANDOFF_FROM_komarno_rcp); \
 	    mkdir -p $(HANDOFF)/$$level; \
-	    cp $(BUILD)/$$level/final/final.gds $(HANDOFF)/$$level/$$level.gds; \
-	    cp $(BUILD)/$$level/final/final.v $(HANDOFF)/$$level/$$level.v; \
-	    cp $(BUILD)/$$level/final/final.spef $(HANDOFF)/$$level/$$level.spef; \
-	    cp $(BUILD)/$$level/views/$$level.lef $(HANDOFF)/$$level/; \
-	    cp $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
+	    cp $$from/final/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	    cp $$from/final/final.v $(HANDOFF)/$$level/$$level.v; \
+	    cp $$from/final/final.spef $(HANDOFF)/$$level/$$level.spef; \
+	    cp $$from/views/$$level.lef $(HANDOFF)/$$level/; \
+	    cp $$from/views/$${level}_*.lib $(HANDOFF)/$$level/; \
 	    for mode in $(HANDOFF_MODES); do \
-	        FLOW_LEVEL=$$level FLOW_THREADS=$(HANDOFF_THREADS) FLOW_IN=$(BUILD)/$$level/final/final.odb \
+	        FLOW_LEVEL=$$level FLOW_THREADS=$(HANDOFF_THREADS) FLOW_IN=$$from/final/final.odb \
 	        FLOW_SDC=constraints/$$level.$$mode.sdc FLOW_OUT=$(HANDOFF)/$$level/$$level.$$mode.sdc \
 	        FLOW_TILE_VIEWS=$(TILE_VIEWS) $(call layout_plain,flow/handoff_sdc.tcl,$(HANDOFF_THREADS)) \
 	        > $(HANDOFF_LOGS)/sdc_$${level}_$$mode.log 2>&1 \
@@ -345,7 +373,8 @@ handoff: $(SIGNOFF_INPUTS) views-komarno_rcp
 HANDOFF_CHECK        := $(BUILD)/handoff_check
 HANDOFF_TOLERANCE_PS := 5.0
 HANDOFF_WORDS = HANDOFF_TIMER="$(call layout_plain,,$(HANDOFF_THREADS))" HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
-    HANDOFF_MODEL_LIMIT_PS=$(HANDOFF_MODEL_LIMIT_PS) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) PYTHON=$(PYTHON)
+    HANDOFF_MODEL_LIMIT_PS=$(HANDOFF_MODEL_LIMIT_PS) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) PYTHON=$(PYTHON) \
+    HANDOFF_SIGNOFF_komarno_rcp=komarno_rcp_eco
 
 handoff-check:
 	@$(HANDOFF_WORDS) bash scripts/handoff/check.sh $(HANDOFF) $(HANDOFF_CHECK) $(BUILD)/signoff
