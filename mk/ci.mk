@@ -4,12 +4,16 @@
 
 CI_OUT := $(BUILD)/signoff
 
-.PHONY: ci-function ci-early ci-start-state
+.PHONY: ci-function ci-fix-function ci-early ci-start-state
 
 # Testbench, coverage and mutants on the RTL, and the tile's design description
 ci-function: ci-start-state
 	signoff run signoff/komarno_rcp.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function
 	signoff run signoff/rcp_tile.toml --only lock,design --out $(CI_OUT)/ci_tile_function
+
+# The release 1.3 fix's design description and testbench on the patched copies
+ci-fix-function: fix-sources
+	signoff run signoff/komarno_rcp_eco.toml --only lock,design,bench --out $(CI_OUT)/ci_fix_function
 
 # Constraints at both levels, after the tile's placement and the top's synthesis
 ci-early: early

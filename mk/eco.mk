@@ -140,3 +140,38 @@ $(FIX)/final/final.gds: $(FIX)/gds.sha
 	    > $(FIX)/logs/gds.log 2>&1 || { tail -20 $(FIX)/logs/gds.log; exit 1; }
 
 fix-gds: $(FIX)/final/final.gds
+
+# ---------------------------------------------------------------------------
+# Measurements of the fixed top
+# ---------------------------------------------------------------------------
+# The project's measurements with the fixed top in place of release 1.2's, the patched RTL and the patched
+# testbench, whose workload gives the power figures. The tile is release 1.2's.
+FIX_BENCH = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(FIX_DESIGN)"))["bench"]["files"]))')
+FIX_MEASURE_OUT ?= $(BUILD)/measure_fix
+FIX_MEASURE = MEASURE_OUT=$(FIX_MEASURE_OUT) MEASURE_TOP_DB=$(FIX)/final/final.odb \
+    MEASURE_TOP_NETLIST=$(FIX)/final/final.v MEASURE_TOP_SPEF=$(FIX)/final/final.spef \
+    MEASURE_RTL="$(FIX_FILES)" MEASURE_BENCH="$(FIX_BENCH)" \
+    MEASURE_XCHECK_FILES="$(FIX_FILES) $(MEASURE_MODELS) $(FIX)/src/tb/rcp_model.sv $(FIX)/src/tb/komarno_rcp_xcheck_tb.sv"
+
+.PHONY: measure-fix
+measure-fix: $(FIX)/final/final.odb $(FIX)/src/patched
+	@$(MAKE) --no-print-directory measure $(FIX_MEASURE)
+
+# ---------------------------------------------------------------------------
+# Views of the fixed top
+# ---------------------------------------------------------------------------
+$(FIX)/views.sha: $(FIX)/final/final.odb FORCE
+	$(call input_hash,$@,$< flow/views.tcl $(FLOW_COMMON) flow/$(FIX_LEVEL)/config.tcl constraints/$(FIX_LEVEL).func.sdc,views)
+
+$(FIX)/views/$(FIX_LEVEL).lef $(foreach corner,slow typical fast,$(FIX)/views/$(FIX_LEVEL)_$(corner).lib) &: $(FIX)/views.sha
+	@echo "views of the fixed $(FIX_LEVEL)"
+	@mkdir -p $(FIX)/views $(FIX)/logs
+	@for corner in slow typical fast; do \
+	    FLOW_LEVEL=$(FIX_LEVEL) FLOW_THREADS=$(THREADS_komarno_rcp) FLOW_CORNER=$$corner FLOW_TILE_VIEWS=$(TILE_VIEWS) \
+	    FLOW_SDC=constraints/$(FIX_LEVEL).func.sdc FLOW_IN=$(FIX)/final/final.odb FLOW_OUT=$(FIX)/views \
+	    FLOW_REPORTS=$(FIX)/reports FLOW_SETUP_HOOK=$(LAYOUT_SETUP_HOOK) \
+	    $(call layout_plain,flow/views.tcl,$(THREADS_komarno_rcp)) > $(FIX)/logs/views_$$corner.log 2>&1 \
+	    || { tail -20 $(FIX)/logs/views_$$corner.log; exit 1; }; \
+	done
+
+views-fix: $(FIX)/views/$(FIX_LEVEL).lef

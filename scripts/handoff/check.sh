@@ -4,8 +4,8 @@
 # ---------------------------------------------------------------------------
 # Usage: check.sh HANDOFF SCRATCH SIGNOFF
 # The environment gives HANDOFF_TIMER (the timing session's command, to which the script is appended),
-# HANDOFF_TOLERANCE_PS, KLAYOUT_PYTHON, PYTHON and FLOW_HOME. Exit status 1 is a miss, 2 a check that
-# could not run.
+# HANDOFF_TOLERANCE_PS, KLAYOUT_PYTHON, PYTHON and FLOW_HOME. HANDOFF_SIGNOFF_<level> may name the sign-off
+# run of a level where it is not the level's own name. Exit status 1 is a miss, 2 a check that could not run.
 
 set -u
 handoff=${1:?usage: check.sh HANDOFF SCRATCH SIGNOFF}
@@ -70,7 +70,8 @@ fi
 for level in $levels; do
     for mode in $modes; do
         for corner in $corners; do
-            if ! figures=$("$PYTHON" "$here/signoff_slack.py" "$signoff/$level/report.json" $mode $corner); then
+            signoff_name=HANDOFF_SIGNOFF_$level
+            if ! figures=$("$PYTHON" "$here/signoff_slack.py" "$signoff/${!signoff_name:-$level}/report.json" $mode $corner); then
                 echo "ERROR no sign-off figures for $level $mode $corner"
                 fail 2
                 continue
