@@ -60,6 +60,22 @@ proc is_inverter_master {name} {
     regexp {^(INV|CKINVDC)} $name
 }
 
+# A spare cell that no fix has used: every input on a net that a tie cell drives
+proc is_unused_spare {inst} {
+    if {![string match spare_* [lindex [split [$inst getName] /] end]]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set tied 0
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} { set tied 1 }
+        }
+        if {!$tied} { return 0 }
+    }
+    return 1
+}
+
 proc is_physical_master {name} {
     regexp {^(TAPCELL|FILLER|DECAP)} $name
 }

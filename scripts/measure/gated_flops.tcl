@@ -56,7 +56,8 @@ proc partition_of {name} {
     return [string range $name 0 [expr {$index - 1}]]
 }
 
-# Spare flip-flops have their clock pins tied and take no clock, so they are counted apart.
+# Spare flip-flops have their clock pins tied and take no clock, so they are counted apart. A spare that a
+# fix has put into use counts as any other flip-flop.
 set spares 0
 set total [dict create]
 set gated [dict create]
@@ -64,7 +65,7 @@ set ungated [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![is_flop_master $master]} continue
-    if {[string match spare_* [lindex [split [$inst getName] /] end]]} {
+    if {[is_unused_spare $inst]} {
         incr spares
         continue
     }

@@ -93,7 +93,7 @@ if {![llength $indices]} { cannot_run "$level has no scan_in ports" }
 
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[string match spare_* [lindex [split [$inst getName] /] end]]} continue
+    if {[is_unused_spare $inst]} continue
     if {[is_scan_master [[$inst getMaster] getName]]} { incr scan_flops }
 }
 

@@ -5,7 +5,8 @@
 # targets: spare area as a share of the level's standard-cell area, and the Manhattan distance from the
 # centre of every cell of the level's own logic to the centre of the nearest spare flip-flop. Every spare
 # must stand where the placement stage put it, with its master and orientation, locked and kept from
-# repair, with each input on its island's tie cells and each output open.
+# repair. An unused spare has each input on its island's tie cells and each output open; spares that a fix
+# uses are listed, and the share and reach count the unused ones alone.
 #
 #   SPARES_DB            routed database
 #   SPARES_START_DEF     DEF of the stage that placed the spares
@@ -65,6 +66,7 @@ set logic {}
 set spare_area 0.0
 set cell_area 0.0
 set moved {}
+set used_spares {}
 set loose {}
 set wrong_ties {}
 set driven {}
@@ -81,20 +83,28 @@ foreach inst [$block getInsts] {
     }
 
     # Spare
+    # A spare that a fix uses keeps its place, lock and mark, and its inputs and outputs are the fix's.
     set island [island_of $inst]
     if {$island eq ""} { cannot_run "spare [$inst getName] has no island in its name" }
     dict set found [$inst getName] 1
     dict incr by_master $name
     dict lappend islands $island $name
-    set spare_area [expr {$spare_area + $area}]
-    if {[is_flop_master $name]} { lappend flops [list $island {*}[center_um $inst]] }
+    set used [expr {![is_unused_spare $inst]}]
+    if {$used} {
+        lappend used_spares [$inst getName]
+    } else {
+        set spare_area [expr {$spare_area + $area}]
+        if {[is_flop_master $name]} { lappend flops [list $island {*}[center_um $inst]] }
+    }
     set now [list $name {*}[$inst getLocation] [$inst getOrient]]
     if {![dict exists $start [$inst getName]] || [dict get $start [$inst getName]] ne $now} {
         lappend moved [$inst getName]
     }
     if {[$inst getPlacementStatus] ni {LOCKED FIRM}} { lappend loose [$inst getName] }
     if {![$inst isDoNotTouch]} { lappend loose [$inst getName] }
-    foreach iterm [$inst getITerms] {
+    set iterms [$inst getITerms]
+    if {$used} { set iterms {} }
+    foreach iterm $iterms {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] in {POWER GROUND}} continue
         set net [$iterm getNet]
@@ -149,9 +159,13 @@ dict for {island masters} [lsort -stride 2 $islands] {
     set y [expr {[llength $island_flops] ? [format %.2f [lindex $first 2]] : "-"}]
     puts [format "  %-14s %6d %6d %10s %10s" $island [llength $masters] [llength $island_flops] $x $y]
 }
+if {[llength $used_spares]} {
+    puts "  used by a fix: [lsort $used_spares]"
+}
 set share [expr {100.0 * $spare_area / $cell_area}]
 figure ${label}_spare_cells [dict size $found]
 figure ${label}_spare_islands [dict size $islands]
+figure ${label}_spares_used [llength $used_spares]
 figure ${label}_spare_flops [llength $flops]
 figure ${label}_spare_area_um2 [format %.2f $spare_area]
 figure ${label}_cell_area_um2 [format %.2f $cell_area]
