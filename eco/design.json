@@ -65,14 +65,13 @@
       "+test=backpressure",
       "+test=shortcodes",
       "+test=arith",
-      "+test=registers",
+      "+test=registers,cfg_err",
       "+test=taps",
       "+test=framing,passthrough",
       "+test=resets",
       "+test=control",
       "+test=lastpass",
-      "+test=rings",
-      "+test=cfg_err"
+      "+test=rings"
     ]
   },
   "spec": "doc/interface.rst",
