@@ -281,3 +281,44 @@ covers them.
      - not a fault
      - Renamed code_len_kept and shift_kept.
      - None needed
+   * - R14
+     - The flag's flip-flop gets no edge for its own set or clear. On
+       FRAME_ERR's leaf, or any leaf whose gate opens only for a frame error,
+       a STATUS write or reset, an ignored CODE_LEN write drives D to 1 with
+       the gate closed, and a write of 0x20 never clears the flag.
+     - high
+     - The flip-flop is on the settings clock's leaf, whose gate is open in
+       every write-strobe cycle and in reset, and reset is the last term
+       before D (block specification, section 12.3).
+     - ``cfg_err`` on the RTL copy and the fixed netlist: ignored CODE_LEN
+       and SHIFT writes, each flag cleared alone; the mutant with the flag on
+       a frame-error gate fails it
+   * - R15
+     - The spare joins a clk_cfg chain. A clk_core flip-flop between two
+       clk_cfg flip-flops breaks one clock domain per chain and puts the
+       cross-tree skew on shift-mode hold.
+     - medium
+     - The link is tap_addr[1] to tap_addr[2] of top chain 17 (clk_core),
+       both on the flip-flop's own leaf behind the settings gate. Hold on
+       both new links is timed in shift at FF.
+     - Scan shift of every chain on the fixed netlist with the new length,
+       the chain's clock in its report; sign-off slack in shift at FF
+   * - R16
+     - The frozen check compares the fix with a rebuild. A rebuild that
+       places one cell or filler differently becomes the start, and the fix
+       passes against base masks that differ from release 1.2's.
+     - medium
+     - make compares the start DEF's SHA-256 with release 1.2's digest
+       (eco/start.sha256) and stops where they differ.
+     - ``make fix-start-test``: a copy with one cell moved by one database
+       unit stops the check
+   * - R17
+     - Equivalence cannot pair the flag's register. The reference names the
+       RTL's register and the fixed netlist keeps the spare's name, so one
+       unmatched register on each side fails STATUS bit 5.
+     - medium
+     - The flip-flop stores the flag in true polarity and keeps its name; a
+       renamed spare would count as a cell removed and added.
+     - Sign-off equivalence and RTL checks of komarno_rcp_eco; cells added
+       and removed 0
+

@@ -35,7 +35,7 @@ the old one (section 10.2).
 A run is chosen with ``+test=NAME``, or with several names separated by
 commas, which then follow each other in one simulation, each from a power-up
 of its own. The sign-off command allows twelve runs, so the fourteen tests
-share twelve entries. A run ends with ``BENCH PASS`` as its last line when no
+share twelve entries (fifteen in release 1.3, section 9). A run ends with ``BENCH PASS`` as its last line when no
 check failed, and with ``BENCH FAIL`` otherwise. Every failed check also
 raises ``$error``. A watchdog ends each test with ``BENCH FAIL`` when its
 simulated time passes the test's own limit, and every wait in the bench has a
@@ -362,6 +362,10 @@ run that fails when the fault is present, as listed below.
 
 R7 to R10 concern routing, timing and utilization and are checked in the
 layout flow and at sign-off, not by the testbench.
+
+Release 1.3's cases R14 to R17 concern the metal-only fix and are covered by
+the patched testbench (section 9) on the RTL copy and on the fixed netlist,
+and by sign-off's equivalence and RTL checks of komarno_rcp_eco.
 
 6 Requests that meet
 ====================
@@ -916,3 +920,78 @@ The gate-level runs read the netlists in build/ as they stood on commit
 c30eeb4 and were not rebuilt for this. Of the checks of section 8.2 that
 were seen to fail on changed RTL, only the ring access assertion was seen to
 fail again with the new bench. The mutants of section 9 were judged with it.
+
+9 Release 1.3 testbench
+=======================
+
+Release 1.3 adds STATUS.CFG_ERR (interface specification, section 4.2).
+rtl/ and tb/ stay as released, and eco/tb.patch changes copies of the bench
+and the reference model that make writes to the fix's build folder. The model
+keeps CFG_ERR: an ignored write of CODE_LEN or SHIFT sets it, a write of
+STATUS with bit 5 or a core reset clears it, and STATUS reads return it in
+bit 5, so ``registers``, which writes illegal values, now expects bit 5. The
+new test ``cfg_err`` runs after ``registers`` in one entry, since the
+sign-off command allows twelve runs. It takes about 74 us of simulated time.
+
+.. list-table:: Checks of ``cfg_err``
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Stimulus and expected result
+   * - Illegal CODE_LEN
+     - 17, 18, 19, 126 (not a multiple of 4), 12, 4, 15 (below 16), 132,
+       200, 129, 252 (above 128), 0, 0x100 (field 0), 255, 0xFFFFFF11 and
+       0xFFFFFFFF, each from a clear flag and a legal old value: the flag
+       is set and the old value is kept
+   * - Illegal SHIFT
+     - 11 to 15, 0xFFFFFFFB and 0xAC, as above
+   * - Legal ends
+     - CODE_LEN 16 and 128, SHIFT 0 and 10, also with reserved bits set,
+       with the flag clear and set: the register loads and the flag keeps
+       its value
+   * - Other accesses
+     - Writes of CTRL (RUN 0), STATUS 0xDD, PHASE_INIT, PHASE_STEP, CH_EN,
+       TAP_ADDR, TAP_DATA and unmapped 0x82, 0x13, 0x21 and 0xFF, whose low
+       byte would be illegal for CODE_LEN and SHIFT, and reads of CODE_LEN,
+       SHIFT and 0x82 with such data: the flag stays clear
+   * - Each flag cleared alone
+     - With FRAME_ERR set by an early in_last: STATUS = 0x20 clears CFG_ERR
+       alone, 0x02 clears FRAME_ERR alone, 0xFFFFFFDF leaves CFG_ERR set,
+       0x22 clears both
+   * - Set after a clear
+     - CODE_LEN 131 at once after the clear sets the flag again, and a
+       second illegal write keeps it set
+   * - Reads with the flag set
+     - Registers 0x00 to 0x08 and unmapped 0x09 and 0x21: bit 5 is set in
+       STATUS alone
+   * - Core reset alone
+     - 8 clk_core cycles, during a run and at each of 80 offsets into a
+       STATUS read: the flag is clear after the reset, and a read
+       acknowledged within the hold-off returns the value from before it
+   * - Cfg reset alone
+     - 4 clk_cfg cycles, during a run and at the same 80 offsets: the flag
+       is kept, and the run ends with it still set
+   * - First access after each reset
+     - A STATUS read or an illegal SHIFT write raised in the first clk_cfg
+       cycle after the release: after a core reset it is acknowledged only
+       after the 63-cycle hold-off, and the write then sets the flag
+
+The test fails on release 1.2's RTL (234 errors, the first "CODE_LEN write
+of 00000011: CFG_ERR reads 0, expected 1") and on ten mutants of the patched
+RTL made for it and kept out of the repository: the flag on a gate that opens
+for frame errors alone, a bit 5 write that also clears FRAME_ERR, a set on a
+legal write, no reset, a cfg reset that clears it, the flag in bit 5 of every
+read, an address decoded on four bits, a clear by any STATUS write, SHIFT 11
+taken as legal, and reads that set it on the free-running clock. An eleventh,
+reads that set it on the settings clock, cannot change behaviour, since that
+gate opens for writes alone. All thirteen tests pass on the patched RTL at
+seeds 1 to 4 and periods of 0.5, 0.943 and 2.0 ns (156 runs), and ``resets``,
+``rings``, ``backpressure`` and ``cfg_err`` pass with the bound checks from a
+zero start and two random ones.
+
+The ports show only that the flag reads 1 at the first access after the
+write's acknowledge, so a set that came a few cycles late would pass. A reset
+that cuts an illegal write is not tested, because the interface leaves its
+outcome open, and a set cannot meet a clear at the register port.
+
