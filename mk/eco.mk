@@ -175,3 +175,29 @@ $(FIX)/views/$(FIX_LEVEL).lef $(foreach corner,slow typical fast,$(FIX)/views/$(
 	done
 
 views-fix: $(FIX)/views/$(FIX_LEVEL).lef
+
+# ---------------------------------------------------------------------------
+# Self-tests of the fix's own checks
+# ---------------------------------------------------------------------------
+# The net finder on a start whose command_write register drives nothing, which leaves no write strobe to
+# find, and the window check on a coverage table with no window drawn. Both must fail.
+FIX_SELFTEST := $(FIX)/selftest
+
+.PHONY: fix-selftest
+fix-selftest: fix-start-test
+	@mkdir -p $(FIX_SELFTEST)
+	@sed -e 's/ ( u_registers\.command_write\$$_DFF_P_ QN )//' $(FIX_START) > $(FIX_SELFTEST)/no_write.def
+	@! cmp -s $(FIX_START) $(FIX_SELFTEST)/no_write.def || { echo "the spoiled start was not changed"; exit 2; }
+	@if $(PYTHON) scripts/eco/find_nets.py --def $(FIX_SELFTEST)/no_write.def --liberty $(FIX_LIBERTY) \
+	    --out $(FIX_SELFTEST)/bindings.tcl --report $(FIX_SELFTEST)/find_nets.txt > $(FIX_SELFTEST)/find_nets.log 2>&1; \
+	then echo "the net finder found every net on a start without the write strobe"; exit 1; fi
+	@tail -1 $(FIX_SELFTEST)/find_nets.log | sed -e 's/^/  /'
+	@echo "the net finder failed on the spoiled start, as it must"
+	@test -s $(DRC_OUT)/komarno_rcp_eco.windows.csv || { echo "no window table; run fix-drc-map first"; exit 2; }
+	@awk -F, 'BEGIN { OFS = "," } NR > 1 { $$5 = "" } { print }' $(DRC_OUT)/komarno_rcp_eco.windows.csv \
+	    > $(FIX_SELFTEST)/windows.csv
+	@if $(PYTHON) scripts/eco/changed_windows.py --start $(FIX_START) --final $(FIX)/final/final.def \
+	    --windows $(FIX_SELFTEST)/windows.csv > $(FIX_SELFTEST)/windows.log 2>&1; \
+	then echo "the window check passed with the changed windows undrawn"; exit 1; fi
+	@tail -1 $(FIX_SELFTEST)/windows.log | sed -e 's/^/  /'
+	@echo "the window check failed with the changed windows undrawn, as it must"
