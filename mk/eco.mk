@@ -201,3 +201,26 @@ fix-selftest: fix-start-test
 	then echo "the window check passed with the changed windows undrawn"; exit 1; fi
 	@tail -1 $(FIX_SELFTEST)/windows.log | sed -e 's/^/  /'
 	@echo "the window check failed with the changed windows undrawn, as it must"
+
+# ---------------------------------------------------------------------------
+# Pictures of the fixed top
+# ---------------------------------------------------------------------------
+# The whole top and the register block's part of the spine, with the spares that the fix uses marked. The
+# window holds the register block (block specification, section 12.2).
+FIX_SPARES_USED := nand1 nor1 nor2 ao1 aoi oai dff1 inv1 ao2
+FIX_WINDOW      := 155,84,195,138
+
+.PHONY: fix-pictures
+fix-pictures: $(FIX)/final/final.odb
+	@mkdir -p $(PICTURE_LOGS)
+	@island=$$(sed -n 's/^set fix_island //p' $(FIX)/fix/bindings.tcl); \
+	used=$$(for kind in $(FIX_SPARES_USED); do printf '%s_%s,' $$island $$kind; done | sed 's/,$$//'); \
+	for view in blocks window; do \
+	    window=""; width=$(BLOCK_PICTURE_WIDTH); \
+	    [ $$view = window ] && { window="--window $(FIX_WINDOW)"; width=700; }; \
+	    $(KLAYOUT_PYTHON) scripts/block_picture.py --def $(FIX)/final/final.def --lef $(GDS_LEFS_komarno_rcp) \
+	        --tile rcp_tile --group "spares used by the fix=$$used" --group 'register block=u_registers' \
+	        --group 'other spare islands=spare_' $$window --width $$width --out runs/komarno_rcp_fix_$$view.png \
+	        > $(PICTURE_LOGS)/komarno_rcp_fix_$$view.log 2>&1 || { tail -5 $(PICTURE_LOGS)/komarno_rcp_fix_$$view.log; exit 1; }; \
+	    echo "runs/komarno_rcp_fix_$$view.png"; \
+	done

@@ -1,7 +1,8 @@
 # ---------------------------------------------------------------------------
 # block_picture.py: top level drawn as blocks and cell groups
 # ---------------------------------------------------------------------------
-# $PYTHON_EXE scripts/block_picture.py --def D --lef L... --tile MASTER --group LABEL=INSTANCE... --width W --out O
+# $PYTHON_EXE scripts/block_picture.py --def D --lef L... --tile MASTER --group LABEL=INSTANCE[,INSTANCE...]...
+#     [--window X0,Y0,X1,Y1] --width W --out O
 
 import argparse
 import os
@@ -49,6 +50,7 @@ def main():
     parser.add_argument("--tile", required=True)
     parser.add_argument("--group", action="append", default=[])
     parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--window")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -58,7 +60,7 @@ def main():
         if not label or not instance:
             print("block_picture: group %r is not LABEL=INSTANCE" % spec)
             return 1
-        groups.append((label, instance))
+        groups.append((label, instance.split(",")))
     if len(groups) > len(GROUPS):
         print("block_picture: at most %d groups" % len(GROUPS))
         return 1
@@ -101,9 +103,9 @@ def main():
         elif kind.startswith("CORE SPACER") or kind.startswith("CORE WELLTAP"):
             continue
         else:
-            for index, (_, prefix) in enumerate(groups):
-                if name.startswith(prefix) if prefix.endswith("_") else \
-                        name.startswith(prefix + ".") or name.startswith(prefix + "/"):
+            for index, (_, prefixes) in enumerate(groups):
+                if any(name == prefix or (name.startswith(prefix) if prefix.endswith("_") else
+                       name.startswith(prefix + ".") or name.startswith(prefix + "/")) for prefix in prefixes):
                     members[index].insert(box)
                     break
             else:
@@ -117,11 +119,15 @@ def main():
         print("block_picture: nothing found for %s" % ", ".join(missing))
         return 1
     print("block_picture: %d tiles, %d SRAMs, %d other cells" % (len(tiles), len(srams), other.count()))
-    for (label, prefix), region in zip(groups, members):
-        print("block_picture: %s (%s) %d cells" % (label, prefix, region.count()))
+    for (label, prefixes), region in zip(groups, members):
+        print("block_picture: %s (%s) %d cells" % (label, ",".join(prefixes), region.count()))
 
-    # Picture layout
+    # Picture layout, the die or a window of it
     die = top.bbox()
+    frame = die
+    if args.window:
+        corners = [round(float(value) / source.dbu) for value in args.window.split(",")]
+        frame = db.Box(*corners)
     picture = db.Layout()
     picture.dbu = source.dbu
     cell = picture.create_cell(top.name)
@@ -157,8 +163,8 @@ def main():
         add_text(tile_text, name, box.center(), db.HAlign.HAlignCenter)
 
     # Legend under the die, in rows as wide as the picture
-    margin = die.width() // 100
-    pixel = (die.width() + 2 * margin) / args.width
+    margin = frame.width() // 100
+    pixel = (frame.width() + 2 * margin) / args.width
     legend = [("tiles", TILE[0], TILE[1]), ("SRAMs", SRAM[0], SRAM[1]), ("other top cells", OTHER, OTHER)]
     legend += [(label, colour, colour) for (label, _), colour in zip(groups, GROUPS)]
     rows = [[]]
@@ -172,13 +178,20 @@ def main():
         used += width
     band = round((len(rows) + 0.5) * LEGEND_ROW * pixel)
 
+    # A window's surroundings are covered, so that nothing outside it shows through the margins and legend
+    if args.window:
+        outer = db.Box(frame.left - margin, frame.bottom - band, frame.right + margin, frame.top + margin)
+        cover = db.Region(outer) - db.Region(frame)
+        add_layer(BACKGROUND, BACKGROUND).insert(cover)
+        add_layer(None, INK).insert(frame)
+
     legend_text = add_layer(INK, BACKGROUND)
     swatch = round(LEGEND_SWATCH * pixel)
     for number, row in enumerate(rows):
-        middle = die.bottom - round((number + 0.75) * LEGEND_ROW * pixel)
-        for (label, fill, frame), offset in row:
-            left = die.left + round((LEGEND_SPACING + offset) * pixel)
-            add_layer(fill, frame).insert(db.Box(left, middle - swatch // 2, left + swatch, middle + swatch // 2))
+        middle = frame.bottom - round((number + 0.75) * LEGEND_ROW * pixel)
+        for (label, fill, outline), offset in row:
+            left = frame.left + round((LEGEND_SPACING + offset) * pixel)
+            add_layer(fill, outline).insert(db.Box(left, middle - swatch // 2, left + swatch, middle + swatch // 2))
             add_text(legend_text, label, db.Point(left + swatch + round(LEGEND_GAP * pixel), middle),
                      db.HAlign.HAlignLeft)
 
@@ -192,10 +205,10 @@ def main():
     view.set_config("text-lazy-rendering", "false")
     view.show_layout(picture, False)
     view.clear_layers()
-    for number, fill, frame in layers:
+    for number, fill, outline in layers:
         properties = lay.LayerPropertiesNode()
         properties.source = "%d/0@1" % number
-        properties.frame_color = frame
+        properties.frame_color = outline
         if fill is None:
             properties.dither_pattern = 1
         else:
@@ -204,7 +217,7 @@ def main():
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
 
-    area = db.Box(die.left - margin, die.bottom - band, die.right + margin, die.top + margin)
+    area = db.Box(frame.left - margin, frame.bottom - band, frame.right + margin, frame.top + margin)
     height = round(args.width * area.height() / area.width())
     view.save_image_with_options(args.out, args.width, height, 0, 1, 0, area.to_dtype(source.dbu), False)
     print("block_picture: %s, %d x %d pixels" % (args.out, args.width, height))
