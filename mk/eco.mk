@@ -224,3 +224,22 @@ fix-pictures: $(FIX)/final/final.odb
 	        > $(PICTURE_LOGS)/komarno_rcp_fix_$$view.log 2>&1 || { tail -5 $(PICTURE_LOGS)/komarno_rcp_fix_$$view.log; exit 1; }; \
 	    echo "runs/komarno_rcp_fix_$$view.png"; \
 	done
+
+# ---------------------------------------------------------------------------
+# Paths of the fix
+# ---------------------------------------------------------------------------
+# Setup and hold through the fix's new nets, and hold at the two scan inputs that it rewired, in each mode
+# at the slow and fast corners, with the fixed top's SPEF and the tile's views.
+FIX_PATH_RUNS := func.slow func.fast shift.slow shift.fast
+
+.PHONY: fix-paths
+fix-paths: $(FIX)/final/final.odb
+	@$(call each,$(addprefix fix-paths-,$(FIX_PATH_RUNS)))
+
+$(addprefix fix-paths-,$(FIX_PATH_RUNS)): fix-paths-%: $(FIX)/final/final.odb
+	$(call measure_run,fix_paths_$*,MEASURE_CORNER=$(word 2,$(subst ., ,$*)) FIX_MODE=$(word 1,$(subst ., ,$*)) \
+	    FIX_SDC=constraints/komarno_rcp.$(word 1,$(subst ., ,$*)).sdc MEASURE_TOP_NETLIST=$(FIX)/final/final.v \
+	    MEASURE_TOP_SPEF=$(FIX)/final/final.spef MEASURE_TILE_LEF=$(TILE_LEF) \
+	    MEASURE_TILE_LIB=$(TILE_VIEWS)/rcp_tile_$(word 2,$(subst ., ,$*)).lib FIX_NETS='cfg_err_*' \
+	    FIX_SCAN_PINS="$$(sed -n 's/^set fix_island //p' $(FIX)/fix/bindings.tcl)_dff1/SI $$(sed -n 's/^set fix_scan_to {\(.*\)}/\1/p' $(FIX)/fix/bindings.tcl)/SI" \
+	    $(MEASURE_LAYOUT) scripts/eco/fix_paths.tcl)
