@@ -29,7 +29,10 @@ built again with the tile's new timing views, and the pins of the data and
 register interfaces stand at other places along their edges. The ingest,
 output stream and register port spans moved by up to 1.7 um (table below).
 The clock, reset and test pins and the tile's pins stand where they stood in
-release 1.1. The outline grew from 319.03 x 128.52 um at LAGS = 4 (run R12),
+release 1.1. Release 1.3 is release 1.2's routed top with one metal-only
+fix, STATUS.CFG_ERR, made with the top's spare cells (section 8.7), and
+release 1.2's tile. Its outline, pins, placement and base layers are release
+1.2's. The outline grew from 319.03 x 128.52 um at LAGS = 4 (run R12),
 because each tile grew from 67.61 x 45.36 um to 77.76 x 52.92 um.
 
 2 Ports and sides
@@ -213,21 +216,31 @@ power.
 ======
 
 The block has 20 scan chains, shifted with scan_en and test_mode at 1 and
-both clocks at 5 ns. Each chain holds flip-flops of one clock. The chains as
-stitched in run R28 are listed below. Their lengths and polarity are those of
-run R18, and since release 1.1 the flip-flops behind each clock gate follow
-one another along a chain. The spare flip-flops (section 8.6) are in no chain.
+both clocks at 5 ns. Each chain holds flip-flops of one clock. The chains of
+release 1.3 are listed below. They are those stitched in run R28 (release
+1.2), whose lengths and polarity are those of run R18, with one change: the
+fix of release 1.3 puts its flip-flop, spare_x06y05_dff1, into chain 17
+between u_registers.tap_addr[1] and u_registers.tap_addr[2] (positions 1119
+and 1120 of release 1.2), so chain 17 grows by one and its scan_out is no
+longer inverted. Since release 1.1 the flip-flops behind each clock gate
+follow one another along a chain. The other spare flip-flops (section 8.6)
+are in no chain.
 
-.. table:: Scan chains, run R28
+.. table:: Scan chains of release 1.3, run R29
 
    ================  =====================  ========  ======  ==============
    Chains            Flip-flops             Clock     Length  scan_out
    ================  =====================  ========  ======  ==============
    2t+c              chain c of tile t      clk_core  1,184   true
-   16 and 17         the top's own          clk_core  2,551   inverted
+   16                the top's own          clk_core  2,551   inverted
+   17                the top's own          clk_core  2,552   true
    18                the top's own          clk_core  2,552   true
    19                the top's own          clk_cfg   79      inverted
    ================  =====================  ========  ======  ==============
+
+Release 1.2's chain 17 had 2,551 flip-flops and an inverted scan_out. Test
+patterns of release 1.2 therefore do not apply to chain 17 of release 1.3:
+every bit after position 1119 arrives one shift later.
 
 scan_in[n] and scan_out[n] are the ends of chain n, with t from 0 to 7 and c
 of 0 or 1. The scan flip-flops have an inverted output, so a chain of odd
@@ -240,10 +253,13 @@ hand-off.
 8 Hand-off views
 ================
 
-The hand-off holds the views of both levels of release 1.2, the top
-komarno_rcp and the tile rcp_tile, as run R28 wrote them. Their layout equals
-that of run R27 and includes the spare cells (section 8.6), and their
-parasitics are those that sign-off extracts. make handoff writes them afresh
+The hand-off holds the views of both levels of release 1.3: the fixed top
+komarno_rcp (section 8.7) and release 1.2's tile rcp_tile, whose views are
+unchanged. Their layout is that of run R28 with the fix's wiring, includes
+the spare cells (section 8.6), and their parasitics are those that sign-off
+extracts. Figures in the sections below that name run R28 were measured on
+release 1.2 and hold for release 1.3 where section 8.7 does not say
+otherwise. make handoff writes them afresh
 to build/handoff/, in one folder a level, and lists them in
 build/handoff/files.txt. The views of each level are listed below.
 
@@ -559,3 +575,50 @@ and the fill stay as released, so the chip's base layers do not change. A
 fix in the tile is made once and applies to all eight copies. Such a fix
 changes the level's netlist, SPEF, timing models and GDS, so its hand-off is
 written again.
+
+8.7 Release 1.3 fix
+-------------------
+
+Release 1.3 adds STATUS bit 5, CFG_ERR (interface specification, section
+4.2), to release 1.2's routed top in metal alone. The logic stands on nine
+spares of the top's island spare_x06y05, in the spine beside the register
+block, and its flip-flop is clocked on a leaf of the settings registers'
+clock gate. The block specification, section 12, gives the fix's plan and
+result. The chip's base layers are those of release 1.2, and the tile is not
+touched, so release 1.2's tile views serve release 1.3 unchanged.
+
+.. table:: Layers of release 1.3 against release 1.2 (frozen check of komarno_rcp_eco, run R29)
+
+   ==========================================  ==================================================
+   Layers                                      Release 1.3
+   ==========================================  ==================================================
+   Cells, fill and every layer below M1        unchanged (no cell added, removed, moved or resized)
+   V0                                          unchanged
+   M1 to M7, V1 to V6                          changed: the wiring of 23 nets
+   V7, M8, V8, M9, V9 and Pad                  unchanged
+   ==========================================  ==================================================
+
+.. table:: Spare cells after release 1.3
+
+   ===========  =====  ===========================================  =====================
+   Level        Used   Instances                                    Left
+   ===========  =====  ===========================================  =====================
+   komarno_rcp  9      spare_x06y05_nand1, nor1, nor2, ao1, aoi,    887 cells, 111
+                       oai, dff1, inv1 and ao2                      flip-flops
+   rcp_tile     0                                                   448 cells, 56
+                                                                    flip-flops a copy
+   ===========  =====  ===========================================  =====================
+
+Island spare_x06y05 keeps inv2, inv3, nand2, dff2 and xor and its tie cells.
+The used spares stay locked and marked dont-touch.
+
+The views that release 1.3 changes are the top's GDS, netlist, SPEF and
+hand-off SDCs, which make handoff writes from the fixed top. The top's LEF,
+written again from the fixed top, equals release 1.2's byte for byte. Its
+timing models are written again too and differ from release 1.2's in table
+values and template numbering (run R29). The tile's views are release 1.2's. The top's ports, pins, clocks, port budgets and
+latencies are unchanged: sign-off's worst slacks of release 1.3 are those of
+release 1.2 (+8.81 ps setup at SS, +3.38 ps hold at FF), and the mean
+latencies of section 3 were measured again on the fixed top with the same
+figures.
+

@@ -902,7 +902,10 @@ in release 1.0 such links carried most of the hold buffers at scan inputs
 (run R23), and in release 1.2 59 and 1 (run R28). The chain lengths and
 polarities are those of R17, and every chain returned its pattern in the
 shift simulation of runs R24 and R28. The spare flip-flops (section 6.7) are
-in no chain.
+in no chain, but for the one that release 1.3's fix uses: it joins chain 17
+between tap_addr[1] and tap_addr[2], so in release 1.3 chain 17 holds 2,552
+flip-flops and its scan_out is true (section 12.3, run R29). The 20 chains
+of release 1.3 hold 26,678 flip-flops.
 
 10.2 Testbench and reference model
 ----------------------------------
