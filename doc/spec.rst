@@ -1140,3 +1140,23 @@ span one island and about 40 um of wire against the 943 ps period, and
 hold at FF is mended, if needed, with spare inverter pairs: the island's
 inv2 and inv3 first, then those of the islands above and below it
 (spare_x06y04 and spare_x06y06).
+
+12.6 Result
+-----------
+
+The fix of run R29 follows the plan. The net finder bound the nets of
+section 12.1, the island, the leaf and the link that the plan names, and the
+edit changed the pins of 23 nets: 13 were routed again and 10 got a branch.
+Sign-off's frozen check found no cell moved, resized, added or removed, the
+placement, base layers, pins, outline and clock tree unchanged but for the
+flag's clock pin, V0, V7, M8, V8, M9, V9 and Pad unchanged, and 23 nets
+rerouted (bound 46). The equivalence and RTL checks paired
+spare_x06y05_dff1 with the RTL's register under its own name.
+
+Sign-off's worst slacks of the fixed top are release 1.2's (+8.81 ps setup at
+SS, +3.38 ps hold at FF). The paths through the new nets keep +172.2 ps of
+setup at SS and +28.6 ps of hold at FF, and the two new scan links +31.0 and
++28.6 ps of hold at FF in shift, so no hold repair was needed and the
+island's inverters stay spare. The four DRC windows that hold changed wiring
+were drawn on the fixed layout and passed. The run record is
+runs/r29_cfg_err_fix.rst.
