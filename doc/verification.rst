@@ -35,7 +35,7 @@ the old one (section 10.2).
 A run is chosen with ``+test=NAME``, or with several names separated by
 commas, which then follow each other in one simulation, each from a power-up
 of its own. The sign-off command allows twelve runs, so the fourteen tests
-share twelve entries (fifteen in release 1.3, section 9). A run ends with ``BENCH PASS`` as its last line when no
+share twelve entries (fifteen in release 1.3, section 11). A run ends with ``BENCH PASS`` as its last line when no
 check failed, and with ``BENCH FAIL`` otherwise. Every failed check also
 raises ``$error``. A watchdog ends each test with ``BENCH FAIL`` when its
 simulated time passes the test's own limit, and every wait in the bench has a
@@ -364,7 +364,7 @@ R7 to R10 concern routing, timing and utilization and are checked in the
 layout flow and at sign-off, not by the testbench.
 
 Release 1.3's cases R14 to R17 concern the metal-only fix and are covered by
-the patched testbench (section 9) on the RTL copy and on the fixed netlist,
+the patched testbench (section 11) on the RTL copy and on the fixed netlist,
 and by sign-off's equivalence and RTL checks of komarno_rcp_eco.
 
 6 Requests that meet
@@ -921,7 +921,7 @@ c30eeb4 and were not rebuilt for this. Of the checks of section 8.2 that
 were seen to fail on changed RTL, only the ring access assertion was seen to
 fail again with the new bench. The mutants of section 9 were judged with it.
 
-9 Release 1.3 testbench
+11 Release 1.3 testbench
 =======================
 
 Release 1.3 adds STATUS.CFG_ERR (interface specification, section 4.2).

@@ -153,6 +153,6 @@ of run R26.
   from the write-data register down to the island, and read_5's up to held_rdata[5]), so M1 to M7 and V1
   to V6 change. V0, V7, M8, V8, M9, V9 and Pad are unchanged.
 - The testbench sees only that the flag reads 1 at the first access after the ignored write's
-  acknowledge; a set a few cycles late would pass it (verification plan, section 9).
+  acknowledge; a set a few cycles late would pass it (verification document, section 11).
 - No sign-off mutant landed in the flag's logic; the testbench's own mutants of the patched RTL were made
-  in a scratch copy and are listed in the verification plan, section 9.
+  in a scratch copy and are listed in the verification document, section 11.
