@@ -90,8 +90,8 @@ through the fix's nine new nets and at its two rewired scan inputs with the fixe
    ======  ======  ======  =====  =======================  ========================
 
 No path needed a hold repair, so the island's inverters are unused. The project's measurements on the
-fixed top with the patched testbench (``make measure-fix``) passed. The figures that the issue asks to be
-read again are below, against release 1.2 (run R28).
+fixed top with the patched testbench (``make measure-fix``) passed. The figures that release 1.3 reads
+again are below, against release 1.2 (run R28).
 
 .. table:: Release 1.2 against the fixed top
 
