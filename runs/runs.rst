@@ -63,6 +63,8 @@ timing model (from R8 on, the routed tile's), so they are estimates. Cells count
    R28  tile, release 1.2          release (PASS)    +34.58    0.00     +7.42    0         0      14,698  2,337
    R28  top, release 1.2           release (PASS)    +8.81     0.00     +3.38    0         0      22,751  4,261
    R29  top, CFG_ERR metal fix     sign-off (PASS)   +8.81     0.00     +3.38    0         0      22,751  4,261
+   R30  tile, release 1.3          release (PASS)    +34.58    0.00     +7.42    0         0      14,698  2,337
+   R30  top, release 1.3 fixed     release (PASS)    +8.81     0.00     +3.38    0         0      22,751  4,261
    ===  =========================  ================  ========  =======  =======  ========  =====  ======  ==========
 
 For R1 to R6, overflow is the global placer's final density overflow, and no run reached routing ("n/a").
@@ -92,4 +94,6 @@ whose layout equals that of R27, with the release run of the sign-off command at
 and a second clean build that gave the same GDS. R29 made release 1.3's fix, STATUS.CFG_ERR, in metal alone on the top of R27
 (release 1.2's layout), with nine spares of one island; its row is sign-off's run of ``komarno_rcp_eco``,
 whose cells and area are those of R27 because the fix adds no cell, and whose frozen check found 23 nets
-rerouted.
+rerouted. R30 is the clean build of release 1.3 from a checkout beside the locked files, with the
+tile and start top of R28, the fixed top of R29, the release run of the sign-off command for the tile, the
+top and the fixed top, the hand-off and a second clean build that gave the same GDS.
