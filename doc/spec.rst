@@ -1033,8 +1033,8 @@ equals the one needed. The names below are those of release 1.2's build.
    addr_status          command address 0x01                            _10646_                AND3x1
    addr_code_len        command address 0x02                            _10656_                AND2x2
    addr_shift           command address 0x03                            _10654_                AND2x2
-   code_len_kept      CODE_LEN neither loads nor resets               _10836_                INVx2
-   shift_kept         SHIFT neither loads nor resets                  _10822_                INVx1
+   code_len_kept        CODE_LEN neither loads nor resets               _10836_                INVx2
+   shift_kept           SHIFT neither loads nor resets                  _10822_                INVx1
    wdata_5_n            bit 5 of the command's write data, inverted     _00162_                SDFHx1 QN
    rst                  synchronized core reset, active high            net2547                BUFx2
    read_5_before        D of held_rdata[5], the read multiplexer's bit  _10684_                NAND2x1
@@ -1054,19 +1054,19 @@ fix needs, so the fix uses that island alone.
 
 .. table:: Spares used, island spare_x06y05
 
-   ===================  ========  ======================================  ==============================================
-   Instance             Master    Function                                Inputs
-   ===================  ========  ======================================  ==============================================
-   spare_x06y05_nand1   NAND2x1   status_write_n                          write_strobe, addr_status
-   spare_x06y05_nor1    NOR2x1    clear                                   status_write_n, wdata_5_n
-   spare_x06y05_nor2    NOR2x1    kept = flag & !clear                    QN of dff1, clear
-   spare_x06y05_ao1     AO22x1    ignored                                 addr_code_len, code_len_kept, addr_shift, shift_kept
-   spare_x06y05_aoi     AOI21x1   next_n = !(write_strobe & ignored | kept)  write_strobe, ignored, kept
-   spare_x06y05_oai     OAI21x1   next = !(rst | next_n), B tied high     rst, next_n
-   spare_x06y05_dff1    SDFHx1    CFG_ERR, QN = !flag                     D = next, clock, scan as in 12.3
-   spare_x06y05_inv1    INVx1     flag                                    QN of dff1
-   spare_x06y05_ao2     AO22x1    read_5, B2 tied high                    addr_status, flag, read_5_before
-   ===================  ========  ======================================  ==============================================
+   ===================  ========  ===========================================  ======================================================
+   Instance             Master    Function                                     Inputs
+   ===================  ========  ===========================================  ======================================================
+   spare_x06y05_nand1   NAND2x1   status_write_n                               write_strobe, addr_status
+   spare_x06y05_nor1    NOR2x1    clear                                        status_write_n, wdata_5_n
+   spare_x06y05_nor2    NOR2x1    kept = flag & !clear                         QN of dff1, clear
+   spare_x06y05_ao1     AO22x1    ignored                                      addr_code_len, code_len_kept, addr_shift, shift_kept
+   spare_x06y05_aoi     AOI21x1   next_n = !(write_strobe & ignored | kept)    write_strobe, ignored, kept
+   spare_x06y05_oai     OAI21x1   next = !(rst | next_n), B tied high          rst, next_n
+   spare_x06y05_dff1    SDFHx1    CFG_ERR, QN = !flag                          D = next, clock, scan as in 12.3
+   spare_x06y05_inv1    INVx1     flag                                         QN of dff1
+   spare_x06y05_ao2     AO22x1    read_5, B2 tied high                         addr_status, flag, read_5_before
+   ===================  ========  ===========================================  ======================================================
 
 The output of spare_x06y05_ao2 replaces read_5_before at the D pin of
 u_registers.held_rdata[5]. Nine of the island's 16 cells are used. Its two

@@ -922,7 +922,7 @@ were seen to fail on changed RTL, only the ring access assertion was seen to
 fail again with the new bench. The mutants of section 9 were judged with it.
 
 11 Release 1.3 testbench
-=======================
+========================
 
 Release 1.3 adds STATUS.CFG_ERR (interface specification, section 4.2).
 rtl/ and tb/ stay as released, and eco/tb.patch changes copies of the bench
