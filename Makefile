@@ -25,7 +25,7 @@ export FLOW_HOME
 ifeq ($(wildcard $(FLOW_HOME)/platforms/asap7/lef),)
 $(error FLOW_HOME is $(if $(FLOW_HOME),$(FLOW_HOME),not set), which has no platforms/asap7: set FLOW_HOME to the flow's folder, for example /opt/orfs/flow)
 endif
-KLAYOUT_GOALS := signoff gds gds-% fix-gds pictures handoff handoff-% drc-% release%
+KLAYOUT_GOALS := signoff gds gds-% pictures handoff handoff-% drc-% release%
 ifneq ($(filter $(KLAYOUT_GOALS),$(MAKECMDGOALS)),)
 ifeq ($(strip $(PYTHON_EXE)),)
 $(error PYTHON_EXE is not set: set it to a Python with the klayout module, for example /opt/eda/bin/python3)
@@ -251,7 +251,7 @@ equiv: $(BUILD)/rcp_tile/5_gpl.odb
 
 include mk/ci.mk
 
-ci: ci-function ci-fix-function ci-flow ci-early measure-xcheck
+ci: ci-function ci-flow ci-early measure-xcheck
 
 # Constraint checks before routing: the tile on its placed DEF, the top on its synthesized netlist. The reports
 # go to the sign-off command's own folder for an early run, under BUILD.
@@ -291,7 +291,7 @@ check-floorplan-test: $(BUILD)/rcp_tile/5_1_stitch.odb
 	done
 	@echo "check_floorplan failed on the spoiled floorplan, as it must"
 
-# Release 1.3: the metal-only fix of the routed top
+# The metal-only fix stage of a routed level
 include mk/eco.mk
 
 # ---------------------------------------------------------------------------
@@ -306,11 +306,8 @@ ifneq ($(MEASURE_MK),)
 include $(MEASURE_MK)
 endif
 
-# Release 1.3 is the fixed top with release 1.2's tile. The fix's start must be release 1.2's final top, so
-# its digest is checked before anything of the fix is built, and the measurements are those of the fixed
-# top. The floorplan check reads the placed databases, which the fix leaves as they are.
 SIGNOFF_INPUTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/netlist.v $(BUILD)/$(level)/final/final.gds) \
-    $(TILE_LEF) $(TILE_LIBS) $(FIX)/start.ok $(FIX)/src/patched $(FIX)/synth/netlist.v $(FIX)/final/final.gds
+    $(TILE_LEF) $(TILE_LIBS)
 
 SIGNOFF_STATUS := $(BUILD)/signoff.status
 
@@ -318,9 +315,8 @@ signoff: $(SIGNOFF_INPUTS)
 	@status=0; \
 	signoff run signoff/rcp_tile.toml || status=1; \
 	signoff run signoff/komarno_rcp.toml || status=1; \
-	signoff run signoff/komarno_rcp_eco.toml || status=1; \
 	echo $$status > $(SIGNOFF_STATUS)
-	$(if $(MEASURE_MK),@$(MAKE) measure-fix || echo 1 > $(SIGNOFF_STATUS))
+	$(if $(MEASURE_MK),@$(MAKE) measure || echo 1 > $(SIGNOFF_STATUS))
 	@$(MAKE) check-floorplan || echo 1 > $(SIGNOFF_STATUS)
 	@exit $$(cat $(SIGNOFF_STATUS))
 
@@ -338,11 +334,10 @@ HANDOFF_LOGS    := $(BUILD)/handoff_logs
 HANDOFF_MODES   := func shift
 HANDOFF_THREADS ?= 4
 
-# Release 1.3 hands off release 1.2's tile and the fixed top, whose sign-off run is komarno_rcp_eco.
 HANDOFF_FROM_rcp_tile    := $(BUILD)/rcp_tile
-HANDOFF_FROM_komarno_rcp := $(FIX)
+HANDOFF_FROM_komarno_rcp := $(BUILD)/komarno_rcp
 
-handoff: $(SIGNOFF_INPUTS) views-fix
+handoff: $(SIGNOFF_INPUTS) views-komarno_rcp
 	@rm -rf $(HANDOFF) $(HANDOFF_LOGS)
 	@mkdir -p $(HANDOFF_LOGS)
 	@for level in $(LEVELS); do \
@@ -373,8 +368,7 @@ handoff: $(SIGNOFF_INPUTS) views-fix
 HANDOFF_CHECK        := $(BUILD)/handoff_check
 HANDOFF_TOLERANCE_PS := 5.0
 HANDOFF_WORDS = HANDOFF_TIMER="$(call layout_plain,,$(HANDOFF_THREADS))" HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
-    HANDOFF_MODEL_LIMIT_PS=$(HANDOFF_MODEL_LIMIT_PS) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) PYTHON=$(PYTHON) \
-    HANDOFF_SIGNOFF_komarno_rcp=komarno_rcp_eco
+    HANDOFF_MODEL_LIMIT_PS=$(HANDOFF_MODEL_LIMIT_PS) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) PYTHON=$(PYTHON)
 
 handoff-check:
 	@$(HANDOFF_WORDS) bash scripts/handoff/check.sh $(HANDOFF) $(HANDOFF_CHECK) $(BUILD)/signoff

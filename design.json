@@ -28,8 +28,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.943,
-      "target_ns": 0.943
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "clk_cfg",
@@ -65,7 +65,7 @@
       "+test=backpressure",
       "+test=shortcodes",
       "+test=arith",
-      "+test=registers",
+      "+test=registers,cfg_err",
       "+test=taps",
       "+test=framing,passthrough",
       "+test=resets",

@@ -26,7 +26,7 @@ set cfg_outside [at_mean_arrival clk_cfg]
 set half_period [expr {0.5 * $shift_period}]
 
 # Functional ports on clk_core
-# Every functional port gets half the shift period. The functional budgets are shares of a 943 ps clock, and
+# Every functional port gets half the shift period. The functional budgets are shares of an 833 ps clock, and
 # the register port's 5 ns would leave no time at all in a 5 ns period.
 set core_inputs [get_ports {in_valid in_last in_data* pt_in_* out_ready}]
 set core_outputs [get_ports {in_ready pt_out_* out_valid out_last out_data*}]
@@ -61,17 +61,17 @@ set_output_delay {*}$cfg_outside -min 0.0 [get_ports {scan_out[19]}]
 # Clock domain crossings
 # The register handshake, its held words and the resets keep the functional mode's bound of one core period:
 # the clocks stay unrelated in shift, and each chain holds flip-flops of one clock only.
-set_max_delay 943.0 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+set_max_delay 833.0 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 # Hold has no meaning across unrelated clocks.
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 # The acknowledge and the held read data.
-set_max_delay 943.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_max_delay 833.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 # Hold, as above, for the return direction.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 
 # Resets
 # In test mode the reset pins reach the reset pipeline directly; bound them as in functional mode.
-set_max_delay 943.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+set_max_delay 833.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
 # The reset pins have no clock, so no hold check applies to them.
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
 

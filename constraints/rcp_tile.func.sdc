@@ -4,9 +4,10 @@
 # Times in ps, capacitances in fF.
 
 # Clock
-set core_period 943.0
+set core_period 833.0
 create_clock -name clk_core -period $core_period [get_ports clk_core]
-set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk_core]
+# 3% of the period, 24.99 ps, taken as the specification's 25.0 ps.
+set_clock_uncertainty -setup 25.0 [get_clocks clk_core]
 set_clock_uncertainty -hold 8.0 [get_clocks clk_core]
 
 # Mode

@@ -21,7 +21,7 @@ if {![info exists ::views_without_drivers]} {
 set_load 2.0 [all_outputs]
 
 # Feeder and scan interfaces
-# Every port gets half the shift period. The functional budgets scale with a 943 ps clock and have no meaning
+# Every port gets half the shift period. The functional budgets scale with an 833 ps clock and have no meaning
 # at 5 ns, so the tester's half-period convention is used for all of them.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]

@@ -12,8 +12,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.943,
-      "target_ns": 0.943
+      "period_ns": 0.833,
+      "target_ns": 0.833
     }
   ],
   "reset": {

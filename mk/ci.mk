@@ -4,16 +4,12 @@
 
 CI_OUT := $(BUILD)/signoff
 
-.PHONY: ci-function ci-fix-function ci-early ci-start-state
+.PHONY: ci-function ci-early ci-start-state
 
 # Testbench, coverage and mutants on the RTL, and the tile's design description
 ci-function: ci-start-state
 	signoff run signoff/komarno_rcp.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function
 	signoff run signoff/rcp_tile.toml --only lock,design --out $(CI_OUT)/ci_tile_function
-
-# The release 1.3 fix's design description and testbench on the patched copies
-ci-fix-function: fix-sources
-	signoff run signoff/komarno_rcp_eco.toml --only lock,design,bench --out $(CI_OUT)/ci_fix_function
 
 # Constraints at both levels, after the tile's placement and the top's synthesis
 ci-early: early
@@ -58,7 +54,7 @@ ci-start-state:
 # bound checks, as the sign-off command's bench check builds it. Each run is a target of its own, so make -j N runs
 # N at once (each simulator run takes two threads). bench-sweep fails while any run fails, and lists the failures.
 SWEEP_SEEDS   := 1 2 3 4 5 6 7 8
-SWEEP_PERIODS := 0.5 0.943 2.0
+SWEEP_PERIODS := 0.5 0.833 2.0
 SWEEP_OUT     := $(BUILD)/sweep
 SWEEP_FILES    = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
     models/fakeregfile_128x64.sv models/fakeram7_256x32.sv models/cells/ICGx1_ASAP7_75t_R.sv \

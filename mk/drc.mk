@@ -47,27 +47,4 @@ drc-map:
 	        | grep -v '^seed[0-9]*:' || status=1; \
 	done; exit $$status
 
-# ---------------------------------------------------------------------------
-# DRC windows of the fix
-# ---------------------------------------------------------------------------
-# Every DRC window that holds a wire or via changed by the fix must be drawn on the fixed layout. The changed
-# windows come from the wiring of the start and final DEFs; the seeds below add draws to the default draw of
-# komarno_rcp_eco's sign-off run, and were chosen from the windows that they drew on release 1.2 (run R26).
-FIX_DRC_SEEDS := 2 5
-FIX_DRC_DRAWS := $(foreach seed,$(FIX_DRC_SEEDS),$(DRC_OUT)/komarno_rcp_eco_seed$(seed)/report.json)
-
-.PHONY: fix-drc fix-drc-map
-fix-drc: $(FIX_DRC_DRAWS)
-	@$(MAKE) --no-print-directory fix-drc-map
-
-fix-drc-map:
-	@test -d $(BUILD)/signoff/komarno_rcp_eco/drc || { echo "fix-drc-map: no default draw in $(BUILD)/signoff/komarno_rcp_eco"; exit 2; }
-	@draws="default=$(BUILD)/signoff/komarno_rcp_eco"; \
-	for seed in $(FIX_DRC_SEEDS); do draws="$$draws seed$$seed=$(DRC_OUT)/komarno_rcp_eco_seed$$seed"; done; \
-	$(KLAYOUT_PYTHON) scripts/drc_windows.py --jobs $(DRC_MAP_JOBS) --csv $(DRC_OUT)/komarno_rcp_eco.windows.csv $$draws \
-	    > $(DRC_OUT)/komarno_rcp_eco.windows.log; status=$$?; \
-	[ $$status -le 1 ] || { cat $(DRC_OUT)/komarno_rcp_eco.windows.log; exit 2; }
-	@$(PYTHON) scripts/eco/changed_windows.py --start $(FIX_START) --final $(FIX)/final/final.def \
-	    --windows $(DRC_OUT)/komarno_rcp_eco.windows.csv
-
 export DRC_SEEDS_rcp_tile DRC_SEEDS_komarno_rcp

@@ -356,7 +356,7 @@ selftest-skew:
 # The core clock's period cut to 400 ps
 selftest-flat:
 	@mkdir -p $(SELFTEST)
-	@sed -e 's/^set core_period 943.0$$/set core_period 400.0/' $(MEASURE_TOP_SDC) > $(SELFTEST)/top_fast_clock.sdc
+	@sed -e 's/^set core_period 833.0$$/set core_period 400.0/' $(MEASURE_TOP_SDC) > $(SELFTEST)/top_fast_clock.sdc
 	@! cmp -s $(MEASURE_TOP_SDC) $(SELFTEST)/top_fast_clock.sdc \
 	    || { echo "ERROR the period line of $(MEASURE_TOP_SDC) was not found"; exit 2; }
 	$(call expect_miss,flat,measure-flat-slow MEASURE_TOP_SDC=$(SELFTEST)/top_fast_clock.sdc)

@@ -49,8 +49,8 @@ reason = "asynchronous assertion, one clk_cfg edge late when flattened with the 
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.4715]
-output_ns = [0.0, 0.4715]
+input_ns  = [0.0, 0.4165]
+output_ns = [0.0, 0.4165]
 
 # In shift every functional port gets half the 5 ns shift period, because the
 # func budgets (5 ns on the register port) would leave no time at 5 ns.

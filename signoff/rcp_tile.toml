@@ -26,12 +26,12 @@ sdc  = ["constraints/rcp_tile.shift.sdc"]
 [[timing.port]]
 name      = "fd_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.4715]
+input_ns  = [0.0, 0.4165]
 
 [[timing.port]]
 name      = "bin_*"
 modes     = ["func"]
-output_ns = [0.0, 0.4715]
+output_ns = [0.0, 0.4165]
 
 # ---------------------------------------------------------------------------
 # Port budgets beyond the specification's
@@ -39,14 +39,14 @@ output_ns = [0.0, 0.4715]
 [[timing.port]]
 name      = "rst_n"
 modes     = ["func"]
-input_ns  = [0.0, 0.4715]
+input_ns  = [0.0, 0.4165]
 
 # Scan ports are static in func; they get half the period like the other tile ports.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.4715]
-output_ns = [0.0, 0.4715]
+input_ns  = [0.0, 0.4165]
+output_ns = [0.0, 0.4165]
 
 # In shift every functional port gets half the 5 ns shift period, because the
 # func budgets (5 ns on the register port) would leave no time at 5 ns.
