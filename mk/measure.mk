@@ -24,7 +24,8 @@ GATED_MIN_PCT       := 90.0
 IDLE_MAX_PCT        := 15.0
 PARTIAL_MAX_PCT     := 40.0
 PORT_SKEW_MAX_PCT   := 5.0
-SRAM_FULL_RATE_MW   := fakeregfile_128x64 4.0 fakeram7_256x32 2.0
+# Each SRAM at full rate: the statement's 4 and 2 mW scaled by the access rate, 943 / 833, rounded up
+SRAM_FULL_RATE_MW   := fakeregfile_128x64 4.53 fakeram7_256x32 2.27
 
 # A power figure rests on the bench's activity only where nearly every pin has some.
 MIN_ANNOTATED_PCT   := 95.0
