@@ -42,7 +42,7 @@ and the resets is synchronous to ``clk_core``.
    ==================  =====  =====  ==========  ============================================
    Port                Dir    Width  Clock       Description
    ==================  =====  =====  ==========  ============================================
-   clk_core            in     1                  Core clock, 943 ps
+   clk_core            in     1                  Core clock, 833 ps
    clk_cfg             in     1                  Register port clock, 10 ns, asynchronous
    rst_core_n          in     1      async       Core reset, active low
    rst_cfg_n           in     1      async       Register port reset, active low
@@ -88,7 +88,7 @@ held read data, and the two resets.
    =========  ===========  ==========  =========================================
    Clock      Func period  Shift       Domain
    =========  ===========  ==========  =========================================
-   clk_core   943 ps       5 ns        all logic except the register handshake
+   clk_core   833 ps       5 ns        all logic except the register handshake
    clk_cfg    10 ns        5 ns        register port handshake
    =========  ===========  ==========  =========================================
 
@@ -215,7 +215,7 @@ The fields are given below.
    STATUS      2       SWAP_PEND   A tap bank swap has been requested and not yet taken effect
    STATUS      3       BANK        The active tap bank, 0 or 1
    STATUS      4       START_PEND  RUN was set while BUSY was set; the start waits (section 10.1)
-   STATUS      5       CFG_ERR     Sticky: a write of CODE_LEN or SHIFT was ignored; write 1 to clear (new in release 1.3)
+   STATUS      5       CFG_ERR     Sticky: a write of CODE_LEN or SHIFT was ignored; write 1 to clear (since release 1.3)
    CODE_LEN    7:0     LEN         L; a write whose field is not a multiple of 4 from 16 to 128 is ignored
    SHIFT       3:0     SHIFT       Right shift S from 0 to 10; a write whose field is 11 to 15 is ignored
    PHASE_INIT  15:0    INIT        Phase of output period 0, in units of 2*pi/65536
@@ -232,14 +232,16 @@ ignores later writes until the next start. CH_EN is sampled when the feeder
 decides the first pass of each output period (section 10.3). A read of any register returns its current value, not the
 value that a running run has sampled.
 
-CFG_ERR (new in release 1.3) is set in the clk_core cycle in which the core
+CFG_ERR (since release 1.3) is set in the clk_core cycle in which the core
 carries out a write of CODE_LEN or SHIFT that it ignores, the cycle in which a
 legal write would load the register, so it reads 1 from the acknowledge of that
 write onwards. Legal writes, writes of other registers and reads never set it.
 A write that sets it and a write of STATUS that clears it never meet, because
 only one request is in progress at a time. The core reset clears it, and
 rst_cfg_n alone leaves it unchanged. In release 1.2 and earlier bit 5 of STATUS
-is reserved and reads 0.
+is reserved and reads 0. Release 1.3 added the flag to the routed layout in
+metal alone; from release 2.0 it is a register of the RTL, with the same
+behaviour.
 
 5 Ingest stream
 ===============

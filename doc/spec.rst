@@ -1160,3 +1160,77 @@ setup at SS and +28.6 ps of hold at FF, and the two new scan links +31.0 and
 island's inverters stay spare. The four DRC windows that hold changed wiring
 were drawn on the fixed layout and passed. The run record is
 runs/r29_cfg_err_fix.rst.
+
+13 Release 2.0: 833 ps
+======================
+
+Release 2.0 is release 1.3 with clk_core at 833 ps (1.20 GHz) at SS, 0.63 V,
+100 C. Function, ports, pin sides and order, LAGS = 6, tile count and both
+outlines stay, so the block drops into release 1.3's slot. STATUS.CFG_ERR is
+built from the RTL. This section derives the budgets at the new period and
+records what was changed to meet them.
+
+13.1 Budgets at 833 ps
+----------------------
+
+The port budgets stay absolute, because the neighbours' share is wire and
+clock-to-output delay that does not shrink with the period. The block's own
+share is the period less the budget and the setup uncertainty of 3%, 24.99 ps,
+which the limits round to 25.0 ps. The table below gives the shares.
+
+.. table:: Shares of the block at 833 ps
+
+   ==========================  ========  =========================  =========
+   Path                        Budget    Left inside                1.3
+   ==========================  ========  =========================  =========
+   in_* to port registers      380 ps    833 - 380 - 25 = 428 ps    534.7 ps
+   pt_in_* to stage 1          420 ps    833 - 420 - 25 = 388 ps    494.7 ps
+   stage 2 to pt_out_*         420 ps    833 - 420 - 25 = 388 ps    494.7 ps
+   out_ready, out_* registers  510 ps    833 - 510 - 25 = 298 ps    404.7 ps
+   cfg_* (clk_cfg)             5 ns      10,000 - 5,000 - 300 ps    4,700 ps
+   top to tile, each side      416.5 ps  833 - 416.5 - 25 = 391.5   442.9 ps
+   ==========================  ========  =========================  =========
+
+The port registers of each interface stay within 5% of the period, 41.7 ps,
+of their mean clock arrival (47.2 ps at 943 ps). Since every budget counts
+from that mean, a register clocked earlier than the mean by t loses t of its
+share. The output stream therefore has 298 - 41.7 = 256 ps for out_ready to
+reach the data select of the output registers (design review R19). The
+pass-through keeps its two stages: each port-side segment has 388 ps and the
+middle segment the whole period. The crossing and reset bounds of the top
+(section 4) follow the period to 833 ps.
+
+13.2 Tile area budget
+---------------------
+
+The tile outline is fixed at 77.76 x 52.92 um, whose core less taps holds
+4,095.0 um2. The project's check holds the routed tile between 56% and 60% of
+that area, 2,293 to 2,457 um2, and the target is 58%, 2,375 um2. Release 1.3
+routed 2,403 um2 (58.41%), which leaves 54 um2 below 60%. The budget below
+follows each step from the synthesized netlist to the routed tile (run R31
+and run R32).
+
+.. table:: Tile cell area from synthesis to routing
+
+   ================================  ===========  ============  ===========
+   Step                              1.3, 943 ps  833 ps, R31   2.0, R32
+   ================================  ===========  ============  ===========
+   Synthesized netlist               2,047.6      2,158.8       2,008.2
+   Flip-flops                        2,368        2,368         2,008
+   Scan swap (0.073 um2 a flop)      +172.9       +172.9        +146.6
+   Spare islands                     +55.1        +55.1         +55.1
+   Tree, hold buffers and repair     +127.4       +136.0        see 13.5
+   Routed                            2,403.0      2,522.8       see 13.5
+   Share of the core less taps       58.41%       61.61%        see 13.5
+   ================================  ===========  ============  ===========
+
+A second adder-tree stage would add at least 408 flip-flops, about 149 um2,
+and is not planned (design review R18).
+
+13.3 Vt use by level
+--------------------
+
+SLVT is limited to 32% of each partition's cells. Release 1.3 used 15.9% in
+the tile and 3.3% at the top. Synthesis and repair choose the Vt of each
+cell by slack, so the share follows from the build and is measured on the
+routed levels (section 13.5).
