@@ -7,7 +7,7 @@ CI_OUT := $(BUILD)/signoff
 .PHONY: ci-function ci-early ci-start-state
 
 # Testbench, coverage and mutants on the RTL, and the tile's design description
-ci-function: ci-start-state
+ci-function: ci-start-state ci-cfg-err ci-cfg-err-test
 	signoff run signoff/komarno_rcp.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function
 	signoff run signoff/rcp_tile.toml --only lock,design --out $(CI_OUT)/ci_tile_function
 
@@ -88,3 +88,87 @@ $(SWEEP_OUT)/run%.log: $(SWEEP_OUT)/files.f
 	echo "SWEEP $$plusarg +seed=$$seed +period_ns=$$period" > $@.tmp; \
 	$(call simulate_start,zero,komarno_rcp,$(SWEEP_OUT)/files.f,komarno_rcp_tb,$$plusarg +seed=$$seed \
 	    +period_ns=$$period) >> $@.tmp 2>&1; echo "SWEEP STATUS $$?" >> $@.tmp; mv $@.tmp $@
+
+# ---------------------------------------------------------------------------
+# CFG_ERR at the clk_core edge
+# ---------------------------------------------------------------------------
+# The registers and cfg_err runs with tb/rcp_cfg_err_checks.sv bound in as well, from zero and from random
+# values. A run passes when the simulator exits 0, the bench printed BENCH PASS and the check printed its counts.
+CFG_ERR_TEST   := registers,cfg_err
+CFG_ERR_SEEDS  := 1 2 3
+CFG_ERR_OUT    := $(BUILD)/cfg_err
+CFG_ERR_CHECKS := tb/rcp_cfg_err_checks.sv
+
+# The check judges when the simulation ends, where an error leaves the exit status of some simulators at 0, so its
+# messages are looked for as well.
+CFG_ERR_MISS := 'rcp_cfg_err_checks\.sv:[0-9]*:.*cfg_err: '
+
+# $(call cfg_err_run,state,file list,log)
+cfg_err_run = $(call simulate_start,$(1),komarno_rcp,$(2),komarno_rcp_tb,+test=$(CFG_ERR_TEST) \
+    +period_ns=$(START_PERIOD_NS) +checks_report $$(if [ "$(1)" != zero ]; then echo +seed=$(1); fi)) > $(3) 2>&1
+
+.PHONY: ci-cfg-err ci-cfg-err-test
+
+ci-cfg-err:
+	@mkdir -p $(CFG_ERR_OUT)
+	@printf '%s\n' $(abspath $(START_FILES) $(CFG_ERR_CHECKS)) > $(CFG_ERR_OUT)/files.f
+	@failed=""; \
+	for state in zero $(CFG_ERR_SEEDS); do \
+	    log=$(CFG_ERR_OUT)/$$state.log; \
+	    $(call cfg_err_run,$$state,$(CFG_ERR_OUT)/files.f,$$log); status=$$?; \
+	    if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log \
+	        && grep -q '^checks: cfg_err ' $$log && ! grep -q $(CFG_ERR_MISS) $$log; then \
+	        echo "cfg_err from $$state: pass"; sed -n 's/^checks: cfg_err /    /p' $$log; \
+	    else \
+	        echo "cfg_err from $$state: FAIL (status $$status), see $$log"; failed="$$failed $$state"; \
+	    fi; \
+	done; \
+	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
+
+# Spoiled copies of the register block, made from rtl/rcp_registers.sv: the flag set one edge late, cleared one
+# edge late, kept through a core reset, and cleared by the register port reset. The last reaches the top's
+# synchronized register port reset by an upward name. The target passes only if the check fails on every copy
+# with a message of its own. Whether the main bench also failed is printed beside it.
+CFG_ERR_SPOILS := set_late clear_late core_reset cfg_reset
+
+CFG_ERR_EVERY_EDGE := -e 's/always_ff @(posedge settings_clk) begin\(\n    if (rst) begin\n      cfg_err \)/always_ff @(posedge clk) begin\1/'
+
+CFG_ERR_SED_set_late := $(CFG_ERR_EVERY_EDGE) \
+    -e 's/\n  logic        cfg_err_set;\n/&  logic        cfg_err_set_late;\n  always_ff @(posedge clk) cfg_err_set_late <= cfg_err_set;\n/' \
+    -e 's/cfg_err <= cfg_err_set ||/cfg_err <= cfg_err_set_late ||/'
+CFG_ERR_SED_clear_late := $(CFG_ERR_EVERY_EDGE) \
+    -e 's/\n  logic        cfg_err_clear;\n/&  logic        cfg_err_clear_late;\n  always_ff @(posedge clk) cfg_err_clear_late <= cfg_err_clear;\n/' \
+    -e 's/!cfg_err_clear)/!cfg_err_clear_late)/'
+CFG_ERR_SED_core_reset := -e "s/      cfg_err <= 1'b0;/      cfg_err <= cfg_err;/"
+CFG_ERR_SED_cfg_reset := $(CFG_ERR_EVERY_EDGE) \
+    -e 's/cfg_err <= \(cfg_err_set || (cfg_err && !cfg_err_clear)\);/cfg_err <= !komarno_rcp.rst_cfg \&\& (\1);/'
+
+ci-cfg-err-test:
+	@mkdir -p $(CFG_ERR_OUT)/spoiled
+	@failed=""; \
+	for spoil in $(CFG_ERR_SPOILS); do \
+	    copy=$(CFG_ERR_OUT)/spoiled/$$spoil/rcp_registers.sv; log=$(CFG_ERR_OUT)/spoiled/$$spoil.log; \
+	    mkdir -p $$(dirname $$copy); \
+	    case $$spoil in \
+	        set_late)   sed -z $(CFG_ERR_SED_set_late) rtl/rcp_registers.sv > $$copy ;; \
+	        clear_late) sed -z $(CFG_ERR_SED_clear_late) rtl/rcp_registers.sv > $$copy ;; \
+	        core_reset) sed -z $(CFG_ERR_SED_core_reset) rtl/rcp_registers.sv > $$copy ;; \
+	        cfg_reset)  sed -z $(CFG_ERR_SED_cfg_reset) rtl/rcp_registers.sv > $$copy ;; \
+	    esac; \
+	    printf '%s\n' $(abspath $(START_FILES) $(CFG_ERR_CHECKS)) \
+	        | sed "s|$(abspath rtl/rcp_registers.sv)|$(abspath $(CFG_ERR_OUT))/spoiled/$$spoil/rcp_registers.sv|" \
+	        > $(CFG_ERR_OUT)/spoiled/$$spoil/files.f; \
+	    if cmp -s $$copy rtl/rcp_registers.sv || ! grep -q "/spoiled/$$spoil/" $(CFG_ERR_OUT)/spoiled/$$spoil/files.f; then \
+	        echo "$$spoil: the copy is not spoiled"; failed="$$failed $$spoil"; continue; \
+	    fi; \
+	    $(call cfg_err_run,zero,$(CFG_ERR_OUT)/spoiled/$$spoil/files.f,$$log); status=$$?; \
+	    bench=$$(grep -qx 'BENCH PASS' $$log && echo passed || echo failed); \
+	    misses=$$(grep -c $(CFG_ERR_MISS) $$log); \
+	    if [ $$misses -gt 0 ]; then \
+	        echo "$$spoil: the check failed, as it must (bench $$bench)"; \
+	        grep -m2 $(CFG_ERR_MISS) $$log | sed 's/^.*: cfg_err: /    /'; \
+	    else \
+	        echo "$$spoil: the check passed a spoiled copy (status $$status), see $$log"; failed="$$failed $$spoil"; \
+	    fi; \
+	done; \
+	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
