@@ -172,3 +172,19 @@ ci-cfg-err-test:
 	    fi; \
 	done; \
 	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Collector port proof
+# ---------------------------------------------------------------------------
+# rcp_collector against its release 2.0 start, at its ports from reset, with scan_en low. The output registers'
+# clock gate no longer takes out_ready, which a hold select took over. COLLECTOR_CANDIDATE may name another
+# copy, such as a broken one that the proof must reject.
+COLLECTOR_GOLDEN    := bce9aff
+COLLECTOR_CANDIDATE := rtl/rcp_collector.sv
+PROOF_OUT           := $(BUILD)/proof_collector
+
+.PHONY: proof-collector
+proof-collector:
+	@mkdir -p $(PROOF_OUT)/golden
+	@git show $(COLLECTOR_GOLDEN):rtl/rcp_collector.sv > $(PROOF_OUT)/golden/rcp_collector.sv
+	@bash tools/collector_proof.sh $(PROOF_OUT)/golden/rcp_collector.sv $(COLLECTOR_CANDIDATE) $(PROOF_OUT) 4
