@@ -6,10 +6,10 @@ CI_OUT := $(BUILD)/signoff
 
 .PHONY: ci-function ci-early ci-start-state
 
-# Testbench, coverage and mutants on the RTL, and the tile's design description
+# Testbench, coverage and mutants of both levels on the RTL
 ci-function: ci-start-state ci-cfg-err ci-cfg-err-test
 	signoff run signoff/komarno_rcp.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function
-	signoff run signoff/rcp_tile.toml --only lock,design --out $(CI_OUT)/ci_tile_function
+	signoff run signoff/rcp_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_tile_function
 
 # Constraints at both levels, after the tile's placement and the top's synthesis
 ci-early: early
