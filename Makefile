@@ -89,7 +89,7 @@ EXTRACTOR_VERSION  = $(shell $(EXTRACTOR) -version 2>&1 | head -1)
 # ---------------------------------------------------------------------------
 define synth_rules
 $(BUILD)/$(1)/synth/inputs.sha: $(MACRO_FILES_$(1)) FORCE
-	$$(call input_hash,$$@,$(FILES_$(1)) tools/synth.tcl constraints/$(1).func.sdc $(MACRO_FILES_$(1)),$(PARAMS_$(1)) $(BLACKBOX_$(1)))
+	$$(call input_hash,$$@,$(FILES_$(1)) tools/synth.tcl constraints/$(1).func.sdc $(MACRO_FILES_$(1)),$(PARAMS_$(1)) $(BLACKBOX_$(1)) $(SYNTH_WORDS_$(1)))
 
 $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/synth/inputs.sha
 	@echo "synthesis of $(1)"
@@ -97,7 +97,7 @@ $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/synth/inputs.sha
 	@printf '%s\n' $(abspath $(FILES_$(1))) > $(BUILD)/$(1)/synth/files.txt
 	@$$(call synthesize,top=$(1) out=$(BUILD)/$(1)/synth sdc=constraints/$(1).func.sdc \
 	    files=$(BUILD)/$(1)/synth/files.txt params="$(PARAMS_$(1))" blackbox="$(BLACKBOX_$(1))" \
-	    macro_libs="$(MACRO_LIBS_$(1))" threads=$(THREADS_$(1))) > $(BUILD)/$(1)/synth/synth.log 2>&1 \
+	    macro_libs="$(MACRO_LIBS_$(1))" threads=$(THREADS_$(1)) $(SYNTH_WORDS_$(1))) > $(BUILD)/$(1)/synth/synth.log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst)' $(BUILD)/$(1)/synth/results.txt
 
