@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------------------
 # synth.tcl: gatesyn synthesis of one level
 # ---------------------------------------------------------------------------
-# Words: name=value, for top, out, sdc, files, params, blackbox, macro_libs, threads, vt.
+# Words: name=value, for top, out, sdc, files, params, blackbox, macro_libs, threads, vt, effort.
 
 foreach word $argv {
     regexp {^([a-z_]+)=(.*)$} $word -> key value
@@ -10,7 +10,7 @@ foreach word $argv {
 foreach key {top out sdc files} {
     if {![info exists arg($key)]} { error "synth.tcl: $key= is missing" }
 }
-foreach {key default} {params {} blackbox {} macro_libs {} threads 4 vt {RVT LVT SLVT}} {
+foreach {key default} {params {} blackbox {} macro_libs {} threads 4 vt {RVT LVT SLVT} effort medium} {
     if {![info exists arg($key)]} { set arg($key) $default }
 }
 
@@ -64,7 +64,7 @@ if {[llength $gates]} {
 }
 
 file mkdir $arg(out)
-synthesize -stages $arg(out)/stages
+synthesize -effort $arg(effort) -stages $arg(out)/stages
 report_results > $arg(out)/results.txt
 report_cell_usage > $arg(out)/cells.txt
 report_estimate -path_count 4 > $arg(out)/estimate.txt

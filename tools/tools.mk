@@ -10,6 +10,11 @@ EQUIV_TOOL  := eqcheck
 # Synthesis: $(call synthesize,words)
 synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1)
 
+# Words of each level's synthesis. At 833 ps gatesyn's high effort gave the tile 1.5% less cell area and 4.5%
+# fewer placed cells than its default, for about 2 minutes more (run R32).
+SYNTH_WORDS_rcp_tile    := effort=high
+SYNTH_WORDS_komarno_rcp :=
+
 # Layout: $(call layout,script,record,threads,level)
 # The run record fails the step on an unconstrained endpoint, a broken supply or an illegal placement, and
 # --no-guess stops it at a constraint that matches nothing.
