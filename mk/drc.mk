@@ -30,6 +30,7 @@ drc-draws: $(DRC_DRAWS)
 
 # A draw that fails leaves no report.json behind (.DELETE_ON_ERROR), so it runs again next time.
 $(DRC_OUT)/%/report.json: $(SIGNOFF_INPUTS)
+	@mkdir -p $(DRC_OUT)
 	@level=$$(echo $* | sed 's/_seed[0-9]*$$//'); seed=$$(echo $* | sed 's/.*_seed//'); \
 	echo "DRC draw $$seed of $$level"; \
 	signoff run signoff/$$level.toml --only drc --seed $$seed -j $(DRC_CORES) --out $(DRC_OUT)/$* \
