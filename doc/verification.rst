@@ -925,8 +925,9 @@ fail again with the new bench. The mutants of section 9 were judged with it.
 ========================
 
 Release 1.3 adds STATUS.CFG_ERR (interface specification, section 4.2).
-rtl/ and tb/ stay as released, and eco/tb.patch changes copies of the bench
-and the reference model that make writes to the fix's build folder. The model
+In release 1.3, rtl/ and tb/ stayed as released 1.2, and a patch changed
+copies of the bench and the reference model in the fix's build folder; from
+release 2.0 the bench and model of this section are tb/ itself. The model
 keeps CFG_ERR: an ignored write of CODE_LEN or SHIFT sets it, a write of
 STATUS with bit 5 or a core reset clears it, and STATUS reads return it in
 bit 5, so ``registers``, which writes illegal values, now expects bit 5. The
@@ -995,3 +996,70 @@ write's acknowledge, so a set that came a few cycles late would pass. A reset
 that cuts an illegal write is not tested, because the interface leaves its
 outcome open, and a set cannot meet a clear at the register port.
 
+
+12 Release 2.0
+==============
+
+Release 2.0 runs clk_core at 833 ps. The locked testbench is release 1.3's
+patched bench and model, and every run of it passes on the release 2.0 RTL,
+whose two changes are listed in the block specification, section 13.4.
+Neither changes behaviour at the ports in any cycle.
+
+12.1 CFG_ERR at the clk_core edge
+---------------------------------
+
+tb/rcp_cfg_err_checks.sv checks STATUS.CFG_ERR at the clk_core edge
+(interface specification, sections 3.2 and 4.2). It is bound into
+rcp_registers, whose flag it reads by name, and into the top, whose reset
+pins it records. The edge at which the core carries out a write is found from
+the legal CODE_LEN and SHIFT writes that change their register, as a fixed
+number of edges before the edge that raises the core's acknowledge, and must
+be the same for every such write. The check then requires the following.
+
+- An ignored CODE_LEN or SHIFT write sets the flag at that edge.
+- A STATUS write with bit 5 set clears it at that edge. The interface
+  specification gives no cycle for the clear, and the check takes the same
+  edge as for a load.
+- The flag is 0 from the third clk_core edge after rst_core_n falls to the
+  fourth after it rises.
+- A rst_cfg_n pulse that finds the flag set leaves it set.
+- No other change of the flag occurs, and a run in which no set, clear, core
+  reset or register port reset was judged fails.
+
+``make ci-cfg-err`` runs ``registers,cfg_err`` with the check from zero and
+from three random start states. Each run judges 111 sets and 29 clears at the
+write edge (learnt from 70 legal loads), 81 core resets and 81 register port
+resets. ``make ci-cfg-err-test`` passes only if the check fails on four copies
+of the register block made by sed: the flag set one edge late, cleared one
+edge late, kept through a core reset, and cleared by the register port reset.
+The main bench passes the first two copies and fails the last two.
+
+The check reads the flag by its RTL name, so it runs on the RTL only. It
+cannot see a shift of the whole write, load and flag together, and the rule
+for a write that rst_cfg_n cuts is counted but was never met in these runs.
+The check judges when the simulation ends, where an error can leave a
+simulator's exit status at 0, so both targets also search the log for its
+messages.
+
+12.2 Collector output registers
+-------------------------------
+
+The collector's output registers now take a hold select in place of
+out_ready on their clock gate's enable. ``make proof-collector`` proves the
+new rcp_collector equal at every port and in every cycle after reset to the
+collector of commit bce9aff (release 1.3's), with scan enable held low. It
+runs two unbounded sequential proofs, old RTL against the new netlist and new
+RTL against the same netlist, in about 30 seconds. It rejects a copy with the
+hold select dropped (first difference at out_data[14]) and one whose hold
+ignores out_valid. With scan enable high the two versions differ, since the
+new one holds during a stall, which does not matter while the chains shift.
+The target reads the old file from the repository's history, so it fails in
+a shallow clone.
+
+12.3 Mutants and coverage
+-------------------------
+
+The figures of the release 2.0 RTL are those of sign-off's coverage and
+mutant checks in the release run (run R33). None of the default draw's
+mutants fell in the collector's hold select, so the proof of section 12.2 is
+its check.
