@@ -131,7 +131,7 @@ endef
 define level_rules
 $(call stage_rules,$(1),floorplan,floorplan.tcl,$(BUILD)/$(1)/synth/netlist.v,$(BUILD)/$(1)/1_floorplan.odb,$(wildcard flow/$(1)/macros.tcl))
 $(call stage_rules,$(1),pdn,pdn.tcl,$(BUILD)/$(1)/1_floorplan.odb,$(BUILD)/$(1)/2_pdn.odb,flow/$(1)/grid.tcl)
-$(call stage_rules,$(1),pins,pins.tcl,$(BUILD)/$(1)/2_pdn.odb,$(BUILD)/$(1)/3_pins.odb,)
+$(call stage_rules,$(1),pins,pins.tcl,$(BUILD)/$(1)/2_pdn.odb,$(BUILD)/$(1)/3_pins.odb,$(wildcard flow/$(1)/pins_release.tcl))
 $(call stage_rules,$(1),scan,scan_swap.tcl,$(BUILD)/$(1)/3_pins.odb,$(BUILD)/$(1)/4_scan.odb,)
 $(call stage_rules,$(1),gpl,global_place.tcl,$(BUILD)/$(1)/4_scan.odb,$(BUILD)/$(1)/5_gpl.odb,$(wildcard flow/$(1)/regions.tcl) flow/spares.tcl)
 $(call stage_rules,$(1),stitch,scan_stitch.tcl,$(BUILD)/$(1)/5_gpl.odb,$(BUILD)/$(1)/5_1_stitch.odb,)

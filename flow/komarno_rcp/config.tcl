@@ -102,6 +102,10 @@ foreach column {0 1 2 3} gap [list $plain_channel_sites $middle_channel_sites $p
     set column_x [expr {$column_x + $tile_sites + $gap}]
 }
 set pin_groups {}
+
+# Release 2.0 is a drop-in for release 1.3, so every pin stands where release 1.3 put it. The table was made
+# from release 1.3's final top DEF by scripts/pin_table.py; without it the rules above place the pins again.
+set pin_table_file [file join [file dirname [info script]] pins_release.tcl]
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5 M7}
 set pin_corner_keepout 5.0
