@@ -54,7 +54,7 @@ set needed [expr {[dict get $before slew] > 0 || [dict get $before capacitance] 
 set setup_missed 0
 foreach timing_corner $flow_corners {
     if {[dict get $before hold_$timing_corner] < $eco_hold_target} { set needed 1 }
-    if {[dict get $before setup_$timing_corner] < 0} { set setup_missed 1 }
+    if {[dict get $before setup_$timing_corner] < $eco_setup_target} { set setup_missed 1 }
 }
 if {$setup_missed} { set needed 1 }
 
@@ -66,7 +66,7 @@ if {$needed} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
     hold_case_ports
     if {$setup_missed} {
-        repair_timing -setup -setup_margin 0
+        repair_timing -setup -setup_margin $eco_setup_target
     }
     repair_hold
     set locked {}

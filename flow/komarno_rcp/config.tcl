@@ -171,6 +171,10 @@ set route_adjustments {M2-M5 0.25 M6-M7 0.15}
 
 # Routed repair
 set eco_hold_target 2.0
+# Setup is repaired to this margin when any corner's worst slack falls below it. Each port budget counts from
+# the mean clock arrival of the port registers, which the flow and sign-off read from different reference
+# registers, 11 ps apart at SS in run R32.
+set eco_setup_target 15.0
 # Slew and capacitance are repaired to 10% inside their limits.
 set eco_slew_margin 10
 set eco_case_ports {scan_en test_mode}

@@ -96,6 +96,8 @@ set route_adjustments {M2-M5 0.25}
 # Routed repair
 # The repair round runs when any corner's hold slack on extracted wires falls below this target.
 set eco_hold_target 4.0
+# Setup is repaired to this margin when any corner's worst slack falls below it.
+set eco_setup_target 5.0
 # Slew and capacitance are repaired to 10% inside their limits.
 set eco_slew_margin 10
 set eco_case_ports {}
