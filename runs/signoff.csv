@@ -6,27 +6,27 @@ komarno_rcp,bench_cycles_per_period,2156
 komarno_rcp,bench_cycles_per_period_l16,64
 komarno_rcp,bench_cycles_per_period_l20,80
 komarno_rcp,bench_cycles_per_period_l24,96
-komarno_rcp,bench_idle_end_ns,13919.2
-komarno_rcp,bench_idle_start_ns,11090.2
+komarno_rcp,bench_idle_end_ns,13287.6
+komarno_rcp,bench_idle_start_ns,10788.6
 komarno_rcp,bench_partial_cycles_per_period,2156
-komarno_rcp,bench_partial_end_ns,27112.7
-komarno_rcp,bench_partial_start_ns,25079.6
+komarno_rcp,bench_partial_end_ns,25953.4
+komarno_rcp,bench_partial_start_ns,24157.4
 komarno_rcp,bench_stop_to_idle_ns,160
-komarno_rcp,bench_workload_end_ns,15080.9
-komarno_rcp,bench_workload_start_ns,11014.7
-komarno_rcp,cell_area_um2,4371.38
+komarno_rcp,bench_workload_end_ns,14313.9
+komarno_rcp,bench_workload_start_ns,10722
+komarno_rcp,cell_area_um2,4489.91
 komarno_rcp,core_area_um2,51658.7
 komarno_rcp,die_area_um2,51658.7
 komarno_rcp,excepted_endpoints,328
 komarno_rcp,exceptions,14
-komarno_rcp,hold_slack_ns,0.003378
-komarno_rcp,max_delays_ns,0.943
-komarno_rcp,period_ns,0.943
-komarno_rcp,power_mw,87.9969
-komarno_rcp,setup_slack_ns,0.00881
-komarno_rcp,synth_cells,16643
-komarno_rcp,timed_endpoints,36756
-komarno_rcp,wire_length_um,408401
+komarno_rcp,hold_slack_ns,0.003245
+komarno_rcp,max_delays_ns,0.833
+komarno_rcp,period_ns,0.833
+komarno_rcp,power_mw,95.7715
+komarno_rcp,setup_slack_ns,0.004026
+komarno_rcp,synth_cells,16766
+komarno_rcp,timed_endpoints,36760
+komarno_rcp,wire_length_um,425163
 komarno_rcp_eco,bench_cfg_request_to_ack_ns,48
 komarno_rcp_eco,bench_cfg_request_to_idle_ns,68
 komarno_rcp_eco,bench_channel_beats_held,11
@@ -62,23 +62,23 @@ rcp_tile,bench_cycles_per_period,2156
 rcp_tile,bench_cycles_per_period_l16,64
 rcp_tile,bench_cycles_per_period_l20,80
 rcp_tile,bench_cycles_per_period_l24,96
-rcp_tile,bench_idle_end_ns,13919.2
-rcp_tile,bench_idle_start_ns,11090.2
+rcp_tile,bench_idle_end_ns,13287.6
+rcp_tile,bench_idle_start_ns,10788.6
 rcp_tile,bench_partial_cycles_per_period,2156
-rcp_tile,bench_partial_end_ns,27112.7
-rcp_tile,bench_partial_start_ns,25079.6
+rcp_tile,bench_partial_end_ns,25953.4
+rcp_tile,bench_partial_start_ns,24157.4
 rcp_tile,bench_stop_to_idle_ns,160
-rcp_tile,bench_workload_end_ns,15080.9
-rcp_tile,bench_workload_start_ns,11014.7
-rcp_tile,cell_area_um2,2391.98
+rcp_tile,bench_workload_end_ns,14313.9
+rcp_tile,bench_workload_start_ns,10722
+rcp_tile,cell_area_um2,2315.62
 rcp_tile,core_area_um2,4115.06
 rcp_tile,die_area_um2,4115.06
 rcp_tile,excepted_endpoints,0
 rcp_tile,exceptions,2
-rcp_tile,hold_slack_ns,0.007423
-rcp_tile,period_ns,0.943
-rcp_tile,power_mw,4.21101
-rcp_tile,setup_slack_ns,0.034582
-rcp_tile,synth_cells,13519
-rcp_tile,timed_endpoints,9568
-rcp_tile,wire_length_um,76481.4
+rcp_tile,hold_slack_ns,0.008988
+rcp_tile,period_ns,0.833
+rcp_tile,power_mw,4.37055
+rcp_tile,setup_slack_ns,0.031951
+rcp_tile,synth_cells,13226
+rcp_tile,timed_endpoints,8128
+rcp_tile,wire_length_um,79712.2
