@@ -6,10 +6,16 @@ CI_OUT := $(BUILD)/signoff
 
 .PHONY: ci-function ci-early ci-start-state
 
-# Testbench, coverage and mutants of both levels on the RTL
+# Testbench, coverage and mutants of both levels on the RTL, the two levels side by side
 ci-function: ci-start-state ci-cfg-err ci-cfg-err-test
-	signoff run signoff/komarno_rcp.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function
-	signoff run signoff/rcp_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_tile_function
+	@mkdir -p $(CI_OUT)
+	@status=0; \
+	signoff run signoff/komarno_rcp.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function \
+	    > $(CI_OUT)/ci_function.log 2>&1 & top=$$!; \
+	signoff run signoff/rcp_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_tile_function \
+	    > $(CI_OUT)/ci_tile_function.log 2>&1 & tile=$$!; \
+	wait $$top || status=1; wait $$tile || status=1; \
+	cat $(CI_OUT)/ci_function.log $(CI_OUT)/ci_tile_function.log; exit $$status
 
 # Constraints at both levels, after the tile's placement and the top's synthesis
 ci-early: early
