@@ -23,7 +23,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold
+if {$route_hold_repair} {
+    repair_hold
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -guide_file $guides -congestion_report_file [report_path global_route_congestion.rpt]

@@ -165,6 +165,9 @@ set setup_margin 5.0
 set hold_margin 3.0
 
 # Global route
+# Hold is repaired after the tree and on the routed layout, not on global routes. With release 1.3's pins the
+# route stage's repair added 318 hold buffers, which took the top to 2,128 against its cap of 2,000 (run R32).
+set route_hold_repair 0
 # The spine's M6 carries the bus and the broadcast, so the lower layers keep the kit's reserve and M6 and M7
 # keep less, to leave the cuts their tracks.
 set route_adjustments {M2-M5 0.25 M6-M7 0.15}

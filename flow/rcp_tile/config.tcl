@@ -90,6 +90,8 @@ set setup_margin 5.0
 set hold_margin 6.0
 
 # Global route
+# Hold is repaired here as well as after the tree.
+set route_hold_repair 1
 # A quarter of every layer is kept back for the detailed router, as in the kit's own settings.
 set route_adjustments {M2-M5 0.25}
 
