@@ -35,6 +35,11 @@ spare mapping were checked over every input combination and hold. Rows R14
 to R17 are the cases that the plan itself guards against, with the tests
 that cover them.
 
+The plan of release 2.0, the same block with clk_core at 833 ps, was
+reviewed once against the statement's targets at the new period and release
+1.3's figures (block specification, section 13). It reported three cases
+(R18 to R20), each fixed in the plan before the flow settings were written.
+
 The findings are listed below with their fix and the run or check that
 covers them.
 
@@ -321,4 +326,38 @@ covers them.
        renamed spare would count as a cell removed and added.
      - Sign-off equivalence and RTL checks of komarno_rcp_eco; cells added
        and removed 0
-
+   * - R18
+     - A second adder-tree stage does not fit the fixed tile outline. The
+       tile held 2,403 um2 of 4,115 um2 in release 1.3 (58.4%), and cutting
+       twelve trees at two 17-bit partial sums takes at least 408 flip-flops,
+       about 149 um2, or 62.0% before gates, hold buffers or upsizing.
+     - high
+     - No stage added. An area budget of the tile against its headroom
+       (block specification, section 13.2). At 833 ps the tile met timing
+       but not its outline (61.61%, run R31), and the product stage now
+       registers two sums of product pairs in place of four products,
+       360 flip-flops fewer (section 13.4).
+     - Own utilization of the routed tile: 56.55% (band 56% to 60%); tile
+       hold buffers 138 (cap 250); sign-off setup at SS +31.95 ps (run R32)
+   * - R19
+     - Clocking the collector's main gate later moves the output port
+       registers. The gate clocks out_valid, out_last and out_data, which
+       would arrive about 146 ps after the mean, 104 ps outside the 41.7 ps
+       limit, and the output paths would lose 146 ps of their 298 ps share.
+     - medium
+     - out_ready is taken off the gate's enable and drives only the output
+       registers' hold select, with 256 ps for that path. The FIFO pop and
+       the credits never used it. No gate is clocked later.
+     - Sign-off slack at SS on out_ready (+31.5 ps on out_ready to the output registers' hold select); own port-register
+       skew at SS 14.1 ps (limit 41.7 ps); the locked back-pressure runs pass;
+       the collector's ports proved equal to release 1.3's
+       (``make proof-collector``)
+   * - R20
+     - The SRAM power was scaled for the IR drop run but not in the power
+       ratios, so one SRAM would count 4 mW in a ratio and 4.53 mW in the
+       IR run.
+     - low
+     - 4.53 mW and 2.27 mW (943/833, rounded up) in both the IR run and the
+       ratios (``SRAM_FULL_RATE_MW`` in ``mk/measure.mk``).
+     - Power reports of the three workloads at TT (``runs/power_*.txt``);
+       sign-off IR drop 1.47% at the top (limit 2%) and 0.39% in the tile (limit 1%)
