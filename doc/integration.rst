@@ -32,7 +32,10 @@ The clock, reset and test pins and the tile's pins stand where they stood in
 release 1.1. Release 1.3 is release 1.2's routed top with one metal-only
 fix, STATUS.CFG_ERR, made with the top's spare cells (section 8.7), and
 release 1.2's tile. Its outline, pins, placement and base layers are release
-1.2's. The outline grew from 319.03 x 128.52 um at LAGS = 4 (run R12),
+1.2's. Release 2.0 (run R32) runs clk_core at 833 ps (1.20 GHz) and is a
+drop-in for release 1.3: the same outline, ports, port budgets, pins and
+function, with both levels built again (section 8.8). Every signal pin of
+the top stands where release 1.3 put it, on the same layer. The outline grew from 319.03 x 128.52 um at LAGS = 4 (run R12),
 because each tile grew from 67.61 x 45.36 um to 77.76 x 52.92 um.
 
 2 Ports and sides
@@ -42,7 +45,7 @@ The ports are grouped by edge as listed below. Every budget counts from the
 mean clock arrival at the block's port registers (section 3), and is the
 delay that the neighbour's side of the path may take.
 
-.. table:: Ports by edge, run R28
+.. table:: Ports by edge, runs R28 and R32 (release 1.2 to 2.0)
 
    ==================  =====  ============================  ===================================  ========  ===============
    Interface           Edge   Span (um from the SW corner)  Ports                                Clock     Budget in, out
@@ -65,7 +68,11 @@ delay that the neighbour's side of the path may take.
 
 West and east pins are on M4 and M6, north pins on M5 and M7, and south pins
 on M7, apart from five of the top's own test pins on M5. Every output except
-scan_out is driven from a flip-flop.
+scan_out is driven from a flip-flop. The budgets are absolute and did not
+change with the period. At 833 ps the block keeps 428 ps of the ingest
+paths, 388 ps of each pass-through segment and 298 ps of the output stream
+after the budget and the 25.0 ps setup uncertainty (block specification,
+section 13.1).
 
 3 Clocks
 ========
@@ -77,34 +84,35 @@ The clocks are listed below. They are asynchronous to each other.
    =========  ===========  ============  ===============================================
    Clock      func period  shift period  Use
    =========  ===========  ============  ===============================================
-   clk_core   943 ps       5 ns          Data path, registers, pass-through bus
+   clk_core   833 ps       5 ns          Data path, registers, pass-through bus
    clk_cfg    10 ns        5 ns          clk_cfg half of the register handshake
    =========  ===========  ============  ===============================================
 
 Both clocks enter at the centre of the north edge. The port registers of
-every interface are held within 5% of the period (47 ps for clk_core) of
+every interface are held within 5% of the period (41.7 ps for clk_core) of
 their mean clock arrival. The neighbours must balance their own port
 registers to that mean latency, which is listed below for each corner.
 
-.. table:: Mean clock latency at the port registers, run R28
+.. table:: Mean clock latency at the port registers, run R32 (release 2.0)
 
    ========  =================  ===================================================
    Corner    Conditions         Mean latency of clk_core and of clk_cfg
    ========  =================  ===================================================
-   Slow      SS, 0.63 V, 100 C  374.7 ps and 101.8 ps (estimate)
-   Typical   TT, 0.70 V, 25 C   281.2 ps and 71.6 ps (estimate)
-   Fast      FF, 0.77 V, 0 C    228.8 ps and 55.6 ps (estimate)
+   Slow      SS, 0.63 V, 100 C  389.6 ps and 119.7 ps (estimate)
+   Typical   TT, 0.70 V, 25 C   289.8 ps and 85.0 ps (estimate)
+   Fast      FF, 0.77 V, 0 C    234.8 ps and 66.5 ps (estimate)
    ========  =================  ===================================================
 
 The figures were measured by the project's port-skew script (measure-skew) on
-the routed top of release 1.2 with its final SPEF, which is the hand-off SPEF
+the routed top of release 2.0 with its final SPEF, which is the hand-off SPEF
 (section 8.1), over 842 clk_core and 75 clk_cfg port registers. These lie
-within 13.8 ps and 7.0 ps of their means at SS. Sign-off's own count of 848
-clk_core port registers gives a mean of 370.0 ps at SS and a skew of 12.7 ps
-on the same layout. The slow figures were 391.0 ps and 101.7 ps in release 1.1
-(run R25), 377.0 ps and 156.0 ps in release 1.0 (run R18), and 401.3 ps and
-179.6 ps at LAGS = 4 (run R12). The figures are estimates, because paths into
-the SRAMs rest on typical-only views.
+within 10.3 ps and 3.8 ps of their means at SS. Sign-off's own count of 848
+clk_core port registers gives a mean of 379.5 ps at SS and a skew of
+12.4 ps on the same layout. The slow figures were 374.7 ps and 101.8 ps in
+releases 1.2 and 1.3 (run R28), 391.0 ps and 101.7 ps in release 1.1 (run R25),
+377.0 ps and 156.0 ps in release 1.0 (run R18), and 401.3 ps and 179.6 ps at
+LAGS = 4 (run R12). The figures are estimates, because paths into the SRAMs
+rest on typical-only views.
 
 4 Resets
 ========
@@ -253,13 +261,11 @@ hand-off.
 8 Hand-off views
 ================
 
-The hand-off holds the views of both levels of release 1.3: the fixed top
-komarno_rcp (section 8.7) and release 1.2's tile rcp_tile, whose views are
-unchanged. Their layout is that of run R28 with the fix's wiring, includes
-the spare cells (section 8.6), and their parasitics are those that sign-off
-extracts. Figures in the sections below that name run R28 were measured on
-release 1.2 and hold for release 1.3 where section 8.7 does not say
-otherwise. make handoff writes them afresh
+The hand-off holds the views of both levels of release 2.0 (section 8.8),
+whose layout is that of run R32. It includes the spare cells (section 8.6),
+and its parasitics are those that sign-off extracts. Figures in the sections
+below that name an earlier run were measured on that release and are given
+for comparison; section 8.8 lists release 2.0's. make handoff writes them afresh
 to build/handoff/, in one folder a level, and lists them in
 build/handoff/files.txt. The views of each level are listed below.
 
@@ -622,3 +628,50 @@ release 1.2 (+8.81 ps setup at SS, +3.38 ps hold at FF), and the mean
 latencies of section 3 were measured again on the fixed top with the same
 figures.
 
+8.8 Release 2.0
+---------------
+
+Release 2.0 is built again at 833 ps from the RTL, with CFG_ERR as a
+register of the RTL and two RTL changes that keep every port cycle
+(block specification, section 13.4). Every view of both levels changes
+against release 1.3, and the table below says how.
+
+.. table:: Views of release 2.0 against release 1.3
+
+   ==========================  =====================================================================
+   View                        Release 2.0
+   ==========================  =====================================================================
+   Top LEF                     Same outline; every pin on its layer and at its place (pin shapes
+                               within 1 nm); the wire stubs at each pin and the obstructions as
+                               routed again
+   Top GDS, netlist, SPEF      New: placed and routed again
+   Top Liberty, three corners  New arcs at 833 ps
+   Top SDC, func and shift     clk_core at 833 ps, crossing and reset bounds at 833 ps
+   Tile GDS, netlist, SPEF     New: 2,008 flip-flops in place of 2,368
+   Tile LEF                    Same outline and pin sides
+   Tile Liberty                New arcs at 833 ps
+   ==========================  =====================================================================
+
+The top's signal pins are placed from a table made from release 1.3's final
+top DEF (``flow/komarno_rcp/pins_release.tcl``, written by
+``scripts/pin_table.py``), so each stands at release 1.3's place on its
+layer, within the manufacturing grid, and the chip's wiring to the block can
+stay. The mean latencies of section 3 moved by 14.9 ps at SS, against the
+41.7 ps that the neighbours' port registers may stand from them.
+
+.. table:: Release 2.0 figures at the boundary, run R32
+
+   =================================  =================================================
+   Figure                             Release 2.0
+   =================================  =================================================
+   clk_core period, SS                833 ps
+   Setup uncertainty / hold           25.0 ps / 8 ps
+   Port register skew at SS           10.3 ps (limit 41.7 ps), own script
+   Worst setup at SS (sign-off)       +7.78 ps (pt_in_data[131], a pass-through input)
+   Worst hold at FF (sign-off)        +3.12 ps (a collector FIFO read register)
+   Spares left, top / tile            896 / 448 a tile (none used)
+   =================================  =================================================
+
+The spare islands of section 8.6 are placed again in both levels, and none
+is used. Release 2.0 has no metal-only fix; the stage that made release
+1.3's stays in ``mk/eco.mk`` for a later one.
