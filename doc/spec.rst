@@ -1215,16 +1215,19 @@ and run R32).
    ================================  ===========  ============  ===========
    Step                              1.3, 943 ps  833 ps, R31   2.0, R32
    ================================  ===========  ============  ===========
-   Synthesized netlist               2,047.6      2,158.8       2,008.2
+   Synthesized netlist               2,047.6      2,158.8       1,962.1
    Flip-flops                        2,368        2,368         2,008
    Scan swap (0.073 um2 a flop)      +172.9       +172.9        +146.6
    Spare islands                     +55.1        +55.1         +55.1
-   Tree, hold buffers and repair     +127.4       +136.0        see 13.5
-   Routed                            2,403.0      2,522.8       see 13.5
-   Share of the core less taps       58.41%       61.61%        see 13.5
+   Tree, hold buffers and repair     +127.4       +136.0        +151.8
+   Routed                            2,403.0      2,522.8       2,315.6
+   Share of the core less taps       58.41%       61.61%        56.55%
    ================================  ===========  ============  ===========
 
-A second adder-tree stage would add at least 408 flip-flops, about 149 um2,
+Release 2.0 routes at 56.55%, inside the band and 1.45 points below the
+target of 58%, because the RTL change of section 13.4 took 360 flip-flops
+out. The 58 um2 between 56.55% and 58% are left as room for a later fix. A
+second adder-tree stage would add at least 408 flip-flops, about 149 um2,
 and is not planned (design review R18).
 
 13.3 Vt use by level
@@ -1233,7 +1236,8 @@ and is not planned (design review R18).
 SLVT is limited to 32% of each partition's cells. Release 1.3 used 15.9% in
 the tile and 3.3% at the top. Synthesis and repair choose the Vt of each
 cell by slack, so the share follows from the build and is measured on the
-routed levels (section 13.5).
+routed levels. Release 2.0 uses 27.26% in the tile, where every stage is
+within 35 ps of the period, and 2.06% at the top (run R32).
 
 13.4 RTL changes
 ----------------
@@ -1265,3 +1269,41 @@ multiply with a 17-bit add folded into its partial products, and the tree
 stage is a 2-input 18-bit add in place of a 4-input one. The collector's
 ports were proved equal to release 1.3's collector from reset with scan
 enable low (``make proof-collector``), and the locked testbench passes.
+
+13.5 Clock schedule and result
+------------------------------
+
+Release 2.0 keeps release 1.3's clock structure (section 8). No register is
+clocked late on purpose: at 833 ps every tile stage met its period after
+the RTL change of section 13.4 (run R32), so the tree registers keep their
+leaves, and the top is balanced to the routed tile's timing views as
+before. The tile's clock arrives at its port registers 243.6 ps after its
+clock pin at SS, within 9.7 ps of each other. The top's port registers have
+a mean latency of 389.6 ps at SS, 289.8 ps at TT and 234.8 ps at FF (the
+integration notes give them for the neighbours), within 10.3 ps of that
+mean at SS by the project's script and 12.4 ps by sign-off's count.
+
+The top's pins stand where release 1.3 put them (integration notes, section
+8.8). With them the top's global-route estimates showed up to 1,002 hold
+misses at the pass-through's and ingest's input registers, which the
+router's setup repair there already padded. The stage's own hold repair is
+therefore left out at the top (``route_hold_repair``), which kept the top
+at 1,832 hold buffers against its cap of 2,000, and the routed repair round
+mends hold on extracted wires. That round also repairs setup below a
+margin of 15 ps at the top, because the flow and sign-off take the port
+budgets from reference registers 11 ps apart (run R32).
+
+.. table:: Release 2.0 against release 1.3, sign-off and own measurements
+
+   ========================================  ==================  ==================
+   Figure                                    1.3 (R30)           2.0 (R32)
+   ========================================  ==================  ==================
+   Tile setup SS / hold FF (sign-off)        +34.58 / +7.42 ps   +31.95 / +8.99 ps
+   Top setup SS / hold FF (sign-off)         +8.81 / +3.38 ps    +7.78 / +3.12 ps
+   Flat setup SS / hold FF                   +13.87 / +2.78 ps   +17.20 / +2.79 ps
+   Tile utilization                          58.41%              56.55%
+   SLVT tile / top                           15.9% / 3.3%        27.26% / 2.06%
+   Hold buffers tile / top                   133 / 1,047         138 / 1,832
+   Placed cells tile / top                   14,698 / 22,751     14,705 / 23,733
+   Full-load power, cells (TT, estimate)     86.34 mW            96.77 mW
+   ========================================  ==================  ==================
