@@ -65,6 +65,11 @@ timing model (from R8 on, the routed tile's), so they are estimates. Cells count
    R29  top, CFG_ERR metal fix     sign-off (PASS)   +8.81     0.00     +3.38    0         0      22,751  4,261
    R30  tile, release 1.3          release (PASS)    +34.58    0.00     +7.42    0         0      14,698  2,337
    R30  top, release 1.3 fixed     release (PASS)    +8.81     0.00     +3.38    0         0      22,751  4,261
+   R31  tile at 833 ps, products   final (flow)      +30.56    0.00     +5.18    0         \-     \-      2,468
+   R31  top at 833 ps, products    clock tree        +12.97    0.00     +3.24    \-        \-     \-      \-
+   R32  tile, pair sums, release   sign-off (PASS)   +31.95    0.00     +8.99    0         0      14,705  2,261
+   R32  top, 1.3's pins, margin 0  sign-off (FAIL)   -9.20     -15.85   \-       0         \-     \-      \-
+   R32  top, release 2.0 layout    sign-off (PASS)   +7.78     0.00     +3.12    0         0      23,733  4,353
    ===  =========================  ================  ========  =======  =======  ========  =====  ======  ==========
 
 For R1 to R6, overflow is the global placer's final density overflow, and no run reached routing ("n/a").
@@ -96,4 +101,8 @@ and a second clean build that gave the same GDS. R29 made release 1.3's fix, STA
 whose cells and area are those of R27 because the fix adds no cell, and whose frozen check found 23 nets
 rerouted. R30 is the clean build of release 1.3 from a checkout beside the locked files, with the
 tile and start top of R28, the fixed top of R29, the release run of the sign-off command for the tile, the
-top and the fixed top, the hand-off and a second clean build that gave the same GDS.
+top and the fixed top, the hand-off and a second clean build that gave the same GDS. R31 took release 1.3's design to 833 ps with the flow of release 1.3; its rows are the flow's own
+figures, the tile's after routing and the top's after the clock tree with both corners in one session, and
+the tile's area is that of its 61.61% layout without spares. R32 changed the RTL (the tile's pair sums, the
+collector's output gate), put the top's pins at release 1.3's places and signed both levels off at 833 ps;
+its failed top row stopped at sign-off's slack check, whose setup figures it gives.
