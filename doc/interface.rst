@@ -92,6 +92,10 @@ held read data, and the two resets.
    clk_cfg    10 ns        5 ns        register port handshake
    =========  ===========  ==========  =========================================
 
+Release 2.0 runs clk_core at 833 ps, against 943 ps up to release 1.3. Every
+latency that this specification states is counted in clock cycles and is
+unchanged.
+
 3.2 Resets
 ----------
 

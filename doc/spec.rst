@@ -14,7 +14,8 @@ correlates eight receive channels against a mismatch filter three code periods
 long, rotates each range bin by the Doppler phase of its output period, and
 streams the bins to the Doppler processor. It also carries the SoC's 256-bit
 data-cube bus from west to east through exactly two register stages. The block
-is built on ASAP7 for ``clk_core`` at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
+is built on ASAP7 for ``clk_core`` at 833 ps (1.20 GHz) at SS, 0.63 V, 100 C
+(release 2.0; 943 ps up to release 1.3, section 13).
 
 The block is hardened in two levels. The correlator tile ``rcp_tile`` serves
 one channel and is placed eight times (``u_tile0`` to ``u_tile7``, tile n for
@@ -79,8 +80,8 @@ of the pipeline then follow in the order below.
    3      top    Broadcast           Each tile's sample, taps, phase, shift and flags, behind its enable
    4      tile   Edge                fd_* inputs, the pass's phase and shift, and their copy
    5      tile   Operands            Two earlier words of the window, nine samples selected at the offset, taps
-   6      tile   Products            24 products of a 16-bit complex sample by an 8-bit tap
-   7      tile   Adder tree          Sum of four products for each of the six lags, I and Q
+   6      tile   Products            24 products of a 16-bit complex sample by an 8-bit tap, added in pairs
+   7      tile   Adder tree          Sum of the two pair sums for each of the six lags, I and Q
    8      tile   Accumulators        One 26-bit add and load select in a single-cycle loop
    9      tile   Unload              The six sums, leaving lag 0 first
    10     tile   Scaler              Shifted, rounded and saturated bin
@@ -137,7 +138,7 @@ listed below.
    =========  ===========  ============  ===================  =====  ========================================
    Clock      func period  shift period  Setup uncertainty    Hold   Domain
    =========  ===========  ============  ===================  =====  ========================================
-   clk_core   943 ps       5 ns          3%, 28.3 ps in func  8 ps   Everything except the register handshake
+   clk_core   833 ps       5 ns          3%, 25.0 ps in func  8 ps   Everything except the register handshake
    clk_cfg    10 ns        5 ns          3%, 300 ps in func   8 ps   clk_cfg half of the register handshake
    =========  ===========  ============  ===================  =====  ========================================
 
@@ -197,10 +198,10 @@ below.
    ==================  =====  ========  ========  =================================
    Ports               Edge   Clock     Budget    Left inside (period, budget, 3%)
    ==================  =====  ========  ========  =================================
-   in_*                west   clk_core  380 ps    943 - 380 - 28.3 = 534.7 ps
-   pt_in_*             west   clk_core  420 ps    943 - 420 - 28.3 = 494.7 ps
-   pt_out_*            east   clk_core  420 ps    943 - 420 - 28.3 = 494.7 ps
-   out_*               east   clk_core  510 ps    943 - 510 - 28.3 = 404.7 ps
+   in_*                west   clk_core  380 ps    833 - 380 - 25.0 = 428.0 ps
+   pt_in_*             west   clk_core  420 ps    833 - 420 - 25.0 = 388.0 ps
+   pt_out_*            east   clk_core  420 ps    833 - 420 - 25.0 = 388.0 ps
+   out_*               east   clk_core  510 ps    833 - 510 - 25.0 = 298.0 ps
    cfg_*               north  clk_cfg   5 ns      10,000 - 5,000 - 300 = 4,700 ps
    ==================  =====  ========  ========  =================================
 
@@ -210,9 +211,10 @@ every output except scan_out is driven from a flip-flop.
 The tile's budgets are derived from the top-to-tile path. The top launches
 each fd_* input from a broadcast register and captures each bin_* output in
 a flip-flop, and the tile registers both at its edge. Each side of the path
-gets half the period, 943 / 2 = 471.5 ps, as the tile's input delay on fd_*
-and rst_n and its output delay on bin_*. The tile keeps 943 - 471.5 - 28.3 =
-442.9 ps for its side. Flat timing of the routed top with the routed tiles
+gets half the period, 833 / 2 = 416.5 ps, as the tile's input delay on fd_*
+and rst_n and its output delay on bin_*. The tile keeps 833 - 416.5 - 25.0 =
+391.5 ps for its side (release 2.0; section 13.1 gives release 1.3's
+figures beside them). Flat timing of the routed top with the routed tiles
 confirms the sum at the slow and fast corners.
 
 6 Floorplan
@@ -797,7 +799,7 @@ hold. These slacks rest on
 the SRAMs' typical-only views and are estimates.
 
 The port registers of every interface are held within 5% of the period,
-47 ps, of their mean arrival. clk_cfg enters beside clk_core and has a small
+41.7 ps at 833 ps, of their mean arrival. clk_cfg enters beside clk_core and has a small
 tree of its own in the register file.
 
 9 Power plan
@@ -935,7 +937,7 @@ The project's own scripts measure the rest, as listed below.
    Scan shift simulation through each chain  Every chain returns its pattern
    Four-state simulation from reset          No control output unknown after reset
    Flat timing of the top with its tiles     Setup and hold met at slow and fast
-   Port-register latency and skew            Within 47.2 ps of the mean, each corner
+   Port-register latency and skew            Within 41.7 ps of the mean, each corner
    Utilization of the routed tile            58%, held to 56 to 60%
    Gated flip-flops                          At least 90%
    SLVT share, each partition                At most 32%
