@@ -1250,21 +1250,21 @@ the interface specification states.
 
 .. table:: RTL changes of release 2.0
 
-   ===============  =====================================  ===============================================
-   Module           Change                                 Reason
-   ===============  =====================================  ===============================================
-   rcp_correlator   The product stage adds each pair of     Routed at 833 ps, the tile took 61.61% of its
-                    products, so a lag registers two        core (band 56% to 60%), and six builds that
-                    17-bit sums (pair_real, pair_imag) in   changed only the implementation stayed at 60.45%
-                    place of four 16-bit products, and the  or more (run R31). The change removes 360
-                    tree adds the two sums                  flip-flops, about 131 um2 with scan.
-   rcp_collector    The output registers' clock gate opens  The top's worst path after the clock tree ran
-                    on a pending beat or reset, and a hold  from out_ready to that gate's enable, +12.97 ps,
-                    select keeps out_last and out_data      the gate clocked 140 ps before the port
-                    while out_valid is high and out_ready   registers' mean arrival (run R31, design review
-                    low                                     R19). out_ready now reaches only the two valid
-                                                            flip-flops and the hold select, within 256 ps.
-   ===============  =====================================  ===============================================
+   ===============  =========================================  ================================================
+   Module           Change                                     Reason
+   ===============  =========================================  ================================================
+   rcp_correlator   The product stage adds each pair of        Routed at 833 ps, the tile took 61.61% of its
+                    products, so a lag registers two 17-bit    core (band 56% to 60%), and six builds that
+                    sums (pair_real, pair_imag) in place of    changed only the implementation stayed at
+                    four 16-bit products, and the tree adds    60.45% or more (run R31). The change removes
+                    the two sums                               360 flip-flops, about 131 um2 with scan.
+   rcp_collector    The output registers' clock gate opens     The top's worst path after the clock tree ran
+                    on a pending beat or reset, and a hold     from out_ready to that gate's enable, +12.97
+                    select keeps out_last and out_data while   ps, the gate clocked 140 ps before the port
+                    out_valid is high and out_ready low        registers' mean arrival (run R31, design review
+                                                               R19). out_ready now reaches only the two valid
+                                                               flip-flops and the hold select, within 256 ps.
+   ===============  =========================================  ================================================
 
 The product stage keeps the multiplier's slack: each pair is one 8 by 8
 multiply with a 17-bit add folded into its partial products, and the tree

@@ -2,9 +2,9 @@
 .. r31_first_833.rst: both levels at 833 ps, first build
 .. ---------------------------------------------------------------------------
 
-==================================
+======================================
 R31 Both levels at 833 ps, first build
-==================================
+======================================
 
 This run built both levels of release 1.3's design at the new period, with the constraints and design files
 of commit bce9aff (clk_core at 833 ps, 25.0 ps setup uncertainty, 416.5 ps each side of the top-to-tile
