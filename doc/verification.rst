@@ -1059,7 +1059,23 @@ a shallow clone.
 12.3 Mutants and coverage
 -------------------------
 
-The figures of the release 2.0 RTL are those of sign-off's coverage and
-mutant checks in the release run (run R33). None of the default draw's
-mutants fell in the collector's hold select, so the proof of section 12.2 is
-its check.
+Sign-off's coverage and mutant checks of the release 2.0 RTL, in the release
+run of the clean build (run R33), are listed below.
+
+.. table:: Coverage and mutants of release 2.0
+
+   ===========  =================  =====================  ======================
+   Level        Lines / branches   Mutants, all           Mutants, control
+   ===========  =================  =====================  ======================
+   rcp_tile     100% / 100%        30 of 30 (100%)        16 of 20 (80%)
+   komarno_rcp  100% / 99.7%       30 of 30 (100%)        20 of 20 (100%)
+   ===========  =================  =====================  ======================
+
+A release run counts the main bench alone (section 3.2). The tile's four
+control survivors there, 94 and 96 in the enables of the bin and pass clock
+gates during reset and 103 and 106 in the busy flag, are those of release
+1.3's release run. The bound checks catch 94, 103 and 106, and 96 survives
+every bench (section 9.3), so ``make signoff`` counts 19 of 20 (95%). The
+change to pair sums moved none of them. None of the
+top's draw fell in the collector's hold select, so the proof of section 12.2
+is its check.
