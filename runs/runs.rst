@@ -70,6 +70,9 @@ timing model (from R8 on, the routed tile's), so they are estimates. Cells count
    R32  tile, pair sums, release   sign-off (PASS)   +31.95    0.00     +8.99    0         0      14,705  2,261
    R32  top, 1.3's pins, margin 0  sign-off (FAIL)   -9.20     -15.85   \-       0         \-     \-      \-
    R32  top, release 2.0 layout    sign-off (PASS)   +7.78     0.00     +3.12    0         0      23,733  4,353
+   R33  tile, release 2.0          release (PASS)    +31.95    0.00     +8.99    0         0      14,705  2,261
+   R33  top, release 2.0           release (PASS)    +7.78     0.00     +3.12    0         0      23,733  4,353
+   R33  both, DRC windows of 2.0   DRC draws (pass)  \-        \-       \-       \-        0      \-      \-
    ===  =========================  ================  ========  =======  =======  ========  =====  ======  ==========
 
 For R1 to R6, overflow is the global placer's final density overflow, and no run reached routing ("n/a").
@@ -105,4 +108,7 @@ top and the fixed top, the hand-off and a second clean build that gave the same 
 figures, the tile's after routing and the top's after the clock tree with both corners in one session, and
 the tile's area is that of its 61.61% layout without spares. R32 changed the RTL (the tile's pair sums, the
 collector's output gate), put the top's pins at release 1.3's places and signed both levels off at 833 ps;
-its failed top row stopped at sign-off's slack check, whose setup figures it gives.
+its failed top row stopped at sign-off's slack check, whose setup figures it gives. R33 is the clean build of release 2.0 from a checkout beside the locked
+files, whose layout equals that of R32, with the release run of the sign-off command at both levels, the
+hand-off, a second clean build that gave the same GDS, and the further DRC draws of ``mk/drc.mk`` on that
+layout.
