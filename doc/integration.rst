@@ -133,7 +133,9 @@ inactive bank, a tap swap, and RUN set, as the interface specification's
 sections 9 and 10 describe.
 
 A core reset alone stops the data path and clears the run, but leaves the
-pass-through bus running. A configuration reset alone clears only the
+pass-through bus running. A register request that the core acknowledged
+before the reset completes once, with the read data captured before it, and
+one that it had not acknowledged is carried out after the reset. A configuration reset alone clears only the
 clk_cfg half of the handshake. A request interrupted by it must be repeated.
 
 In test_mode the synchronizers are bypassed, so the reset pins act on the
@@ -172,8 +174,8 @@ Each site is a 16 um pad on an M9 strap of its net. The chip's bumps must
 feed the block at these sites or closer ones. Otherwise the drop must be
 computed again.
 
-The ten SRAMs are taken at 4 mW for each of the eight ring SRAMs and 2 mW for
-each of the two tap SRAMs at full rate, 36 mW in all. The kit gives them a
+The ten SRAMs are taken at 4.53 mW for each of the eight ring SRAMs and 2.27 mW
+for each of the two tap SRAMs at full rate, 40.8 mW in all. The kit gives them a
 typical view only, so these figures and every power figure that includes them
 are estimates.
 

@@ -96,6 +96,8 @@ Release 2.0 runs clk_core at 833 ps, against 943 ps up to release 1.3. Every
 latency that this specification states is counted in clock cycles and is
 unchanged.
 
+clk_cfg may stop while cfg_req and cfg_ack are low and rst_cfg_n is high.
+
 3.2 Resets
 ----------
 
@@ -130,13 +132,16 @@ The behaviour of each reset alone is as follows.
   of clk_core after rst_core_n falls until a run is started again. The pass-through stages are
   not reset and keep passing beats (section 11). A register request that
   arrives during a core reset is held, and is carried out after the core
-  leaves reset. A request that the core acknowledged before its reset
-  completes normally, and returns the read data that the core captured,
-  because the held read data is not reset. To avoid carrying such a request
-  out a second time, the core takes no register request for 63 clk_core
-  cycles after it leaves reset, so the first request after a core reset is
-  acknowledged about 70 clk_core cycles after the release at the earliest. The held request on the clk_cfg
-  side is not reset either, so a reset edge can never split it.
+  leaves reset. A request that the core has not acknowledged when its reset
+  acts is carried out after the core leaves reset. A request that the core
+  acknowledged before its reset completes normally and is carried out only
+  once, because the core keeps its acknowledge through the reset until the
+  request falls. It returns the read data that the core captured, because
+  the held read data is not reset. The core takes no register request for 63
+  clk_core cycles after it leaves reset, so the first request after a core
+  reset is taken at the 68th clk_core edge after rst_core_n rises and then
+  acknowledged as section 4.1 says. The held request on the clk_cfg side is
+  not reset either, so a reset edge can never split it.
 - **rst_cfg_n alone.** The clk_cfg half of the handshake returns to idle and
   cfg_ack and cfg_rdata go to 0. The core side is not reset. After the reset
   the clk_cfg side starts a new request only when the synchronized
@@ -147,11 +152,15 @@ The behaviour of each reset alone is as follows.
   core when the swap takes effect, and is never acknowledged. Whether a
   request interrupted by rst_cfg_n takes effect depends on whether the core
   had seen it, and the order is free. Software must repeat such a request.
+  A request that cfg_req still holds when rst_cfg_n rises is taken as a new
+  request.
 - **Both together.** The outcome is the union of the two.
 
 No port accepts a transfer while the logic behind it is in reset. in_ready is
 0, out_valid is 0, and cfg_ack stays 0 until the request has been carried
-out by a core that is out of reset. An access in the first cycle after a reset
+out by a core that is out of reset. The one exception is a request that the
+core acknowledged before its reset, whose cfg_ack can rise while the core is
+in reset. An access in the first cycle after a reset
 pin rises is therefore held off: in_ready remains 0 (RUN is 0 after reset),
 and a register request is acknowledged only after both halves have left reset.
 
@@ -178,9 +187,11 @@ inputs are sampled on rising edges of clk_cfg.
 
 The block samples cfg_write, cfg_addr and cfg_wdata once, in the cycle in
 which it accepts cfg_req, and holds them in its own registers while the
-request crosses to the core. A request takes about four clk_cfg cycles and
-six clk_core cycles from cfg_req to cfg_ack, longer while a tap access waits
-(section 10.4) or while the core is in reset. Only one request is in progress
+request crosses to the core. From the clk_cfg edge that samples cfg_req to
+the first edge that samples cfg_ack high takes four clk_cfg cycles, five
+where a synchronizer takes one cycle more, and longer while a tap access
+waits (section 10.4) or while the core is in reset. cfg_ack falls at the
+edge that first samples cfg_req low. Only one request is in progress
 at a time, so register accesses never meet each other.
 
 4.2 Register map
@@ -258,7 +269,8 @@ are both high. A beat carries chip number c of the current input period for
 all eight channels at once. Channel n's sample occupies in_data[16n+15:16n],
 with I in the low byte and Q in the high byte, both two's complement.
 in_last is 1 on the beat that carries the last chip of an input period.
-in_data and in_last are ignored while in_valid is 0.
+in_data and in_last are ignored while in_valid is 0. The source may change
+or withdraw a beat that has not been transferred.
 
 in_ready is 0 while no run is in progress (BUSY clear or a stop in progress).
 During a run in_ready falls only when the block must wait for ring space
@@ -385,12 +397,14 @@ input period P, is never read while ingest may write it.
 Passes follow each other with no idle cycle while input is ahead and the
 output stream has room. A pass gives E x v/2 beats, E being the number of
 enabled channels, and the output stream carries one beat a cycle. At full
-rate the ring or the output stream is busy in every cycle, because the bin
-FIFOs (section 8) let the ring run ahead of the output stream. Where every
-pass has six bins, passes start every max(3L/4 + 2, 3E) cycles, and in
-general an output period takes max(Q x (3L/4 + 2), E x L/2) cycles. With
-L = 128 a pass takes 98 cycles and an output period 22 passes, or 2,156
-cycles. The periods at full rate with eight channels are listed below for
+rate the bin FIFOs (section 8) let the ring run ahead of the output stream,
+so the ring or the output stream is busy in every cycle, except in the two
+cases below. Where every pass has six bins, passes start every
+max(3L/4 + 2, 3E) cycles, and in general an output period takes
+max(Q x (3L/4 + 2), E x L/2) cycles, except 45 cycles at L = 16 with five
+channels and 74 at L = 20 with seven, where the credits of the bin FIFOs
+(section 8) hold passes back. With L = 128 a pass takes 98 cycles and an
+output period 22 passes, or 2,156 cycles. The periods at full rate with eight channels are listed below for
 four code lengths.
 
 .. table:: Cycles per output period at full rate, eight channels
@@ -403,6 +417,10 @@ four code lengths.
    24   4       80              96                 96
    128  22      2,156           512                2,156
    ===  ======  ==============  =================  =================
+
+With out_ready high, the first beat of a run leaves 3L/4 + 20 clk_core
+cycles after the edge that takes chip 7 of input period 3, the last beat that
+its first pass needs.
 
 A run with all channels disabled at the start of a period still steps
 through that period's passes, to keep the ring moving, but produces no beats.
@@ -551,7 +569,8 @@ periods after the input starts.
 ---------
 
 Writing RUN = 0 during a run stops ingest and the start of new passes at once.
-Beats held in the skid buffer are discarded. Passes that have already started
+Beats held in the skid buffer are discarded. Whether such a beat sets
+FRAME_ERR is free. Passes that have already started
 finish, their bins leave, and the last beat of the last started pass carries
 out_last, even where the output period is not complete. BUSY then clears. To
 make this possible the last beat of every pass that is not the last of its
@@ -620,6 +639,8 @@ listed below with their outcome.
    during a run
    CH_EN written during a run             Used from the next output period
    Register request during rst_core_n     Held; carried out after the core leaves reset
+   Register request acknowledged just     Completed with the data captured before the reset, carried out
+   before rst_core_n                      once (section 3.2)
    Register request during rst_cfg_n      Lost or carried out, the order is free (section 3.2)
    Ingest beat during rst_core_n          Not accepted, in_ready is 0
    Pass-through beat during rst_core_n    Passed on unchanged

@@ -750,7 +750,7 @@ x = 25.0 + 40i um for i = 0 to 8. That gives nine columns of each net within
 the 359.64 um width, 27 sites a net. Each site is a 16 um pad, modelled as
 five points along its strap 4 um apart. scripts/bump_sites.py writes them into
 the sign-off configuration from the outline's width and height. Sign-off adds
-4 mW to each ring SRAM and 2 mW to each tap SRAM, 36 mW in all, for the drop.
+4.53 mW to each ring SRAM and 2.27 mW to each tap SRAM, 40.8 mW in all, for the drop.
 These macro figures are estimates.
 
 8 Clock structure
@@ -848,17 +848,17 @@ The gating below serves those two ratios.
   synchronizers and the handshake synchronizers are among the few that are
   not.
 
-Total power adds each SRAM's 4 mW or 2 mW, scaled by the access rate that the
+Total power adds each SRAM's 4.53 mW or 2.27 mW, scaled by the access rate that the
 run records. Full rate is one read and one write a cycle for a ring SRAM and
 one access a cycle for a tap SRAM. The rates expected from the pass schedule
 are as follows, and are estimates like the macro figures. At full load a
 period of 2,156 cycles holds 22 passes of 98 ring reads, less the one
 zero-lane cycle, so each ring is read in 2,155 cycles and written 128 times
-(0.059). It draws 4 x (1.000 + 0.059) / 2 = 2.12 mW. The active tap bank is
-read in 22 x 96 = 2,112 cycles (0.98) and draws 1.96 mW, 8 x 2.12 + 1.96 =
-18.9 mW in all. At partial load two rings are read, all eight are still
-written, and the taps are read as before, 2 x 2.12 + 6 x 4 x 0.059 / 2 +
-1.96 = 6.9 mW, or 37% of full load. When idle, no SRAM is accessed.
+(0.059). It draws 4.53 x (1.000 + 0.059) / 2 = 2.40 mW. The active tap bank
+is read in 22 x 96 = 2,112 cycles (0.98) and draws 2.22 mW, 8 x 2.40 + 2.22 =
+21.4 mW in all. At partial load two rings are read, all eight are still
+written, and the taps are read as before, 2 x 2.40 + 6 x 4.53 x 0.059 / 2 +
+2.22 = 7.8 mW, or 37% of full load. When idle, no SRAM is accessed.
 
 SLVT cells are at most 32% of the cells of each partition, the tile and the
 top counted apart.
