@@ -7,7 +7,7 @@ CI_OUT := $(BUILD)/signoff
 .PHONY: ci-function ci-early ci-start-state
 
 # Testbench, coverage and mutants of both levels on the RTL, the two levels side by side
-ci-function: ci-start-state ci-cfg-err ci-cfg-err-test
+ci-function: ci-start-state ci-cfg-err ci-cfg-err-test ci-core-reset ci-core-reset-test
 	@mkdir -p $(CI_OUT)
 	@status=0; \
 	signoff run signoff/komarno_rcp.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function \
@@ -178,6 +178,67 @@ ci-cfg-err-test:
 	    fi; \
 	done; \
 	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Register requests cut by a core reset
+# ---------------------------------------------------------------------------
+# tb/komarno_rcp_core_reset_tb.sv meets a CTRL write and a CODE_LEN read with a core reset at every clk_core
+# offset up to the acknowledge, from zero and from random values; the bench resets both halves at its start. A
+# run passes when the simulator exits 0 and the bench printed its summary and BENCH PASS.
+CORE_RESET_SEEDS   := 1 2
+CORE_RESET_OUT     := $(BUILD)/core_reset
+CORE_RESET_BENCH   := tb/komarno_rcp_core_reset_tb.sv
+CORE_RESET_SUMMARY := '^core reset summary: '
+
+# $(call core_reset_run,state,file list,log)
+core_reset_run = $(call simulate_start,$(1),komarno_rcp,$(2),komarno_rcp_core_reset_tb,+period_ns=$(START_PERIOD_NS)) \
+    > $(3) 2>&1
+
+.PHONY: ci-core-reset ci-core-reset-test
+
+ci-core-reset:
+	@mkdir -p $(CORE_RESET_OUT)
+	@printf '%s\n' $(abspath $(START_FILES) $(CORE_RESET_BENCH)) > $(CORE_RESET_OUT)/files.f
+	@failed=""; \
+	for state in zero $(CORE_RESET_SEEDS); do \
+	    log=$(CORE_RESET_OUT)/$$state.log; \
+	    $(call core_reset_run,$$state,$(CORE_RESET_OUT)/files.f,$$log); status=$$?; \
+	    if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log \
+	        && grep -q $(CORE_RESET_SUMMARY) $$log; then \
+	        echo "core reset from $$state: pass"; sed -n 's/^core reset summary: /    /p' $$log; \
+	    else \
+	        echo "core reset from $$state: FAIL (status $$status), see $$log"; failed="$$failed $$state"; \
+	    fi; \
+	done; \
+	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
+
+# A copy of the register block with the acknowledge cleared by the core reset again, and taken requests no
+# longer waiting for it to fall. The target passes only if the bench fails on the copy with messages of its own.
+CORE_RESET_SPOIL := -e 's/acknowledge_level <= acknowledge_level \&\& request_sync;/acknowledge_level <= 1'"'"'b0;/' \
+    -e 's/ \&\& !acknowledge_level \&\& (holdoff/ \&\& (holdoff/'
+CORE_RESET_MISS  := '^[0-9.]* ns ERROR \(write\|read\) offset [0-9]*: '
+
+ci-core-reset-test:
+	@mkdir -p $(CORE_RESET_OUT)/spoiled
+	@copy=$(CORE_RESET_OUT)/spoiled/rcp_registers.sv; log=$(CORE_RESET_OUT)/spoiled.log; \
+	sed $(CORE_RESET_SPOIL) rtl/rcp_registers.sv > $$copy; \
+	printf '%s\n' $(abspath $(START_FILES) $(CORE_RESET_BENCH)) \
+	    | sed "s|$(abspath rtl/rcp_registers.sv)|$(abspath $(CORE_RESET_OUT))/spoiled/rcp_registers.sv|" \
+	    > $(CORE_RESET_OUT)/spoiled/files.f; \
+	if cmp -s $$copy rtl/rcp_registers.sv || grep -q 'acknowledge_level <= acknowledge_level' $$copy \
+	    || grep -q '!acknowledge_level' $$copy || ! grep -q '/spoiled/rcp_registers.sv' $(CORE_RESET_OUT)/spoiled/files.f; then \
+	    echo "core reset: the copy is not spoiled"; exit 1; \
+	fi; \
+	$(call core_reset_run,zero,$(CORE_RESET_OUT)/spoiled/files.f,$$log); status=$$?; \
+	if [ $$status -ne 0 ] && grep -qx 'BENCH FAIL' $$log && ! grep -q 'BENCH PASS' $$log \
+	    && grep -q $(CORE_RESET_SUMMARY) $$log && grep -q $(CORE_RESET_MISS) $$log; then \
+	    echo "core reset: the bench failed on the spoiled copy, as it must"; \
+	    sed -n 's/^core reset summary: /    /p' $$log; \
+	    grep -m2 $(CORE_RESET_MISS) $$log | sed 's/^.* ns ERROR /    /'; \
+	else \
+	    echo "core reset: the bench did not fail on the spoiled copy with its own messages (status $$status), see $$log"; \
+	    exit 1; \
+	fi
 
 # ---------------------------------------------------------------------------
 # Collector port proof
