@@ -164,7 +164,11 @@ The minimum low time of each reset, and what each reset clears on its own,
 are given in the Komarno-RCP interface specification, section 3.2. They cover
 the synchronizer, the two plain stages, the tile's registered copy and the
 latency of the clock gates. The pass-through stages, the held request and
-the held read data have no reset. In test_mode the synchronizers are
+the held read data have no reset. The core's acknowledge level is kept
+through a core reset while the synchronized request is high, and falls once
+the request falls, so the register port sees the acknowledge of a request
+that the core carried out before the reset and does not hold it for a
+second execution. In test_mode the synchronizers are
 bypassed, so the reset pins reach the two plain stages directly and the reset
 is controlled from the pin during capture.
 

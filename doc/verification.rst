@@ -410,6 +410,9 @@ with cfg_ack, and that out_data is known in every valid beat. It then loads 12
 tap words, swaps them in and runs five input periods at L = 16, which must
 give two output periods. It ends with ``BENCH PASS`` or ``BENCH FAIL``. Its
 inputs follow the drive rule of section 1, and it does not depend on LAGS.
+It takes the clk_core period from ``+period_ns``, which ``make
+measure-xcheck`` sets to design.json's 0.833 ns, derives the clock's high
+time and the inputs' drive offset from it, and fails without it.
 
 8 Results
 =========
@@ -1079,3 +1082,66 @@ every bench (section 9.3), so ``make signoff`` counts 19 of 20 (95%). The
 change to pair sums moved none of them. None of the
 top's draw fell in the collector's hold select, so the proof of section 12.2
 is its check.
+
+13 Release 2.1
+==============
+
+Release 2.1 keeps the core's acknowledge through a core reset while the
+register port's request is high (interface specification, section 3.2), so a
+request that the core acknowledged before its reset is carried out once.
+Every run of the locked testbench passes on its RTL.
+
+13.1 Register requests cut by a core reset
+------------------------------------------
+
+tb/komarno_rcp_core_reset_tb.sv meets two requests with rst_core_n low for
+its minimum of 8 clk_core cycles, at every offset of 1 to 54 clk_core edges
+after the clk_cfg edge that samples cfg_req. Without a reset cfg_ack is
+sampled high at the 48th edge. Each trial starts from a core reset, a tap
+load and swap, and a STATUS read. The requests and what each trial requires
+are listed below.
+
+.. table:: Requests of the core reset bench
+
+   ===================  ======================================================================
+   Request              Required at every offset
+   ===================  ======================================================================
+   CTRL write, RUN = 1  One cfg_ack. A run starts before the reset or after it, never both,
+                        and a run acknowledged within the hold-off is not started after it.
+                        in_ready is 0 through the reset and the hold-off. CTRL reads back
+                        as the request's one execution leaves it.
+   CODE_LEN read        One cfg_ack, no run. With CODE_LEN at 0x40 before the reset, the read
+                        returns 0x40 where the write at the same offset was carried out
+                        before the reset, and 0x80 where it was carried out after it.
+   ===================  ======================================================================
+
+``make ci-core-reset`` runs the bench at design.json's 833 ps from zero and
+from two random start states. In each run 53 offsets of each request are
+carried out before the reset and one (offset 1) after it. At offsets 2 to 4
+the reset stops the run before in_ready rises, so the bench takes the write
+as carried out before the reset from its early acknowledge and a CTRL read
+of 0. ``make ci-core-reset-test`` runs the bench on a copy of the register
+block made by sed, whose core reset clears the acknowledge again and whose
+accept no longer waits for it, and passes only if the bench fails there with
+its own messages. It fails at offsets 5 to 9, as release 2.0's RTL does: a
+run starts before the reset and again after it, cfg_ack comes 120 to 132
+cycles after the request, and the read returns 0x80.
+
+The bench sees only the ports. A read leaves no trace there, so the read
+sweep is judged against the write sweep at the same offset, which assumes
+that the core takes a read and a write in the same cycles. Where a reset
+stops a run before in_ready rises, a write carried out before the reset is
+told from a lost one only by the time of its acknowledge. The offsets are
+set for 833 ps: at 0.5 ns the normal acknowledge comes after the hold-off,
+and the mended RTL fails offsets 2 to 4 with a message that the ports cannot
+tell the two cases apart. A clk_cfg edge that falls on a clk_core edge is
+skipped, to avoid a race in the simulator.
+
+13.2 Four-state run at 833 ps
+-----------------------------
+
+The four-state bench of section 7 takes its clk_core period from
+``+period_ns`` and runs at 833 ps in ``make measure-xcheck``, which passes on
+the release 2.1 RTL. Without a period it prints ``BENCH FAIL`` but exits 0,
+so the four-state script requires ``BENCH PASS`` as the bench's last line as
+well as an exit status of 0.
