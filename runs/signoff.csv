@@ -14,19 +14,19 @@ komarno_rcp,bench_partial_start_ns,24157.4
 komarno_rcp,bench_stop_to_idle_ns,160
 komarno_rcp,bench_workload_end_ns,14313.9
 komarno_rcp,bench_workload_start_ns,10722
-komarno_rcp,cell_area_um2,4463.29
+komarno_rcp,cell_area_um2,4369.99
 komarno_rcp,core_area_um2,51658.7
 komarno_rcp,die_area_um2,51658.7
 komarno_rcp,excepted_endpoints,328
 komarno_rcp,exceptions,14
-komarno_rcp,hold_slack_ns,0.003117
+komarno_rcp,hold_slack_ns,0.003813
 komarno_rcp,max_delays_ns,0.833
 komarno_rcp,period_ns,0.833
-komarno_rcp,power_mw,95.7019
-komarno_rcp,setup_slack_ns,0.007781
-komarno_rcp,synth_cells,16766
+komarno_rcp,power_mw,95.3892
+komarno_rcp,setup_slack_ns,0.060878
+komarno_rcp,synth_cells,16774
 komarno_rcp,timed_endpoints,36760
-komarno_rcp,wire_length_um,424818
+komarno_rcp,wire_length_um,422077
 komarno_rcp_eco,bench_cfg_request_to_ack_ns,48
 komarno_rcp_eco,bench_cfg_request_to_idle_ns,68
 komarno_rcp_eco,bench_channel_beats_held,11
