@@ -1313,3 +1313,51 @@ budgets from reference registers 11 ps apart (run R32).
    Placed cells tile / top                   14,698 / 22,751     14,705 / 23,733
    Full-load power, cells (TT, estimate)     86.34 mW            96.77 mW
    ========================================  ==================  ==================
+
+14 Release 2.1
+==============
+
+Release 2.1 is release 2.0 with one change to the core half of the register
+handshake. It changes behaviour at the ports only for a register request
+that the core acknowledged just before a core reset, which is now carried
+out once (interface specification, section 3.2). Clocks, budgets, ports,
+pins, LAGS = 6, tile count and both outlines stay.
+
+.. table:: RTL change of release 2.1
+
+   =============  ==========================================  ================================================
+   Module         Change                                      Reason
+   =============  ==========================================  ================================================
+   rcp_registers  A core reset keeps acknowledge_level while  The core reset cleared the acknowledge whatever
+                  the synchronized request is high, IDLE      the register port had seen. Cut before the next
+                  lowers it once the request falls, and no    clk_cfg edge, it was never seen there, the
+                  request is taken while it is high           request stayed high, and the core carried it
+                                                              out again after the 63-cycle hold-off. The
+                                                              core reset bench fails at 5 of 54 offsets on
+                                                              release 2.0's RTL (verification document,
+                                                              section 13.1).
+   =============  ==========================================  ================================================
+
+The hold-off stays at 63 clk_core cycles (52.5 ns at 833 ps), which covers a
+register port that saw the acknowledge before the reset. It also keeps the
+core from taking a request while the register port's request level is still
+unknown after power-up, before rst_cfg_n has reset the port. The four-state
+run (verification document, section 13.2) releases rst_core_n before
+rst_cfg_n falls, and passes with it.
+
+The tile's RTL and layout are release 2.0's, and its GDS is the same file.
+The top was laid out again from the RTL with release 2.0's flow, pins and
+settings.
+
+.. table:: Release 2.1 against release 2.0, sign-off and own measurements
+
+   ========================================  ==================  ==================
+   Figure                                    2.0 (R33)           2.1 (R34)
+   ========================================  ==================  ==================
+   Top setup SS / hold FF (sign-off)         +7.78 / +3.12 ps    +60.88 / +3.81 ps
+   Flat setup SS / hold FF                   +17.20 / +2.79 ps   +21.59 / +3.83 ps
+   Top synthesized / placed cells            16,766 / 23,733     16,774 / 22,542
+   Hold buffers, top                         1,832               747
+   SLVT, top                                 2.06%               1.53%
+   Full-load power, cells (TT, estimate)     96.77 mW            96.65 mW
+   ========================================  ==================  ==================

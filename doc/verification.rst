@@ -393,6 +393,8 @@ follows.
    CODE_LEN, SHIFT or PHASE_* in a run    Read back at once, run unchanged (``registers``)
    CH_EN written during a run             Next period, also mid-period and under traffic (``control``)
    Register request during rst_core_n     Held and carried out, not within 63 cycles (``resets``)
+   Register request acknowledged just     Carried out once, a read with its captured value, at each of
+   before rst_core_n                      54 offsets (core reset bench, section 13.1)
    Register request during rst_cfg_n      Old or new value, next request correct (``resets``, ``taps``)
    Ingest beat during rst_core_n          in_ready stays 0 (``resets``)
    Pass-through beat during rst_core_n    Passed on unchanged (every run with a reset)
