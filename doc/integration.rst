@@ -35,7 +35,11 @@ release 1.2's tile. Its outline, pins, placement and base layers are release
 1.2's. Release 2.0 (run R32) runs clk_core at 833 ps (1.20 GHz) and is a
 drop-in for release 1.3: the same outline, ports, port budgets, pins and
 function, with both levels built again (section 8.8). Every signal pin of
-the top stands where release 1.3 put it, on the same layer. The outline grew from 319.03 x 128.52 um at LAGS = 4 (run R12),
+the top stands where release 1.3 put it, on the same layer. Release 2.1
+(run R34) is release 2.0 with a register request that a core reset meets
+after its acknowledge carried out once (section 4). Its tile is release
+2.0's, GDS for GDS, and its top was placed and routed again with the same
+pins (section 8.9). The outline grew from 319.03 x 128.52 um at LAGS = 4 (run R12),
 because each tile grew from 67.61 x 45.36 um to 77.76 x 52.92 um.
 
 2 Ports and sides
@@ -93,22 +97,23 @@ every interface are held within 5% of the period (41.7 ps for clk_core) of
 their mean clock arrival. The neighbours must balance their own port
 registers to that mean latency, which is listed below for each corner.
 
-.. table:: Mean clock latency at the port registers, run R32 (release 2.0)
+.. table:: Mean clock latency at the port registers, run R34 (release 2.1)
 
    ========  =================  ===================================================
    Corner    Conditions         Mean latency of clk_core and of clk_cfg
    ========  =================  ===================================================
-   Slow      SS, 0.63 V, 100 C  389.6 ps and 119.7 ps (estimate)
-   Typical   TT, 0.70 V, 25 C   289.8 ps and 85.0 ps (estimate)
-   Fast      FF, 0.77 V, 0 C    234.8 ps and 66.5 ps (estimate)
+   Slow      SS, 0.63 V, 100 C  380.6 ps and 106.2 ps (estimate)
+   Typical   TT, 0.70 V, 25 C   278.9 ps and 74.6 ps (estimate)
+   Fast      FF, 0.77 V, 0 C    222.5 ps and 58.0 ps (estimate)
    ========  =================  ===================================================
 
 The figures were measured by the project's port-skew script (measure-skew) on
-the routed top of release 2.0 with its final SPEF, which is the hand-off SPEF
+the routed top of release 2.1 with its final SPEF, which is the hand-off SPEF
 (section 8.1), over 842 clk_core and 75 clk_cfg port registers. These lie
-within 10.3 ps and 3.8 ps of their means at SS. Sign-off's own count of 848
-clk_core port registers gives a mean of 379.5 ps at SS and a skew of
-12.4 ps on the same layout. The slow figures were 374.7 ps and 101.8 ps in
+within 10.0 ps and 3.7 ps of their means at SS. Sign-off's own count of 848
+clk_core port registers gives a mean of 372.3 ps at SS and a skew of
+11.1 ps on the same layout. The slow figures were 389.6 ps and 119.7 ps in
+release 2.0 (run R32), 374.7 ps and 101.8 ps in
 releases 1.2 and 1.3 (run R28), 391.0 ps and 101.7 ps in release 1.1 (run R25),
 377.0 ps and 156.0 ps in release 1.0 (run R18), and 401.3 ps and 179.6 ps at
 LAGS = 4 (run R12). The figures are estimates, because paths into the SRAMs
@@ -263,11 +268,11 @@ hand-off.
 8 Hand-off views
 ================
 
-The hand-off holds the views of both levels of release 2.0 (section 8.8),
-whose layout is that of run R32. It includes the spare cells (section 8.6),
+The hand-off holds the views of both levels of release 2.1 (section 8.9),
+whose layout is that of run R34. It includes the spare cells (section 8.6),
 and its parasitics are those that sign-off extracts. Figures in the sections
 below that name an earlier run were measured on that release and are given
-for comparison; section 8.8 lists release 2.0's. make handoff writes them afresh
+for comparison; sections 8.8 and 8.9 list release 2.0's and 2.1's. make handoff writes them afresh
 to build/handoff/, in one folder a level, and lists them in
 build/handoff/files.txt. The views of each level are listed below.
 
@@ -677,3 +682,57 @@ stay. The mean latencies of section 3 moved by 14.9 ps at SS, against the
 The spare islands of section 8.6 are placed again in both levels, and none
 is used. Release 2.0 has no metal-only fix; the stage that made release
 1.3's stays in ``mk/eco.mk`` for a later one.
+
+8.9 Release 2.1
+---------------
+
+Release 2.1 changes the register handshake's core half (interface
+specification, section 3.2). The tile's views are release 2.0's, and the
+top's were written from its new layout. The views that changed are listed
+below.
+
+.. table:: Views of release 2.1 against release 2.0
+
+   ==========================  =====================================================================
+   View                        Release 2.1
+   ==========================  =====================================================================
+   Top GDS, netlist, SPEF      New: placed and routed again
+   Top LEF                     Same outline; every pin at release 1.3's place and layer (pin
+                               centres within 1 nm of the table); wire stubs and obstructions as
+                               routed again
+   Top Liberty, three corners  New arcs
+   Top SDC, func and shift     Same source constraints; reference registers picked again
+   Tile GDS, netlist, SPEF     Same files (tile GDS 3d0c8778...)
+   Tile LEF and Liberty        Same outline, pins and arcs
+   ==========================  =====================================================================
+
+make handoff-models passed on the release build: the tile's models came
+within 0.58, 0.39 and 0.29 ps of the routed tile at its ports at SS, TT and
+FF, and within 1.35, 1.12 and 1.00 ps with the port drivers, as in release
+2.0. make handoff-check-test passed, with every fault of its spoiled copy
+missed. make handoff-check missed the top's setup in mode func at every
+corner and passed every other item, listed below in ps (run R34).
+
+.. table:: Read-back of the top in mode func against sign-off (ps), run R34
+
+   =======  ==============  ========  ==========  =====  ========  ======================
+   Corner   Setup           Sign-off  Difference  Hold   Sign-off  Worst setup endpoint
+   =======  ==============  ========  ==========  =====  ========  ======================
+   slow     26.31           60.88     -34.57      16.72  16.71     scan_out[4] (output)
+   typical  119.44          125.48    -6.04       9.20   9.20      out_valid (output)
+   fast     153.95          159.58    -5.63       3.83   3.81      out_valid (output)
+   =======  ==============  ========  ==========  =====  ========  ======================
+
+Every miss is an output port, whose budget counts from a reference
+register's clock pin. The read-back's timer takes that register's early
+clock arrival with reconvergence credit, as for any capturing clock (344.6
+ps at SS for scan_out[4]'s register), while sign-off's timer takes its late
+arrival (400.0 ps), so the read-back's output slack lies 47.8 ps below
+sign-off's at SS (26.31 against 74.06 ps for scan_out[4]). An OpenROAD
+session that ran the same read-back script on the same hand-off files gave
+60.88 ps, sign-off's figure. Paths that end at registers read back within
+2.2 ps of sign-off (60.89 ps at SS). Every output of the top meets its budget with either
+timer. In release 2.0 the same difference was hidden, because a register
+path at +6.62 ps was the worst path at the slow corner. Neither the check's
+tolerance nor its timer was changed.
+

@@ -73,6 +73,10 @@ timing model (from R8 on, the routed tile's), so they are estimates. Cells count
    R33  tile, release 2.0          release (PASS)    +31.95    0.00     +8.99    0         0      14,705  2,261
    R33  top, release 2.0           release (PASS)    +7.78     0.00     +3.12    0         0      23,733  4,353
    R33  both, DRC windows of 2.0   DRC draws (pass)  \-        \-       \-       \-        0      \-      \-
+   R34  top, core reset mend       sign-off (FAIL)   +60.88    0.00     +3.81    0         0      22,542  4,260
+   R34  tile, release 2.1          release (PASS)    +31.95    0.00     +8.99    0         0      14,705  2,261
+   R34  top, release 2.1           release (PASS)    +60.88    0.00     +3.81    0         0      22,542  4,260
+   R34  top, DRC windows of 2.1    DRC draws (pass)  \-        \-       \-       \-        0      \-      \-
    ===  =========================  ================  ========  =======  =======  ========  =====  ======  ==========
 
 For R1 to R6, overflow is the global placer's final density overflow, and no run reached routing ("n/a").
@@ -111,4 +115,8 @@ collector's output gate), put the top's pins at release 1.3's places and signed 
 its failed top row stopped at sign-off's slack check, whose setup figures it gives. R33 is the clean build of release 2.0 from a checkout beside the locked
 files, whose layout equals that of R32, with the release run of the sign-off command at both levels, the
 hand-off, a second clean build that gave the same GDS, and the further DRC draws of ``mk/drc.mk`` on that
-layout.
+layout. R34 mended the register handshake's core half, laid the top out again and is the clean build of
+release 2.1 from a checkout beside the locked files, with the release run of the sign-off command at both
+levels, the hand-off, a second clean build that gave the same GDS, and further DRC draws of the top; its
+first top row is sign-off's run before the tile's had judged the tile's GDS in that build, which failed
+only the levels check. Its top area is the level's own logic without the 110.2 um2 of spares.
