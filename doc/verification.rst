@@ -1147,3 +1147,27 @@ The four-state bench of section 7 takes its clk_core period from
 the release 2.1 RTL. Without a period it prints ``BENCH FAIL`` but exits 0,
 so the four-state script requires ``BENCH PASS`` as the bench's last line as
 well as an exit status of 0.
+
+13.3 Mutants and coverage
+-------------------------
+
+Sign-off's coverage and mutant checks of the release 2.1 RTL, in the release
+run of the clean build (run R34), are listed below.
+
+.. table:: Coverage and mutants of release 2.1
+
+   ===========  =================  =====================  ======================
+   Level        Lines / branches   Mutants, all           Mutants, control
+   ===========  =================  =====================  ======================
+   rcp_tile     100% / 100%        30 of 30 (100%)        16 of 20 (80%)
+   komarno_rcp  100% / 99.7%       30 of 30 (100%)        20 of 20 (100%)
+   ===========  =================  =====================  ======================
+
+The tile's RTL is release 2.0's, and its survivors are those of section
+12.3. None of the top's draw fell in the acknowledge logic that release 2.1
+changed, so the core reset bench and its spoiled copy (section 13.1) are the
+only checks of it. The spoiled copy undoes the kept acknowledge and the
+accept's wait for it, and leaves the clear in IDLE. A copy that drops only
+that clear, run once by hand in run R34 and not kept as a target, fails the
+bench: after the first kept acknowledge no request is acknowledged again
+("no cfg_ack for a read of address 00 within 200 clk_cfg cycles").
