@@ -2,21 +2,21 @@
 # drc.mk: further draws of sign-off's DRC windows, and the windows that they cover
 # ---------------------------------------------------------------------------
 # Sign-off's DRC runs the deck on a drawn subset of 10 um windows (36 of the tile's 48, 108 of the top's 540),
-# and --seed draws others. The seeds below are those of run R26 on the release 1.2 layout (tile GDS
-# b8fd4d02..., top GDS df7ed3ac...). The top's were chosen from probes of that layout and drawn in the run,
-# and the tile's two were drawn on the same tile GDS before it. With the default draw of `make signoff` in
-# build/signoff/LEVEL they cover all 48 windows of the tile but only 393 of the top's 540, so drc-map fails
-# on the top and lists the 147 windows not drawn (runs/r26_drc_windows.rst). On another layout of the same
-# die a seed draws mostly the same windows, not all (each top draw of run R20's list shared 91 to 99 of its
-# 108 windows between releases 1.0 and 1.1, run R24), so the list is not known to cover a new layout until
-# drc-map says so. A subset runs with the seeds on make's command line, for example
-# DRC_SEEDS_komarno_rcp="2 5 6". Each draw is a target of its own with its own output folder, so
-# `make -j N drc-draws` runs N draws side by side, DRC_CORES cores each. A top draw took 69 to 84 minutes
-# on one core in run R26, with up to twelve side by side. drc-map then places every drawn window on the
+# and --seed draws others. The tile's two seeds and the top's first 18 are those of run R26 on the release
+# 1.2 layout, and the top's last four were chosen from probes of release 2.1's layout (run R34). On release
+# 2.1 (tile GDS 3d0c8778..., top GDS 67c52780...) they cover 47 of the tile's 48 windows, where no probed
+# seed draws window (0, 5), and only part of the top's 540, so drc-map fails and lists the windows not
+# drawn (runs/r34_release_2_1.rst). On another layout of the same die a seed draws mostly the same
+# windows, not all (each top draw of run R20's list shared 91 to 99 of its 108 windows between releases 1.0
+# and 1.1, run R24), so the list is not known to cover a new layout until drc-map says so. A subset runs
+# with the seeds on make's command line, for example DRC_SEEDS_komarno_rcp="2 5 6". Each draw is a target
+# of its own with its own output folder, so `make -j N drc-draws` runs N draws side by side, DRC_CORES
+# cores each. A top draw took 69 to 84 minutes on one core in run R26, with up to twelve side by side, and
+# 16 to 26 minutes on three or four cores in run R34. drc-map then places every drawn window on the
 # die's grid, lists the windows not covered, and fails while there is one.
 
 DRC_SEEDS_rcp_tile    := 2 6
-DRC_SEEDS_komarno_rcp := 2 5 6 7 13 15 17 22 92 101 117 125 159 182 213 254 335 383
+DRC_SEEDS_komarno_rcp := 2 5 6 7 13 15 17 22 92 101 117 125 159 182 213 254 335 383 401 403 404 408
 DRC_CORES ?= 5
 DRC_MAP_JOBS ?= 8
 DRC_OUT   := $(BUILD)/signoff/drc
